@@ -1,0 +1,246 @@
+..
+   ==========================================================================
+   interface.rst
+   Ports, registers and ring packets of Pushkar-TDB
+   ==========================================================================
+
+===================================
+Pushkar-TDB Interface Specification
+===================================
+
+1 Ports
+=======
+
+The ports are listed in the following table, grouped by interface. Every
+input is driven by an sg13g2_buf_4 and every output carries 15 fF. The budgets
+of the functional mode apply; in the shift mode each budget is the same share
+of the 40 ns period.
+
+===================  =====  =====  =========  ===========================================  ==========
+Port                 Dir    Width  Clock      Function                                     Budget
+===================  =====  =====  =========  ===========================================  ==========
+core_clk             in     1                 core clock, 117.5 MHz
+core_rst_n           in     1                 core reset, active low, asynchronous
+rx_clk               in     1                 front-end sample clock, 12.8 MHz
+rx_rst_n             in     1                 rx reset, active low, asynchronous
+stave_valid          in     1      rx_clk     stave word valid                             31 ns
+stave_first          in     1      rx_clk     stave 0 of a sample                          31 ns
+stave_data           in     32     rx_clk     {I[15:0], Q[15:0]}                           31 ns
+beam_valid           out    1      core_clk   beam word valid                              3.8 ns
+beam_first           out    1      core_clk   first word of a frame                        3.8 ns
+beam_data            out    32     core_clk   {I[15:0], Q[15:0]}                           3.8 ns
+beam_ready           in     1      core_clk   bottom detector takes the word               3.4 ns
+ping_valid           in     1      core_clk   ping request valid                           4.6 ns
+ping_data            in     32     core_clk   ping request (section 4)                     4.6 ns
+ping_ready           out    1      core_clk   scheduler takes the request                  4.6 ns
+sector_fire          out    8      core_clk   sector k transmits in this slot              4.6 ns
+ring_clk             in     1                 register ring clock, 10 MHz
+ring_rst_n           in     1                 ring reset, active low, asynchronous
+ring_in_valid        in     1      ring_clk   ring byte valid                              50 ns
+ring_in_data         in     8      ring_clk   ring byte                                    50 ns
+ring_out_valid       out    1      ring_clk   ring byte valid                              50 ns
+ring_out_data        out    8      ring_clk   ring byte                                    50 ns
+scan_en              in     1                 scan shift enable, also clock gate test
+                                              enable
+scan_mode            in     1                 test mode, bypasses the reset synchronizers
+scan_in              in     8      shift      scan chain inputs, chain i on bit i          16 ns
+scan_out             out    8      shift      scan chain outputs                           16 ns
+===================  =====  =====  =========  ===========================================  ==========
+
+In the functional mode ``scan_en`` and ``scan_mode`` are held low.
+
+2 Stave Stream
+==============
+
+A stave word is taken at every rising edge of ``rx_clk`` at which
+``stave_valid`` is high. The stream has no ready. ``stave_first`` marks stave
+0 of a sample, and the following 63 words are staves 1 to 63. At the nominal
+rate a sample of 64 staves arrives every 40 us, 512 rx clock cycles, but the
+writer takes one stave in every cycle.
+
+Words are dropped, and counted in STAVES_DROPPED, in these cases:
+
+* while rx is in reset, which no counter sees;
+* after the rx reset, until the writer has seen the core's frame-running
+  level low and then a ``stave_first``; the writer accepts a ``stave_first``
+  that arrives 8 rx cycles or more after ``rx_rst_n`` rises while no frame is
+  running, and may drop an earlier one;
+* after stave 63, until the next ``stave_first``.
+
+A ``stave_first`` before stave 63 restarts the snapshot in the same slot.
+
+3 Beam Stream
+=============
+
+A beam word is transferred at a rising edge of ``core_clk`` at which
+``beam_valid`` and ``beam_ready`` are both high. While ``beam_valid`` is high
+and ``beam_ready`` low, ``beam_valid``, ``beam_first`` and ``beam_data`` hold.
+``beam_first`` is high with the first word of each frame. The words of a frame
+are swath A's beams 0 to 127, then swath B's beams 0 to 127, for the swaths
+that the frame holds (Pushkar-TDB Block Specification, section 3). All three
+outputs are driven from registers and are low during a core reset.
+
+The bottom detector may hold ``beam_ready`` low for any time. The block then
+skips the snapshots for which the FIFO has no room for a whole frame, and
+resumes with whole frames once the words have been taken.
+
+4 Ping Requests and Sector Fires
+================================
+
+A request is transferred at a rising edge of ``core_clk`` at which
+``ping_valid`` and ``ping_ready`` are both high. Its fields are given in the
+following table.
+
+=======  ==========  ====================================================
+Bits     Field       Meaning
+=======  ==========  ====================================================
+2:0      pref        preferred sector
+10:3     alt_mask    sectors allowed as alternatives (bit k for sector k);
+                     the preferred sector is always allowed and its bit is
+                     ignored
+16:11    start       first slot of the pulse, 0 to 63
+22:17    length      pulse length in slots, 1 to 63; 0 is dropped
+31:23    reserved    ignored
+=======  ==========  ====================================================
+
+The outcome of a request is given by the stages of the Pushkar-TDB Block
+Specification, section 4, cycle by cycle. ``sector_fire[k]`` is high for the
+whole of each slot that is booked on sector k, and changes only at a tick.
+``ping_ready`` is low during a core reset and high in the first cycle after it.
+
+Requests meet on the occupancy vectors only in order, one at a time, so two
+requests never book one slot. A request whose start slot is 0 is never booked
+at slot 0, and goes through stage III. In the cycle of a slot tick no request
+is tested or booked, and a held pulse moves with the vectors.
+
+5 Register Ring
+===============
+
+5.1 Packets
+-----------
+
+A packet is a run of exactly ten bytes on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` high, followed by at least one cycle with it low. The bytes
+are given in the following table.
+
+=====  ==============  ==================================================
+Byte   Field           Meaning
+=====  ==============  ==================================================
+0      node            destination node; this node is 0x01
+1      command         0x01 read, 0x02 write; in a response, the request's
+                       command with bit 7 set, and bit 6 set for an error
+2..3   address         register address, high byte first
+4..9   data            48-bit data, high byte first
+=====  ==============  ==================================================
+
+A run whose first byte is not 0x01 is forwarded unchanged: each byte and its
+valid appear on ``ring_out`` exactly two ``ring_clk`` cycles after they were on
+``ring_in``. A run whose first byte is 0x01 is not forwarded. If it is exactly
+ten bytes long it is executed, and the node sends a ten-byte response with
+byte 0 = 0x01, the response command, the address, and the read data (reads),
+the written data (writes) or the request's data (errors). A run addressed to
+this node of any other length is ignored.
+
+5.2 Outcomes
+------------
+
+The node holds one access at a time. Where requests can meet, the outcome is
+as follows.
+
+* A packet for this node that arrives while an access is pending is ignored.
+* A forwarded packet that is already passing through is finished before a
+  response starts. A packet that arrives while a response is being sent is
+  discarded whole, and is neither forwarded nor executed.
+* An access to a domain in reset, or pending when that domain enters reset, is
+  answered with an error. An access sent within 2 us after a domain's reset
+  pin rises may be answered with an error or executed; later ones are
+  executed.
+* A ring reset in the middle of an access leaves the access done or not done,
+  never done twice, and sends no response.
+* A read or write of an address that is not in the map, a write to a
+  read-only register, or a write to the active page of a steering table is
+  answered with an error and changes nothing.
+
+5.3 Register Map
+----------------
+
+The core registers are given in the following table. Read-only bits not listed
+read as 0, and writes to unlisted bits are ignored.
+
+=======  ==================  ======  ========  ==========================================================
+Address  Name                Access  Reset     Fields
+=======  ==================  ======  ========  ==========================================================
+0x0000   SWATH_CMD           W       0         bit 0 start A, bit 1 start B, bit 2 stop A, bit 3 stop B;
+                                               reads as 0
+0x0001   SWATH_STATUS        R       0         bit 0 A enabled, 1 B enabled, 2 A active page, 3 B active
+                                               page, 4 A start pending, 5 B start pending, 6 A stop
+                                               pending, 7 B stop pending, 8 frame running, 9 rx running,
+                                               10 window full
+0x0002   NCO_INC_A           RW      0         15:0 swath A NCO increment, 1/65536 turn a sample
+0x0003   NCO_INC_B           RW      0         15:0 swath B NCO increment
+0x0004   LP_SHIFT            RW      0x33      2:0 swath A shift K, 6:4 swath B shift K
+0x0005   SLOT_LEN            RW      1175      15:0 slot length in core cycles; below 4 acts as 4
+0x0010   FRAMES_FORMED       R       0         15:0 frames started, modulo 2^16
+0x0011   SNAPSHOTS_SKIPPED   R       0         15:0 snapshot events that started no frame, modulo 2^16
+0x0012   PINGS_BOOKED        R       0         15:0 requests booked, modulo 2^16
+0x0013   PINGS_DROPPED       R       0         15:0 requests dropped, modulo 2^16
+0x0014   LAST_SNAPSHOT       R       0         5:0 snapshot count (m + 1 modulo 64) of the last frame
+=======  ==================  ======  ========  ==========================================================
+
+The rx registers are given in the following table.
+
+=============  ==============  ======  ========  =============================================
+Address        Name            Access  Reset     Fields
+=============  ==============  ======  ========  =============================================
+0x1000-0x103F  SHADING[s]      RW      0x8000    15:0 shading coefficient of stave s
+0x1040         STAVE_STATUS    R       0         5:0 snapshot count, 6 window full, 7 armed
+0x1041         STAVES_DROPPED  R       0         15:0 staves dropped, modulo 2^16
+=============  ==============  ======  ========  =============================================
+
+The steering tables are given in the following table.
+
+=============  ================  ======  ===================================================
+Address        Name              Access  Fields
+=============  ================  ======  ===================================================
+0x2000-0x20FF  TABLE_A[p*128+b]  RW      47:0 swath A, page p, beam b; writable on the idle
+                                         page only
+0x3000-0x30FF  TABLE_B[p*128+b]  RW      the same for swath B
+=============  ================  ======  ===================================================
+
+5.4 Swath Commands
+------------------
+
+A start or stop command is pending until the next frame starts, and takes
+effect then. A later command for the same swath replaces a pending one. At a
+start the swath is enabled, its idle page becomes active, its NCO phase is set
+to 0 and its first frame writes the filter state plainly. At a stop the swath
+is disabled. A frame starts only with at least one swath enabled after the
+pending commands, so a start after a core reset is always taken by the first
+admitted frame.
+
+Register writes take effect in the core cycle after the access. A change of
+NCO_INC or LP_SHIFT in the middle of a frame applies to the beams that follow
+it, so the host changes them between frames or together with a swath start.
+
+6 Resources Shared Inside the Block
+===================================
+
+Where requests can meet on one resource inside the block, the outcome is as
+follows.
+
+=============================  ===================================================================
+Resource                       Outcome
+=============================  ===================================================================
+Stave bank, port A and port B  Never one address in one cycle. The writer writes slot n mod 32 of
+                               snapshot n, and a running frame reads only snapshots m - 28 to m
+                               with m < n. After an rx reset the writer waits for the running
+                               frame to end.
+Steering table port            Lane reads take the port. A ring access waits for the next cycle
+                               without a lane read, at most LANES cycles.
+Filter state port              One read and one write per beam sample, in fixed pipeline slots that
+                               never coincide.
+Beam FIFO                      A word is written once, and is readable from the next cycle; the
+                               read side never passes the write side.
+Ring node                      One access at a time (section 5.2).
+Occupancy vectors              One request at a time; no booking in a tick cycle (section 4).
+=============================  ===================================================================

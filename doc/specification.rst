@@ -1,0 +1,443 @@
+..
+   ==========================================================================
+   specification.rst
+   Pushkar-TDB block specification
+   ==========================================================================
+
+=============================
+Pushkar-TDB Block Specification
+=============================
+
+1 Overview
+==========
+
+Pushkar-TDB is the receive beamformer and transmit scheduler of the survey
+echosounder's sonar processor. It takes 64 staves of 25 kHz complex baseband
+from the receive front-end, forms 32 x LANES beams for each of two swaths with
+a time-delay beamformer, separates the two pings' carriers, and sends the
+beams to the bottom detector as a 32-bit valid/ready stream. Its transmit
+scheduler books sector pulses for ping requests into eight 64-slot occupancy
+vectors and drives the eight sector fire lines.
+
+The block is one flat level, ``pushkar_tdb``, in IHP SG13G2. It holds eight
+SRAM macros and runs from three asynchronous clocks. LANES is 4, which gives
+128 beams per swath.
+
+The port-level behaviour, the register map and the ring packet format are in
+the Pushkar-TDB Interface Specification. This document describes the units,
+the arithmetic, the clocking, the resets, the floorplan and the timing plan.
+
+2 Block Diagram and Data Flow
+=============================
+
+The receive path runs from south to north across the strip. Staves enter on
+the south edge, are shaded and written into four two-port stave banks by the
+stave writer in the rx domain. Four MAC lanes in the core domain read the
+banks through a 4 x 4 crossbar, one stave per lane per cycle, and each forms
+one beam at a time. The beam sums go through the separation filter, whose
+per-beam state lives in a single-port SRAM, and into the beam FIFO, which
+feeds the beam stream on the north edge. The transmit scheduler at the east
+end and the ring node at the west end are independent of the receive path.
+
+The units are listed in the following table.
+
+=====================  ==========  =============================================================
+Unit                   Clock       Function
+=====================  ==========  =============================================================
+Stave writer           rx          Stave intake, shading, bank port A writes, snapshot count
+Stave banks (4)        rx, core    RM_IHPSG13_2P_512x32, 16 staves x 32 samples each
+Crossbar               core        LANES x 4 address paths out, 4 x LANES data paths back
+Lane sequencer         core        Frame admission, stave counter, beam dealing, boundary guard
+MAC lanes (LANES)      core        Phase accumulator, sine table, complex MAC
+Steering tables (2)    core        RM_IHPSG13_1P_256x48, one per swath, two pages of 128 words
+Separation filter      core        Per-swath NCO, mixer, first-order low-pass, state SRAM
+Beam output            core        RM_IHPSG13_2P_256x32 FIFO, frame-length queue, beam stream
+Transmit scheduler     core        Ping intake, eight 64-slot vectors, test-and-book, fires
+Ring node              ring        Byte-wide register ring node, handshakes into core and rx
+Register banks         core, rx    Configuration and status registers of each domain
+=====================  ==========  =============================================================
+
+3 Receive Path
+==============
+
+3.1 Stave Intake and Shading
+----------------------------
+
+A sample of the array is 64 stave words, stave 0 first, marked by
+``stave_first``. Each word carries the stave's 16-bit I in bits 31:16 and
+16-bit Q in bits 15:0, both two's complement. The writer numbers the staves
+from the last ``stave_first``. A snapshot is complete when stave 63 has been
+written. A ``stave_first`` before stave 63 abandons the partial snapshot,
+whose slot is then rewritten, and a 65th stave without ``stave_first`` is
+dropped.
+
+Each stave s has a 16-bit unsigned shading coefficient C[s], read as C/32768,
+so 0x8000 is unity gain. The shaded sample is
+
+.. code-block:: text
+
+   shaded = saturate16( (x * C[s]) >>> 15 )      for x = I and for x = Q
+
+where ``>>>`` is an arithmetic shift (rounding toward minus infinity) and
+``saturate16`` clamps to -32768..32767.
+
+The snapshot index n counts snapshots from the rx reset, starting at 0. The
+shaded word of stave s in snapshot n is written to bank (s mod 4) at address
+(s div 4) x 32 + (n mod 32), as {I, Q}. A bank therefore holds 16 staves by 32
+samples, and each snapshot has one slot in every bank.
+
+3.2 Snapshot Count and Window
+-----------------------------
+
+The writer counts completed snapshots modulo 64 and passes the count to the
+core as a 6-bit Gray code. The window-full level is set when the 29th
+snapshot since the rx reset completes and stays set until the next rx reset.
+The integer sample delay of a beam is at most 28 samples, so a frame for the
+newest snapshot m reads snapshots m - 28 to m, and a full window means that
+every one of them was written since the rx reset.
+
+The core treats every change of the synchronized count as one snapshot event.
+Snapshots complete at least 64 rx cycles apart, so the core never misses one.
+The newest complete snapshot at an event is m = count - 1 (modulo 64), and its
+slot is m mod 32.
+
+3.3 Frame Admission
+-------------------
+
+At each snapshot event the lane sequencer starts a frame for snapshot m only
+if all of the following hold:
+
+* no frame is running;
+* the rx domain is out of reset and the window-full level is set, both as
+  seen through their synchronizers;
+* at least one swath is enabled once the pending swath commands are applied;
+* the beam FIFO has room for the whole frame, where room is 256 minus the
+  words of earlier frames that have not yet been accepted on the beam port.
+
+Otherwise the snapshot is skipped, and the skip counter
+(SNAPSHOTS_SKIPPED) advances. Because a frame never starts without room, the
+lanes never stall inside a frame, and a frame ends long before the writer
+reaches the oldest slot that it reads.
+
+After a core reset both swaths are disabled. No frame starts until a swath
+start command has taken effect, so a frame never uses a table page or a
+filter state word that was not set up after the reset.
+
+3.4 Frame Structure and Lane Schedule
+-------------------------------------
+
+A frame forms the beams of each enabled swath, swath A first. A swath has
+32 x LANES beams, dealt to the lanes in 32 groups. In group g, lane L forms
+beam g x LANES + L. A beam takes 64 cycles, one stave a cycle.
+
+The lanes run in lockstep on a frame-relative stave counter c that steps once
+a cycle. Lane L works on stave (c - L) mod 64 and reads bank (c - L) mod 4,
+which is that stave's bank. For any LANES from 2 to 4 no two lanes read one
+bank in the same cycle. The counter holds during the ping-boundary guard,
+which runs from the last lane's last read of a swath until that read has
+returned, 5 + LANES - 1 cycles. The guard is inserted between the swaths and
+at the end of the frame, so that no read of the old context is in flight when
+the table page, the filter's swath or the frame changes.
+
+A frame of two swaths takes 2 x (2048 + guard) cycles plus the bank round trip
+and the filter pipeline, about 4,150 core cycles against a sample period of
+4,700 cycles (117.5 MHz over 25 kHz). The workload run measures it (section 9).
+
+3.5 Steering Tables and Phase Accumulator
+-----------------------------------------
+
+Each swath has a steering table of 256 words of 48 bits, in two pages of 128
+words. Word p x 128 + b holds beam b of page p. One page is active and is read
+by the lanes; the other is idle and may be written over the ring. A swath
+start makes the idle page active at the next frame.
+
+A table word has four fields.
+
+==========  ======  ==========================  ===========================================
+Bits        Name    Format                      Meaning
+==========  ======  ==========================  ===========================================
+47:36       D0      unsigned, 5.7 samples       delay of stave 0
+35:24       DS      signed, 5.7 samples         delay step from one stave to the next
+23:12       P0      unsigned, 1/4096 turn       carrier phase of stave 0
+11:0        PS      unsigned, 1/4096 turn       phase step from one stave to the next
+==========  ======  ==========================  ===========================================
+
+The lane's phase accumulator loads the word at the beam's start and adds the
+steps once a stave. For stave s:
+
+.. code-block:: text
+
+   d(s) = (D0 + s * DS) mod 4096          12-bit delay accumulator
+   n(s) = min(d(s) >> 7, 28)              integer sample delay, 0..28
+   p(s) = (P0 + s * PS) mod 4096          12-bit phase accumulator
+   k(s) = p(s) >> 4                       sine table index, 0..255
+
+3.6 Sine Table
+--------------
+
+Every lane and the filter use one sine table of 256 entries of 12 bits, stored
+as a quarter wave of 65 values in logic:
+
+.. code-block:: text
+
+   SIN[k] = round(2047 * sin(2 * pi * k / 256))       k = 0..255
+   COS[k] = SIN[(k + 64) mod 256]
+
+The quarter wave SIN[0..64] is:
+
+.. code-block:: text
+
+   0     50   100   151   201   251   300   350   399   449   497   546   594
+   642  690   737   783   830   875   920   965  1009  1052  1095  1137  1179
+   1219 1259  1299  1337  1375  1411  1447  1483  1517  1550  1582  1614  1644
+   1674 1702  1729  1756  1781  1805  1828  1850  1871  1891  1910  1927  1944
+   1959 1973  1986  1997  2008  2017  2025  2032  2037  2041  2045  2046  2047
+
+with SIN[128 - k] = SIN[k] and SIN[k + 128] = -SIN[k].
+
+3.7 Beam Sum
+------------
+
+For snapshot m, lane L forming beam b of swath w reads, for each stave s, the
+shaded sample x of stave s in snapshot m - n(s) (slot (m - n(s)) mod 32) and
+accumulates the rotated product exactly:
+
+.. code-block:: text
+
+   acc_I += x_I * COS[k(s)] - x_Q * SIN[k(s)]
+   acc_Q += x_I * SIN[k(s)] + x_Q * COS[k(s)]
+
+After stave 63 the beam sample is beam_I = acc_I >>> 10 and
+beam_Q = acc_Q >>> 10, 24 bits each. The largest sum is below 2^33, so the
+result always fits in 24 bits. Every beam sample carries its swath and beam
+index down the pipeline, and the filter selects its NCO and state word by
+that tag.
+
+3.8 Separation Filter
+---------------------
+
+Each swath has an NCO with a 16-bit phase theta and a 16-bit increment
+(NCO_INC_A, NCO_INC_B, in 1/65536 turn per sample). The NCO follows sample
+time. At every snapshot event, whether its frame is formed or skipped, each
+swath's phase advances by its increment, except that a swath start taking
+effect at that event sets that swath's phase to 0. The frame formed at an
+event uses the phase after that update.
+
+A beam sample (b_I, b_Q) of swath w is mixed down with j = theta_w >> 8:
+
+.. code-block:: text
+
+   m_I = saturate24( (b_I * COS[j] + b_Q * SIN[j]) >>> 11 )
+   m_Q = saturate24( (b_Q * COS[j] - b_I * SIN[j]) >>> 11 )
+
+and low-passed with the swath's shift K (LP_SHIFT, 0 to 7) against the beam's
+state word s, which lives in the filter state SRAM at address w x 128 + b as
+{s_I, s_Q}, 24 bits each:
+
+.. code-block:: text
+
+   s_I' = s_I + ((m_I - s_I) >>> K)        and the same for Q
+
+In the first frame after a swath start takes effect, every beam of that swath
+is a plain write, s' = m, so no state word is read before it is written. The
+result always lies between s and m, so it needs no saturation. The beam word
+sent out is {s_I'[23:8], s_Q'[23:8]}.
+
+3.9 Beam Output
+---------------
+
+Beam words enter the FIFO in frame order: swath A's beams 0 to 32 x LANES - 1,
+then swath B's, for the swaths that the frame holds. A two-entry queue of
+frame lengths beside the FIFO marks the first word of each frame, which leaves
+with ``beam_first`` set. A frame is 256 words with both swaths enabled and 128
+with one.
+
+4 Transmit Scheduler
+====================
+
+The scheduler follows the SWAP scheduler of "A Real-Time Hardware-Based
+Scheduler For Next-Generation Optical Burst Switches" (section II.B), with
+sectors in place of wavelengths and slots of the transmit cycle in place of
+time slots. Eight occupancy vectors V0 to V7 of 64 bits hold the booked slots
+of each sector, bit i for slot i. Slot 0 is the slot being fired, and
+``sector_fire[k]`` is bit 0 of Vk.
+
+4.1 Slot Tick
+-------------
+
+A slot counter counts core cycles from the first cycle after the core reset.
+A tick occurs in the cycle in which the counter equals SLOT_LEN - 1 (values of
+SLOT_LEN below 4 act as 4), and the counter then restarts at 0. At a tick each
+vector shifts down by one slot (bit i + 1 to bit i, bit 63 cleared), and no
+test or booking is made in that cycle.
+
+4.2 Request Pipeline
+--------------------
+
+A request passes through two registers: the intake register, loaded from the
+ping stream, and the scheduling register, in which it is tested. In every cycle:
+
+1. If the scheduling register holds a request and the cycle is a tick, the
+   request's pulse shifts with the vectors: a pulse whose first slot is 0 or 1
+   is dropped, and any other moves one slot earlier. Its stage is kept.
+2. Otherwise the held request takes one step of its stage (section 4.3).
+3. If the scheduling register was empty at the start of the cycle, the cycle is
+   not a tick and the intake register is full, the request moves from the
+   intake register into the scheduling register, in stage I.
+4. A request offered on the ping stream while ``ping_ready`` is high is loaded
+   into the intake register.
+
+``ping_ready`` is high in a cycle exactly when the intake register is empty
+and the scheduling register is not in stage III. Requests are therefore
+served in order, and a request is accepted at most every second cycle.
+
+4.3 Stages
+----------
+
+For a request with start slot S and length N, the pulse P has bits S to
+S + N - 1 set, and the test vector W = P | (P << 1) | (P >> 1) is the pulse
+widened by one slot at each end, within 64 bits. Sector k is free when
+(W & Vk) = 0 and S is not 0, so slot 0 is never booked and two pulses on one
+sector always keep an idle slot between them.
+
+=================  =====================================================================
+Stage              Step in one non-tick cycle
+=================  =====================================================================
+I and II (test)    A request with N = 0, or with S + N - 1 > 63, is dropped. If the
+                   preferred sector is free, P is booked there (Vk = Vk | P). Else the
+                   first free sector among (pref + 1) mod 8 to (pref + 7) mod 8, in that
+                   order, whose bit is set in the alternative mask, is booked. Else the
+                   request goes to stage III, shift step.
+III, shift step    The conflicts C = (W & Vpref) | (bit 0 of P) are counted, and the
+                   pulse moves to S + popcount(C). If its last slot would pass 63 it is
+                   dropped, else it goes to the test step.
+III, test step     If the preferred sector is free the pulse is booked there, else the
+                   request goes back to the shift step.
+=================  =====================================================================
+
+A request leaves the scheduling register at the end of the cycle in which it
+is booked or dropped. Bookings and drops are counted in PINGS_BOOKED and
+PINGS_DROPPED.
+
+5 Register Ring
+===============
+
+The ring node sits on a byte-wide daisy-chained ring in the ring_clk domain.
+It forwards packets addressed to other nodes after a fixed delay of two
+ring_clk cycles, and executes its own. Register accesses cross into the core
+and rx domains by a request toggle with the address and data held, and return
+by an acknowledge toggle with the status and read data held. The ring carries
+one transaction at a time. The packet format and the outcome of every access
+are in the Pushkar-TDB Interface Specification, section 5.
+
+6 Clocks and Modes
+==================
+
+The clocks are given in the following table.
+
+==========  ====================  ==============  ===========================================
+Clock       Functional period     Shift period    Domain
+==========  ====================  ==============  ===========================================
+core_clk    8.510 ns (117.5 MHz)  40 ns           lanes, crossbar, bank read ports, tables,
+                                                  filter, beam output, scheduler, core registers
+rx_clk      78.125 ns (12.8 MHz)  40 ns           stave writer, shading, bank write ports,
+                                                  rx registers
+ring_clk    100 ns (10 MHz)       40 ns           ring node
+==========  ====================  ==============  ===========================================
+
+The three clocks are asynchronous in the functional mode. Setup uncertainty is
+3% of each period and hold uncertainty 50 ps. In the shift mode the tester
+drives all three clock pins in phase from one 25 MHz source, so every path
+between domains is timed. The rx and ring trees are built to the core tree's
+insertion delay to keep hold repair between domains small.
+
+Setup is signed off at the slow corner (1.08 V, 125 C) and hold at the slow
+and the fast corner (1.32 V, -40 C), with 5% OCV on cells and nets. The SRAMs'
+fast view is characterised at -55 C and serves as the fast corner's macro view.
+
+6.1 Crossings
+-------------
+
+The crossings are listed in the following table. Every crossing is bounded in
+the functional mode by a maximum delay that ignores clock latency, with its
+hold check cut.
+
+====================  ==========  ======================================  ===============================
+From                  To          Signal                                  Scheme
+====================  ==========  ======================================  ===============================
+rx                    core        snapshot count, 6-bit Gray              synchronizer, 3 stages
+rx                    core        window-full level                       synchronizer, 3 stages
+core                  rx          frame-running level                     synchronizer, 2 stages
+ring                  core, rx    request toggle, address and data held   synchronizer, 3 stages; qualified
+core, rx              ring        acknowledge toggle, status and data     synchronizer, 3 stages; qualified
+each domain           other two   in-reset level                          synchronizer, 2 stages
+pins                  each        reset release                           reset synchronizer, 2 stages
+====================  ==========  ======================================  ===============================
+
+Rx data itself crosses through the stave banks, written on port A with rx_clk
+and read on port B with core_clk. The macro has no collision handling; the
+window rule and the frame rules keep the slots that a frame reads apart from
+the slot being written.
+
+Each domain's in-reset level reaches the other domains one synchronizer stage
+ahead of the count and toggle signals from that domain, so a receiving domain
+always sees the reset before it sees a count or toggle cleared by it.
+
+7 Resets
+========
+
+Each clock domain has its own active-low reset pin. A reset asserts at once
+and is released through a two-stage synchronizer, so the domain's registers
+leave reset at the second rising edge of its clock after the pin rises. The
+clock cycle after that edge is the domain's first cycle after reset. In scan
+mode the synchronizers are bypassed and the pins drive the resets directly.
+
+Each reset pin must be held low for at least 500 ns with its clock running.
+This is five ring_clk cycles, which covers the two-stage synchronizers that
+carry each in-reset level into the slowest other domain with a cycle to spare,
+so every handshake sees the reset.
+
+The effect of a reset of one domain alone is given in the following table.
+
+==========  =====================================================  ===================================================
+Reset       In the domain                                          Seen by the other domains
+==========  =====================================================  ===================================================
+core        Frame, lanes, filter, FIFO contents and beam output    The ring node answers accesses to core registers
+            cleared; both swaths disabled, pages back to 0;        and tables with an error; a pending one is
+            scheduler vectors, pending requests and counters       answered with an error. The writer carries on and
+            cleared; registers to reset values. ``ping_ready``,    keeps its snapshot count and window.
+            ``beam_valid`` and ``sector_fire`` low.
+rx          Writer, snapshot count, window-full level, shading     The core starts no frame until the window is full
+            coefficients and rx status cleared. After release the  again (29 snapshots); a running frame completes on
+            writer waits for the core's frame-running level to be  the old slots. The ring node answers accesses to rx
+            low before it accepts a ``stave_first``.               registers with an error.
+ring        Ring node cleared; ``ring_out_valid`` low. A pending   Core and rx finish or drop an access already
+            access gets no response.                               received, and take no new one until the ring
+                                                                   leaves reset; no access is repeated.
+==========  =====================================================  ===================================================
+
+On release each side of a handshake loads its last-seen toggle from the other
+side's synchronized toggle, so no access is lost, doubled or left hanging.
+
+8 Test
+======
+
+Full scan uses mux-D scan flip-flops on every register, in eight chains, each
+inside one clock domain: chains 0 to 5 in core, chain 6 in rx and chain 7 in
+ring. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. No chain ends
+on a synchronizer's first stage. Clock gating uses sg13g2_slgcp_1 through a
+wrapper whose test enable is ``scan_en``. The lanes, the filter, the
+scheduler's vectors and every configuration register bank are gated.
+``scan_mode`` bypasses the reset synchronizers.
+
+9 Throughput
+============
+
+The workload run of the testbench prints ``FIGURE frame_cycles N``, where N is
+the largest number of core cycles, over the steady-state frames, from the core
+clock edge at which the frame's snapshot event is seen at the block's boundary
+(the rx clock edge that writes the frame's last stave) to the acceptance of
+the frame's last beam word, with ``beam_ready`` held high. This interval
+contains the specified one, from the frame's first bank read to its last beam
+written into the FIFO, and adds the synchronizer and output latencies, so it
+is an upper bound of it. The limit is 4,230 cycles, 90% of the sample period.
