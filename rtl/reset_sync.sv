@@ -1,0 +1,26 @@
+// ==========================================================================
+// reset_sync.sv
+// Reset synchronizer, asynchronous assert, synchronous release
+// ==========================================================================
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_pin_n,
+  input  logic scan_mode,
+  output logic rst_n
+);
+
+  logic [1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_pin_n) begin
+    if (!rst_pin_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // Scan mode hands the reset to the pin
+  assign rst_n = scan_mode ? rst_pin_n : stage[1];
+
+endmodule
