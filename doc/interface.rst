@@ -76,7 +76,7 @@ A beam word is transferred at a rising edge of ``core_clk`` at which
 ``beam_valid`` and ``beam_ready`` are both high. While ``beam_valid`` is high
 and ``beam_ready`` low, ``beam_valid``, ``beam_first`` and ``beam_data`` hold.
 ``beam_first`` is high with the first word of each frame. The words of a frame
-are swath A's beams 0 to 127, then swath B's beams 0 to 127, for the swaths
+are swath A's beams 0 to 32 x LANES - 1, then swath B's, for the swaths
 that the frame holds (Pushkar-TDB Block Specification, section 3). All three
 outputs are driven from registers and are low during a core reset.
 

@@ -4,9 +4,9 @@
    Pushkar-TDB block specification
    ==========================================================================
 
-=============================
+===============================
 Pushkar-TDB Block Specification
-=============================
+===============================
 
 1 Overview
 ==========
@@ -20,8 +20,9 @@ scheduler books sector pulses for ping requests into eight 64-slot occupancy
 vectors and drives the eight sector fire lines.
 
 The block is one flat level, ``pushkar_tdb``, in IHP SG13G2. It holds eight
-SRAM macros and runs from three asynchronous clocks. LANES is 4, which gives
-128 beams per swath.
+SRAM macros and runs from three asynchronous clocks. LANES is 2, the value
+that the first synthesis chose (section 10), which gives 64 beams per swath.
+The design works unchanged for LANES of 3 and 4.
 
 The port-level behaviour, the register map and the ring packet format are in
 the Pushkar-TDB Interface Specification. This document describes the units,
@@ -249,8 +250,8 @@ sent out is {s_I'[23:8], s_Q'[23:8]}.
 Beam words enter the FIFO in frame order: swath A's beams 0 to 32 x LANES - 1,
 then swath B's, for the swaths that the frame holds. A two-entry queue of
 frame lengths beside the FIFO marks the first word of each frame, which leaves
-with ``beam_first`` set. A frame is 256 words with both swaths enabled and 128
-with one.
+with ``beam_first`` set. A frame is 64 x LANES words with both swaths enabled
+(128 at LANES = 2) and half that with one.
 
 4 Transmit Scheduler
 ====================
@@ -266,8 +267,11 @@ of each sector, bit i for slot i. Slot 0 is the slot being fired, and
 -------------
 
 A slot counter counts core cycles from the first cycle after the core reset.
-A tick occurs in the cycle in which the counter equals SLOT_LEN - 1 (values of
-SLOT_LEN below 4 act as 4), and the counter then restarts at 0. At a tick each
+A tick occurs in every cycle in which the counter is at or past SLOT_LEN - 1
+(values of SLOT_LEN below 4 act as 4), and the counter then restarts at 0.
+The scheduler registers SLOT_LEN next to itself, so the counter is compared
+with the register's value of the cycle before. A write to SLOT_LEN therefore
+reaches the tick two cycles after the access. At a tick each
 vector shifts down by one slot (bit i + 1 to bit i, bit 63 cleared), and no
 test or booking is made in that cycle.
 
