@@ -211,7 +211,12 @@ Address        Name              Access  Fields
 ------------------
 
 A start or stop command is pending until the next frame starts, and takes
-effect then. A later command for the same swath replaces a pending one. At a
+effect then. A later command for the same swath replaces a pending one, and a
+write that sets both the start and the stop bit of one swath counts as a
+stop. When the pending commands would leave no swath enabled, no frame starts,
+every snapshot is skipped and the commands stay pending, so SWATH_STATUS shows
+such a swath as enabled with a stop pending until a start of either swath lets
+a frame start. At a
 start the swath is enabled, its idle page becomes active, its NCO phase is set
 to 0 and its first frame writes the filter state plainly. At a stop the swath
 is disabled. A frame starts only with at least one swath enabled after the
