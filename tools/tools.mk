@@ -1,0 +1,53 @@
+# ------------------------------------------------------------------
+# tools.mk
+# Command lines of synthesis, layout and equivalence
+# ------------------------------------------------------------------
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# ------------------------------------------------------------------
+# Executables
+# ------------------------------------------------------------------
+
+GATESYN_EXE ?= $(shell command -v gatesyn)
+PNR_EXE     ?= $(shell command -v laypnr)
+EQCHECK_EXE ?= $(shell command -v eqcheck)
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+# The script reads DESIGN_NAME, RTL_FILES, SDC_FILE, SDC_DIR,
+# SYNTH_LIBS, SYNTH_LEFS, SYNTH_WIRE_RC, SYNTH_DIR and NUM_CORES
+# from the environment.
+GATESYN_TCL ?= $(TOOLS_DIR)/synth.tcl
+SYNTH_CMD    = $(GATESYN_EXE) $(GATESYN_TCL)
+
+# Reference for the equivalence check: the RTL as one flat module,
+# scan outputs taken off since the netlist drives them from the chains.
+SYNTH_REF_CMD = $(GATESYN_EXE) ref --top $(DESIGN_NAME) \
+                  $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+                  --remove-port scan_out --threads $(NUM_CORES) \
+                  -o $(1) $(RTL_FILES)
+
+# ------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------
+
+# The layout tool takes the stock flow's commands and scripts.
+PNR_CMD = $(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit
+
+# ------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------
+
+EQUIV_TEMPLATE ?= $(TOOLS_DIR)/eqcheck/job.yaml
+EQUIV_CMD       = $(EQCHECK_EXE) --config $(1)
+
+# ------------------------------------------------------------------
+# Versions
+# ------------------------------------------------------------------
+
+# Versions go into the input stamps, so a new tool reruns its steps.
+SYNTH_VERSION = $(shell $(GATESYN_EXE) --version 2>&1)
+PNR_VERSION   = $(shell $(PNR_EXE) -version 2>&1)
