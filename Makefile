@@ -1,0 +1,216 @@
+# ------------------------------------------------------------------
+# Makefile
+# Build of the Pushkar-TDB block from RTL to placement
+# ------------------------------------------------------------------
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+# ------------------------------------------------------------------
+# Design and folders
+# ------------------------------------------------------------------
+
+DESIGN_NAME := pushkar_tdb
+NUM_CORES   := 8
+
+ifeq ($(strip $(FLOW_HOME)),)
+  $(error FLOW_HOME must name the flow scripts' folder)
+endif
+ifeq ($(strip $(PDK_ROOT)),)
+  $(error PDK_ROOT must name the folder that holds ihp-sg13g2)
+endif
+
+BUILD_DIR   := $(CURDIR)/build/flow
+STAMP_DIR   := $(BUILD_DIR)/stamps
+LOG_DIR     := $(BUILD_DIR)/logs
+REPORT_DIR  := $(BUILD_DIR)/reports
+SYNTH_DIR   := $(BUILD_DIR)/synth
+RESULTS_DIR := $(BUILD_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_NAME)/base
+PLACED_DEF  := $(BUILD_DIR)/$(DESIGN_NAME)_placed.def
+PLACED_V    := $(BUILD_DIR)/$(DESIGN_NAME)_placed.v
+EQUIV_V     := $(BUILD_DIR)/$(DESIGN_NAME)_placed_no_scan_out.v
+
+# The file list comes from the design description.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+  RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+FUNC_SDC ?= $(CURDIR)/constraints/func.sdc
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS   := RM_IHPSG13_2P_512x32_c2_bm_bist \
+                RM_IHPSG13_1P_256x48_c2_bm_bist \
+                RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Slow corner, standard cells first since they set the units.
+SYNTH_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+SYNTH_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SYNTH_WIRE_RC := $(PLATFORM_DIR)/setRC.tcl
+
+export DESIGN_NAME NUM_CORES RTL_FILES SYNTH_LIBS SYNTH_LEFS SYNTH_WIRE_RC SYNTH_DIR
+
+# The constraints source the sign-off command's own SDC procedures.
+export SDC_DIR := /opt/signoff
+
+# Open tools for the picture and the floorplan check
+OPENROAD_EXE ?= $(shell command -v openroad)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk BUILD_DIR=$(BUILD_DIR) FUNC_SDC=$(FUNC_SDC)
+
+# ------------------------------------------------------------------
+# Input stamps
+# ------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only
+# when they change, so a stage reruns on new content, never on dates.
+define input_stamp
+$(STAMP_DIR)/$(1).inputs: FORCE $(3)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@echo "$(4)" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of $(1) changed"; fi
+endef
+
+SYNTH_INPUTS     := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(SYNTH_LEFS)
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(DESIGN_NAME).v $(FUNC_SDC) flow/config.mk tools/tools.mk \
+                    flow/floorplan.tcl flow/macro_place.tcl flow/channels.tcl flow/tracks.tcl flow/fastroute.tcl \
+                    flow/scan_replace.tcl flow/pdn.tcl
+PLACE_INPUTS     := $(RESULTS_DIR)/2_floorplan.odb $(FUNC_SDC) flow/config.mk tools/tools.mk flow/io.tcl \
+                    flow/scan_stitch.tcl
+CHECK_INPUTS     := $(RESULTS_DIR)/3_3_place_gp.odb $(FUNC_SDC) flow/place_check.tcl tools/tools.mk
+PICTURE_INPUTS   := $(PLACED_DEF) scripts/picture.tcl
+
+$(eval $(call input_stamp,synth,$(SYNTH_INPUTS),,$(SYNTH_VERSION)))
+$(eval $(call input_stamp,floorplan,$(FLOORPLAN_INPUTS),| $(SYNTH_DIR)/$(DESIGN_NAME).v,$(PNR_VERSION)))
+$(eval $(call input_stamp,place,$(PLACE_INPUTS),| $(RESULTS_DIR)/2_floorplan.odb,$(PNR_VERSION)))
+$(eval $(call input_stamp,place_check,$(CHECK_INPUTS),| $(RESULTS_DIR)/3_3_place_gp.odb,$(PNR_VERSION)))
+$(eval $(call input_stamp,picture,$(PICTURE_INPUTS),| $(PLACED_DEF),$(shell $(OPENROAD_EXE) -version 2>&1)))
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+$(SYNTH_DIR)/$(DESIGN_NAME).v: $(STAMP_DIR)/synth.inputs
+	@mkdir -p $(LOG_DIR)
+	@test -n "$(strip $(RTL_FILES))" || { echo "No RTL files found"; exit 1; }
+	@test -f $(FUNC_SDC) || { echo "No constraints at $(FUNC_SDC)"; exit 1; }
+	rm -rf $(SYNTH_DIR)
+	SDC_FILE=$(FUNC_SDC) $(SYNTH_CMD) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
+	$(call SYNTH_REF_CMD,$(SYNTH_DIR)/reference.v) > $(LOG_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/reference.log; exit 1; }
+	@cat $(SYNTH_DIR)/units.txt
+
+# ------------------------------------------------------------------
+# Floorplan, scan swap and power grid
+# ------------------------------------------------------------------
+
+.PHONY: floorplan
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+
+$(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.inputs
+	rm -f $(RESULTS_DIR)/1_* $(RESULTS_DIR)/2_*
+	$(ORFS) do-yosys do-1_synth do-floorplan
+
+# ------------------------------------------------------------------
+# Global placement and its checks
+# ------------------------------------------------------------------
+
+.PHONY: place
+place: $(REPORT_DIR)/place_check.pass
+
+$(RESULTS_DIR)/3_3_place_gp.odb: $(STAMP_DIR)/place.inputs
+	rm -f $(RESULTS_DIR)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Fails on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply, and writes the
+# placed timing at the slow corner.
+$(REPORT_DIR)/place_check.pass: $(STAMP_DIR)/place_check.inputs
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	rm -f $@
+	ODB_FILE=$(RESULTS_DIR)/3_3_place_gp.odb DEF_FILE=$(PLACED_DEF) FUNC_SDC=$(FUNC_SDC) REPORT_DIR=$(REPORT_DIR) \
+	  NETLIST_FILE=$(PLACED_V) EQUIV_NETLIST_FILE=$(EQUIV_V) \
+	  SLOW_LIB_FILES="$(SYNTH_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_CMD) flow/place_check.tcl > $(LOG_DIR)/place_check.log 2>&1 \
+	  || { cat $(REPORT_DIR)/place_check.txt; tail -20 $(LOG_DIR)/place_check.log; exit 1; }
+	@cat $(REPORT_DIR)/place_check.txt
+	touch $@
+
+$(PLACED_DEF) $(PLACED_V) $(EQUIV_V): $(REPORT_DIR)/place_check.pass
+
+# ------------------------------------------------------------------
+# Equivalence of the placed netlist and the RTL
+# ------------------------------------------------------------------
+
+# The reference is written with the netlist, from the same sources.
+# The checker refuses paths through links, so it runs in the real
+# folder behind build/, with its inputs one folder below.
+EQUIV_DIR = $(realpath $(BUILD_DIR))/equivalence
+comma    := ,
+empty    :=
+space    := $(empty) $(empty)
+
+.PHONY: equivalence
+equivalence: $(EQUIV_V)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(EQUIV_V) $(EQUIV_DIR)/in/placed.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIV_DIR)/in/
+	sed 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(SYNTH_LIBS))|' $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(call EQUIV_CMD,job.yaml) > $(LOG_DIR)/equivalence.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/equivalence.log; exit 1; }
+	@tail -5 $(LOG_DIR)/equivalence.log
+
+# ------------------------------------------------------------------
+# Floorplan and scan targets
+# ------------------------------------------------------------------
+
+CHECK_LEFS   := $(SYNTH_LEFS) $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+CHECK_RUN     = CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/config.mk \
+                $(OPENROAD_EXE) -no_splash -exit scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan
+check-floorplan: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) CHECK_REPORT=$(REPORT_DIR)/check_floorplan.txt $(CHECK_RUN) \
+	  > $(LOG_DIR)/check_floorplan.log 2>&1 || { cat $(REPORT_DIR)/check_floorplan.txt; exit 1; }
+	@cat $(REPORT_DIR)/check_floorplan.txt
+
+# The case moves a bank, a pin and a flop out of line, and the check
+# must fail on each of them.
+.PHONY: check-floorplan-catches
+check-floorplan-catches: $(PLACED_DEF)
+	@if CHECK_DEF=$(PLACED_DEF) CHECK_EDITS=tests/cases/bad_floorplan.tcl \
+	    CHECK_REPORT=$(REPORT_DIR)/check_floorplan_bad.txt $(CHECK_RUN) > $(LOG_DIR)/check_floorplan_bad.log 2>&1; then \
+	  echo "The floorplan check passed a layout with a turned bank, a stray pin and a plain flop"; exit 1; \
+	fi
+	@grep FAIL $(REPORT_DIR)/check_floorplan_bad.txt
+	@for item in "macro u_bank_2.u_sram" "pins beam_" "scan flops"; do \
+	  grep -q "^FAIL  $$item" $(REPORT_DIR)/check_floorplan_bad.txt \
+	    || { echo "The floorplan check missed: $$item"; exit 1; }; \
+	done
+	@echo "The floorplan check caught the bad case."
+
+# ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+
+.PHONY: picture
+picture: $(BUILD_DIR)/$(DESIGN_NAME)_placed.png
+
+$(BUILD_DIR)/$(DESIGN_NAME)_placed.png: $(STAMP_DIR)/picture.inputs
+	PICTURE_LEFS="$(CHECK_LEFS)" PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_EXE) -no_splash -exit scripts/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,207 @@
+# ------------------------------------------------------------------
+# scan_stitch.tcl
+# Scan chains stitched by placed location, one domain each
+# ------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# Chains by clock domain. Each chain stays inside one domain, so no
+# chain needs a lockup latch.
+set chain_clocks {
+  0 core_clk
+  1 core_clk
+  2 core_clk
+  3 core_clk
+  4 core_clk
+  5 core_clk
+  6 rx_clk
+  7 ring_clk
+}
+
+# ------------------------------------------------------------------
+# Flops by clock
+# ------------------------------------------------------------------
+
+set flop_count 0
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    incr flop_count
+  }
+}
+
+set assigned 0
+foreach clock [lsort -unique [dict values $chain_clocks]] {
+  set flops($clock) {}
+  foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+      lappend flops($clock) [list $inst $cell]
+      incr assigned
+    }
+  }
+}
+if { $assigned != $flop_count } {
+  utl::error FLW 930 "$assigned of $flop_count scan flops belong to one of the chain clocks."
+}
+
+# ------------------------------------------------------------------
+# Order by place
+# ------------------------------------------------------------------
+
+# Flops sorted by one coordinate of their place, 0 for x and 1 for y
+proc by_place { members axis } {
+  set keyed {}
+  foreach member $members {
+    lappend keyed [list [lindex [[lindex $member 0] getLocation] $axis] $member]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
+# A chain runs east along the lower half of its band and back west
+# along the upper half, so both of its ends lie at the west end of the
+# strip beside the scan pins.
+proc loop_order { members } {
+  set rising [by_place $members 1]
+  set half   [expr { [llength $rising] / 2 }]
+  set out    [by_place [lrange $rising 0 [expr { $half - 1 }]] 0]
+  set back   [lreverse [by_place [lrange $rising $half end] 0]]
+  return [concat $out $back]
+}
+
+# A chain may not end on a synchronizer's first stage. Such a flop
+# loads from a register of another clock, or, in a reset synchronizer,
+# loads a constant; ports count as synchronous to the flop's clock.
+proc may_end_chain { member clock } {
+  set cell [lindex $member 1]
+  foreach pin [get_pins -of_objects $cell] {
+    if { [get_property $pin lib_pin_name] eq "D" } {
+      set data $pin
+    }
+  }
+  set starts [get_fanin -to $data -startpoints_only -flat]
+  if { [llength $starts] == 0 } {
+    return 0
+  }
+  foreach start $starts {
+    if { [get_property $start is_port] } {
+      continue
+    }
+    set clocks [get_property $start clocks]
+    if { [llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set chains [dict create]
+foreach clock [lsort -unique [dict values $chain_clocks]] {
+  set indexes {}
+  dict for { index chain_clock } $chain_clocks {
+    if { $chain_clock eq $clock } {
+      lappend indexes $index
+    }
+  }
+
+  # The domain's flops are cut into as many bands up the strip as it
+  # has chains, with equal counts.
+  set members [by_place $flops($clock) 1]
+  set total   [llength $members]
+  set bands   [llength $indexes]
+  set first   0
+  foreach index $indexes {
+    set band  [expr { [lsearch -exact $indexes $index] + 1 }]
+    set last  [expr { ($total * $band) / $bands - 1 }]
+    set chain [loop_order [lrange $members $first $last]]
+    set first [expr { $last + 1 }]
+
+    for { set tail [expr { [llength $chain] - 1 }] } { $tail >= 0 } { incr tail -1 } {
+      if { [may_end_chain [lindex $chain $tail] $clock] } {
+        break
+      }
+    }
+    if { $tail < 0 } {
+      utl::error FLW 931 "Chain $index has no flop that may end it."
+    }
+    set end   [lindex $chain $tail]
+    set chain [concat [lreplace $chain $tail $tail] [list $end]]
+    dict set chains $index $chain
+  }
+}
+
+# ------------------------------------------------------------------
+# Stitching
+# ------------------------------------------------------------------
+
+proc port_net { name } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if { $bterm eq "NULL" } {
+    utl::error FLW 932 "The block has no port $name."
+  }
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net { inst } {
+  set iterm [$inst findITerm Q]
+  set net   [$iterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set buffer_master [$db findMaster sg13g2_buf_1]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report [format "%-6s %-9s %6s  %s" chain clock flops "last flop"]
+
+dict for { index chain } $chains {
+  set previous [port_net "scan_in\[$index\]"]
+  foreach member $chain {
+    set inst [lindex $member 0]
+    [$inst findITerm SCD] connect $previous
+    set previous [output_net $inst]
+  }
+
+  # The RTL ties the scan output low. The tie cell gives way to a
+  # buffer from the chain's last flop, placed beside it.
+  set out_net [port_net "scan_out\[$index\]"]
+  foreach iterm [$out_net getITerms] {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    if { [string match sg13g2_tie* [[$driver getMaster] getName]] } {
+      set used 0
+      foreach other [$driver getITerms] {
+        if { [$other getNet] ne "NULL" && [$other getSigType] eq "SIGNAL" } {
+          set used 1
+        }
+      }
+      if { !$used } {
+        odb::dbInst_destroy $driver
+      }
+    }
+  }
+  set last   [lindex $chain end 0]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $out_net
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+
+  puts $report [format "%-6s %-9s %6d  %s" $index [dict get $chain_clocks $index] [llength $chain] \
+                  [string map {\\ {}} [$last getName]]]
+}
+close $report
+global_connect
+puts "Scan: [dict size $chains] chains stitched over $flop_count flops."

@@ -1,0 +1,404 @@
+# ------------------------------------------------------------------
+# check_floorplan.tcl
+# Placed block held to its floorplan and scan targets
+# ------------------------------------------------------------------
+
+# Floorplan targets
+set target_utilization 0.52
+set utilization_slack  0.02
+set target_aspect      4.0
+set aspect_slack       0.02
+set signal_layers      {Metal2 Metal3 Metal4 Metal5}
+set chain_count        8
+
+# ------------------------------------------------------------------
+# Layout and settings
+# ------------------------------------------------------------------
+
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+# Settings are read from the flow's configuration as written.
+set settings [dict create]
+set config [open $::env(CHECK_CONFIG)]
+foreach line [split [read $config] \n] {
+  if { [regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
+    dict set settings $name $value
+  }
+}
+close $config
+
+# A case under tests/cases may change the layout before the checks.
+if { [info exists ::env(CHECK_EDITS)] && $::env(CHECK_EDITS) ne "" } {
+  source $::env(CHECK_EDITS)
+}
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set results {}
+
+proc record { name passed detail } {
+  lappend ::results [list $name [expr { $passed ? "PASS" : "FAIL" }] $detail]
+}
+
+proc microns { value } {
+  return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
+# ------------------------------------------------------------------
+# Core size and utilization
+# ------------------------------------------------------------------
+
+set core_width  [microns [$core dx]]
+set core_height [microns [$core dy]]
+set aspect      [expr { $core_width / $core_height }]
+record "core aspect" [expr { abs($aspect - $target_aspect) <= $aspect_slack * $target_aspect }] \
+  [format "%.2f x %.2f um, %.3f to 1" $core_width $core_height $aspect]
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
+  if { [$master getType] eq "BLOCK" } {
+    set macro_area [expr { $macro_area + $area }]
+  } elseif { ![$master isFiller] && [$master getType] ni { CORE_WELLTAP CORE_SPACER } } {
+    set cell_area [expr { $cell_area + $area }]
+  }
+}
+set utilization [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
+record "utilization" [expr { abs($utilization - $target_utilization) <= $utilization_slack }] \
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2)" [expr { 100 * $utilization }] $cell_area $macro_area]
+
+set configured [dict get $settings CORE_TARGET_UTILIZATION]
+record "utilization setting" [expr { abs($configured - $target_utilization) < 1e-6 }] "CORE_TARGET_UTILIZATION = $configured"
+set configured [dict get $settings CORE_TARGET_ASPECT]
+record "aspect setting" [expr { abs($configured - $target_aspect) < 1e-6 }] "CORE_TARGET_ASPECT = $configured"
+
+# ------------------------------------------------------------------
+# Macro rows, orientation and halos
+# ------------------------------------------------------------------
+
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "BLOCK" } {
+    dict set macros [$inst getName] $inst
+  }
+}
+
+# The side of the macro that holds its signal pins, after orientation
+proc pin_side { inst } {
+  set box  [$inst getBBox]
+  set low  0
+  set high 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    if { $y - [$box yMin] < [$box yMax] - $y } { incr low } else { incr high }
+  }
+  if { $high == 0 && $low > 0 } { return south }
+  if { $low == 0 && $high > 0 } { return north }
+  return mixed
+}
+
+set south_row {u_bank_0.u_sram u_bank_1.u_sram u_bank_2.u_sram u_bank_3.u_sram}
+set north_row {u_table_a.u_sram u_table_b.u_sram u_filter.u_state.u_sram u_beam_out.u_fifo.u_sram}
+set grid [[ord::get_db_tech] getManufacturingGrid]
+lassign [dict get $settings MACRO_PLACE_HALO] halo_x halo_y
+
+foreach { row edge facing } [list $south_row south north $north_row north south] {
+  foreach path $row {
+    if { ![dict exists $macros $path] } {
+      record "macro $path" 0 "not found"
+      continue
+    }
+    set inst [dict get $macros $path]
+    set box  [$inst getBBox]
+    set flush [expr { $edge eq "south" ? [$box yMin] == [$core yMin] : [$box yMax] == [$core yMax] }]
+    set side  [pin_side $inst]
+    set on_grid [expr { [$box xMin] % $grid == 0 && [$box yMin] % $grid == 0 }]
+    record "macro $path" [expr { $flush && $side eq $facing && $on_grid }] \
+      "[$inst getOrient], pins face $side, [expr { $flush ? "flush with" : "off" }] the $edge core edge[expr { $on_grid ? "" : ", off grid" }]"
+
+    set halo [$inst getHalo]
+    if { $halo eq "NULL" } {
+      record "halo $path" 0 "none"
+    } else {
+      set wide [expr { [microns [$halo xMin]] >= $halo_x && [microns [$halo xMax]] >= $halo_x &&
+                       [microns [$halo yMin]] >= $halo_y && [microns [$halo yMax]] >= $halo_y }]
+      record "halo $path" $wide [format "%.1f %.1f %.1f %.1f um" [microns [$halo xMin]] [microns [$halo yMin]] \
+                                   [microns [$halo xMax]] [microns [$halo yMax]]]
+    }
+  }
+}
+
+# The banks stand west to east in order, as do the tables before the
+# FIFO, with the middle channel on the centre line.
+set order_ok 1
+set previous ""
+foreach path $south_row {
+  if { ![dict exists $macros $path] } { set order_ok 0; continue }
+  set x [[[dict get $macros $path] getBBox] xMin]
+  if { $previous ne "" && $x <= $previous } { set order_ok 0 }
+  set previous $x
+}
+set middle [expr { ([$core xMin] + [$core xMax]) / 2 }]
+if { [dict exists $macros u_bank_1.u_sram] && [dict exists $macros u_bank_2.u_sram] } {
+  set channel_west [[[dict get $macros u_bank_1.u_sram] getBBox] xMax]
+  set channel_east [[[dict get $macros u_bank_2.u_sram] getBBox] xMin]
+  if { $middle < $channel_west || $middle > $channel_east } { set order_ok 0 }
+}
+record "bank order" $order_ok "banks 0 to 3 west to east, middle channel on the centre line"
+
+# Rows keep clear of each macro and its halo.
+set row_overlaps 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  dict for { path inst } $macros {
+    set box  [$inst getBBox]
+    set halo [$inst getHalo]
+    set grow [expr { $halo eq "NULL" ? 0 : 1 }]
+    set x0 [expr { [$box xMin] - ($grow ? [$halo xMin] : 0) }]
+    set y0 [expr { [$box yMin] - ($grow ? [$halo yMin] : 0) }]
+    set x1 [expr { [$box xMax] + ($grow ? [$halo xMax] : 0) }]
+    set y1 [expr { [$box yMax] + ($grow ? [$halo yMax] : 0) }]
+    if { [$row_box xMin] < $x1 && $x0 < [$row_box xMax] && [$row_box yMin] < $y1 && $y0 < [$row_box yMax] } {
+      incr row_overlaps
+    }
+  }
+}
+record "keep-outs" [expr { $row_overlaps == 0 }] "$row_overlaps rows reach into a macro or its halo"
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+proc pin_edge { bterm } {
+  set die [[ord::get_db_block] getDieArea]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      set distances [list \
+        [expr { $x - [$die xMin] }] west [expr { [$die xMax] - $x }] east \
+        [expr { $y - [$die yMin] }] south [expr { [$die yMax] - $y }] north]
+      set nearest [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+      return [list $nearest $x $y [[$box getTechLayer] getName]]
+    }
+  }
+  return {unplaced 0 0 none}
+}
+
+set pin_rules {
+  {core_clk core_rst_n rx_clk rx_rst_n stave_*} south middle
+  {beam_*}                                      north east_of_middle
+  {ping_* sector_*}                             east  any
+  {ring_* scan_*}                               west  any
+}
+set die_middle [expr { ([$die xMin] + [$die xMax]) / 2 }]
+foreach { patterns edge where } $pin_rules {
+  set count 0
+  set wrong {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set matched 0
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } { set matched 1 }
+    }
+    if { !$matched || [$bterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    incr count
+    lassign [pin_edge $bterm] side x y layer
+    set good [expr { $side eq $edge && $layer in $signal_layers }]
+    if { $where eq "middle" && [info exists channel_west] } {
+      set good [expr { $good && $x > $channel_west && $x < $channel_east }]
+    } elseif { $where eq "east_of_middle" } {
+      set good [expr { $good && $x > $die_middle }]
+    }
+    if { !$good } {
+      lappend wrong "$name ($side, $layer)"
+    }
+  }
+  record "pins $patterns" [expr { $count > 0 && [llength $wrong] == 0 }] \
+    "$count pins, [llength $wrong] off $edge [string map {_ { }} $where][expr { [llength $wrong] ? ": [lrange $wrong 0 4]" : "" }]"
+}
+
+if { [dict exists $macros u_beam_out.u_fifo.u_sram] } {
+  set beam_x {}
+  foreach bterm [$block getBTerms] {
+    if { [string match beam_* [$bterm getName]] } {
+      lappend beam_x [lindex [pin_edge $bterm] 1]
+    }
+  }
+  set beam_middle [expr { ([tcl::mathfunc::min {*}$beam_x] + [tcl::mathfunc::max {*}$beam_x]) / 2 }]
+  set nearest ""
+  set best    ""
+  foreach path $north_row {
+    if { ![dict exists $macros $path] } { continue }
+    set box [[dict get $macros $path] getBBox]
+    set distance [expr { $beam_middle < [$box xMin] ? [$box xMin] - $beam_middle :
+                         ($beam_middle > [$box xMax] ? $beam_middle - [$box xMax] : 0) }]
+    if { $best eq "" || $distance < $best } {
+      set best    $distance
+      set nearest $path
+    }
+  }
+  record "beam FIFO beside beam pins" [expr { $nearest eq "u_beam_out.u_fifo.u_sram" }] "nearest north macro: $nearest"
+}
+
+# ------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------
+
+set low  [dict get $settings MIN_ROUTING_LAYER]
+set high [dict get $settings MAX_ROUTING_LAYER]
+record "routing layer settings" [expr { $low eq "Metal2" && $high eq "Metal5" }] "$low to $high"
+
+set stray 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni { SIGNAL CLOCK } } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    if { ![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers } {
+      incr stray
+    }
+  }
+}
+record "signal wires" [expr { $stray == 0 }] "$stray wire shapes outside Metal2 to Metal5"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match sg13g2_sdf* $master] } {
+    lappend scan_flops $inst
+  } elseif { [regexp {^sg13g2_(df|dl[hl]r?q?_)} $master] } {
+    lappend plain [$inst getName]
+  }
+}
+record "scan flops" [expr { [llength $plain] == 0 && [llength $scan_flops] > 0 }] \
+  "[llength $scan_flops] scan flops, [llength $plain] plain[expr { [llength $plain] ? ": [lrange $plain 0 4]" : "" }]"
+
+# The port that reaches a pin through buffers, inverters and clock
+# gates
+proc driving_port { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $net ne "NULL" && $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } { set driver $candidate }
+    }
+    if { $driver eq "" } {
+      return none
+    }
+    set inst  [$driver getInst]
+    set input [$inst findITerm A]
+    if { $input eq "NULL" } { set input [$inst findITerm CLK] }
+    if { $input eq "NULL" } { return none }
+    set net [$input getNet]
+  }
+  return none
+}
+
+set unenabled 0
+foreach inst $scan_flops {
+  if { [driving_port [$inst findITerm SCE]] ne "scan_en" } {
+    incr unenabled
+  }
+}
+record "scan enable" [expr { $unenabled == 0 }] "$unenabled scan flops not fed from scan_en"
+
+set stitched 0
+set chain_faults {}
+for { set index 0 } { $index < $chain_count } { incr index } {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set net  [expr { $port eq "NULL" ? "NULL" : [$port getNet] }]
+  set length 0
+  set clocks {}
+  set last ""
+  while { $net ne "NULL" } {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getName] eq "SCD" } { set next [$iterm getInst] }
+    }
+    if { $next eq "" } {
+      break
+    }
+    incr length
+    lappend clocks [driving_port [$next findITerm CLK]]
+    set last $next
+    set net [[$next findITerm Q] getNet]
+  }
+  set clocks [lsort -unique $clocks]
+  set out [$block findBTerm "scan_out\[$index\]"]
+  set reaches_out 0
+  if { $net ne "NULL" && $out ne "NULL" } {
+    foreach iterm [$net getITerms] {
+      set reader [$iterm getInst]
+      if { [$iterm isInputSignal] && [$reader findITerm X] ne "NULL" && [[$reader findITerm X] getNet] eq [$out getNet] } {
+        set reaches_out 1
+      }
+    }
+    if { [$out getNet] eq $net } { set reaches_out 1 }
+  }
+  if { $length == 0 || [llength $clocks] != 1 || !$reaches_out } {
+    lappend chain_faults "chain $index: $length flops, clocks $clocks, [expr { $reaches_out ? "" : "not " }]to scan_out"
+  }
+
+  # A chain may not end where a flop loads straight from another clock
+  # domain or from a constant, as a synchronizer's first stage does.
+  if { $last ne "" } {
+    set data [[$last findITerm D] getNet]
+    foreach iterm [expr { $data eq "NULL" ? {} : [$data getITerms] }] {
+      if { ![$iterm isOutputSignal] } { continue }
+      set driver [$iterm getInst]
+      set kind [[$driver getMaster] getName]
+      if { [string match sg13g2_tie* $kind] ||
+           ([string match sg13g2_sdf* $kind] && [driving_port [$driver findITerm CLK]] ne [lindex $clocks 0]) } {
+        lappend chain_faults "chain $index ends on a synchronizer's first stage"
+      }
+    }
+  }
+  incr stitched $length
+}
+record "scan chains" [expr { [llength $chain_faults] == 0 && $stitched == [llength $scan_flops] }] \
+  "$stitched of [llength $scan_flops] flops on $chain_count chains[expr { [llength $chain_faults] ? ": [lrange $chain_faults 0 3]" : "" }]"
+
+# ------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------
+
+set failed 0
+set report [open $::env(CHECK_REPORT) w]
+foreach result $results {
+  lassign $result name verdict detail
+  set line [format "%-4s  %-36s %s" $verdict $name $detail]
+  puts $line
+  puts $report $line
+  if { $verdict eq "FAIL" } { incr failed }
+}
+puts $report "[llength $results] checks, $failed failed"
+close $report
+puts "[llength $results] checks, $failed failed"
+if { $failed > 0 } {
+  exit 1
+}
