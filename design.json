@@ -27,21 +27,84 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "rx_clk", "period_ns": 78.125, "target_ns": 78.125},
-    {"port": "ring_clk", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 78.125,
+      "target_ns": 78.125
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "pushkar_tdb_tb",
+    "files": [
+      "tb/pushkar_tdb_model.sv",
+      "tb/pushkar_tdb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=scheduler",
+      "+test=resets",
+      "+test=rx_resets",
+      "+test=ring_resets",
+      "+test=backpressure",
+      "+test=swaths",
+      "+test=ring",
+      "+test=scheduler +seed=2",
+      "+test=backpressure +seed=3"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/pushkar_tdb_model.sv",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A Real-Time Hardware-Based Scheduler For Next-Generation Optical Burst Switches"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Real-Time Hardware-Based Scheduler For Next-Generation Optical Burst Switches"
+    ]
+  }
 }

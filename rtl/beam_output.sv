@@ -255,7 +255,8 @@ module beam_output (
 
   logic [32:0] prefetch_head;
 
-  assign prefetch_head = prefetch[prefetch_read_slot];
+  // Slot 3 never holds a word; it reads slot 0 so the select stays defined
+  assign prefetch_head = (prefetch_read_slot == 2'd2) ? prefetch[2] : (prefetch_read_slot == 2'd1) ? prefetch[1] : prefetch[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -108,14 +108,14 @@ module crossbar #(
   // --------------------------------------------------------------------------
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_check
-    bank_shared : assert property (@(posedge clk) disable iff (!rst_n)
+    bank_shared : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (request[bank] & (request[bank] - 1'b1)) == '0)
       else $error("two lanes read bank %0d in one cycle", bank);
   end
 
   // Lane L reads stave (c - L) mod 64, so neighbouring lanes read neighbouring banks
   for (genvar lane = 1; lane < LANES; lane++) begin : g_rotation_check
-    bank_rotation : assert property (@(posedge clk) disable iff (!rst_n)
+    bank_rotation : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(lane_read_valid[lane] && lane_read_valid[lane - 1]) || (lane_read_bank[lane - 1] == lane_read_bank[lane] + 2'd1))
       else $error("lane %0d does not read the bank after lane %0d", lane - 1, lane);
   end

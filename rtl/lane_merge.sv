@@ -64,7 +64,7 @@ module lane_merge #(
     end
   end
 
-  single_sum : assert property (@(posedge clk) disable iff (!rst_n)
+  single_sum : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (lane_sum_valid & (lane_sum_valid - 1'b1)) == '0)
     else $error("two lanes offered a beam sum in one cycle");
 

@@ -297,7 +297,7 @@ module lane_sequencer #(
   // --------------------------------------------------------------------------
 
   for (genvar lane = 1; lane < LANES; lane++) begin : g_lockstep
-    lockstep : assert property (@(posedge clk) disable iff (!rst_n)
+    lockstep : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(lane_valid[lane] && lane_valid[lane - 1]) || (lane_stave[lane - 1] == lane_stave[lane] + 6'd1))
       else $error("lane %0d out of step with lane %0d", lane, lane - 1);
   end

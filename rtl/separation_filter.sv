@@ -138,7 +138,8 @@ module separation_filter (
 
   assign arrival_shift = sum_swath ? lp_shift_b : lp_shift_a;
   assign core_start    = (queue_count != 2'd0) & (stage_valid[2:0] == 3'b000);
-  assign queue_head    = queue_entry[queue_read_slot];
+  // Slot 3 never holds an entry; it reads slot 0 so the select stays defined
+  assign queue_head    = (queue_read_slot == 2'd2) ? queue_entry[2] : (queue_read_slot == 2'd1) ? queue_entry[1] : queue_entry[0];
 
   for (genvar slot = 0; slot < 3; slot++) begin : g_queue
     logic        entry_clk;
