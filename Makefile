@@ -214,3 +214,95 @@ $(BUILD_DIR)/$(DESIGN_NAME)_placed.png: $(STAMP_DIR)/picture.inputs
 
 .PHONY: FORCE
 FORCE:
+
+# ------------------------------------------------------------------
+# Own simulations
+# ------------------------------------------------------------------
+
+# The kit's SRAM models and an own model of the clock gate cell stand
+# in for the macros and the kit cell in these runs.
+SIM_MODELS := tb/models/sg13g2_slgcp_1.v \
+              $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/verilog/$(cell).v) \
+              $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_TOP   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+SIM_DIR     := $(CURDIR)/build/sim
+
+# Four-state run: no control output may be unknown once a reset has
+# acted, which the bench checks in every cycle.
+.PHONY: four-state
+four-state:
+	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
+	@mkdir -p $(SIM_DIR)
+	cd $(SIM_DIR) && $(call SIM_FOUR_STATE_CMD,$(BENCH_TOP),$(addprefix $(CURDIR)/,$(RTL_FILES) $(BENCH_FILES)) \
+	  $(abspath $(SIM_MODELS)) +test=resets +period_ns=8.51) > $(SIM_DIR)/four_state.log 2>&1 \
+	  || { tail -20 $(SIM_DIR)/four_state.log; exit 1; }
+	@tail -1 $(SIM_DIR)/four_state.log | grep -qx "BENCH PASS" || { tail -5 $(SIM_DIR)/four_state.log; exit 1; }
+	@echo "Four-state run passed: $(SIM_DIR)/four_state.log"
+
+# Review finding O1 at LANES = 3 and 4: the same bench against a copy of
+# the RTL whose top has that default, so no parameter is overridden.
+LANES_CHECK := 3 4
+.PHONY: lanes-check
+lanes-check:
+	@set -e; for lanes in $(LANES_CHECK); do \
+	  dir=$(SIM_DIR)/lanes_$$lanes; rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  cp $(RTL_FILES) $$dir/rtl/; \
+	  sed -i 's/parameter int LANES = [0-9]/parameter int LANES = '$$lanes'/' $$dir/rtl/pushkar_tdb.sv; \
+	  grep -q "parameter int LANES = $$lanes" $$dir/rtl/pushkar_tdb.sv || { echo "LANES default not found"; exit 1; }; \
+	  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
+	    --top-module $(BENCH_TOP) -Mdir $$dir/obj $(addprefix $$dir/,$(RTL_FILES)) $(BENCH_FILES) $(SIM_MODELS) \
+	    > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	  for test in workload swaths; do \
+	    $$dir/obj/V$(BENCH_TOP) +test=$$test +lanes=$$lanes +period_ns=8.51 > $$dir/$$test.log 2>&1 || true; \
+	    tail -1 $$dir/$$test.log | grep -qx "BENCH PASS" || { echo "LANES $$lanes, $$test failed"; tail -5 $$dir/$$test.log; exit 1; }; \
+	    echo "LANES $$lanes, $$test: BENCH PASS"; \
+	  done; \
+	done
+
+# ------------------------------------------------------------------
+# Sign-off checks of the continuous integration
+# ------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/pushkar_tdb.toml
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
+.PHONY: function
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j 8 --out build/signoff/function
+
+# Constraints and placement rules on the placed layout
+.PHONY: early
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# The test command of the README
+.PHONY: ci
+ci:
+	$(MAKE) function
+	$(MAKE) place
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-catches
+	$(MAKE) four-state
+	$(MAKE) power-sources
+
+# ------------------------------------------------------------------
+# Supply sources of the sign-off configuration
+# ------------------------------------------------------------------
+
+# The committed list is generated from the placed layout; this target
+# writes it again and fails when the committed copy differs.
+.PHONY: power-sources
+power-sources: $(PLACED_DEF)
+	tclsh scripts/power_sources.tcl $(PLACED_DEF) $(BUILD_DIR)/pushkar_tdb.sources.toml
+	@sed 1,6d $(BUILD_DIR)/pushkar_tdb.sources.toml > $(BUILD_DIR)/sources.new
+	@sed 1,6d signoff/pushkar_tdb.sources.toml > $(BUILD_DIR)/sources.old
+	@cmp -s $(BUILD_DIR)/sources.new $(BUILD_DIR)/sources.old \
+	  || { echo "signoff/pushkar_tdb.sources.toml is out of date: make power-sources-update"; exit 1; }
+
+.PHONY: power-sources-update
+power-sources-update: $(PLACED_DEF)
+	tclsh scripts/power_sources.tcl $(PLACED_DEF) signoff/pushkar_tdb.sources.toml

@@ -445,3 +445,80 @@ the frame's last beam word, with ``beam_ready`` held high. This interval
 contains the specified one, from the frame's first bank read to its last beam
 written into the FIFO, and adds the synchronizer and output latencies, so it
 is an upper bound of it. The limit is 4,230 cycles, 90% of the sample period.
+
+10 Size
+=======
+
+LANES was set at the first synthesis to the value whose synthesized cell
+count, plus about 3,200 cells that placement adds (tie cells for the SRAMs'
+unused inputs, about 600 clock buffers under the fanout limit of 8 and about
+800 crossbar repeaters), comes nearest the planned 32,000 placed cells. The
+counts were 41,215 cells at LANES 4 and 30,411 at LANES 2, which gives about
+44,400, 39,000 and 33,600 placed cells at LANES 4, 3 and 2. LANES is
+therefore 2. The record of the two runs gives the counts by unit.
+
+The sign-off ceiling is 64,000 cells, and the synthesized netlist may hold
+1.5 times that.
+
+11 Floorplan
+============
+
+The core is a strip of about 4:1 at 52% starting utilization, counted as
+cells and macros over the core. The macros take 0.911 mm2 and the cells about
+0.56 mm2 after the scan swap, so the core is about 3,320 um by 830 um.
+
+The SRAMs are given in the following table.
+
+=================================  ======================  =====  ======================================
+Macro                              Size (um)               Count  Place
+=================================  ======================  =====  ======================================
+RM_IHPSG13_2P_512x32 (stave        685.5 x 219.8           4      south row, mirrored so that the pins
+banks)                                                            face north, banks 0 to 3 west to east
+RM_IHPSG13_1P_256x48 (tables A     596.5 x 118.8           3      north row, pins facing south
+and B, filter state)
+RM_IHPSG13_2P_256x32 (beam FIFO)   702.8 x 137.0           1      north row, just east of the middle,
+                                                                  nearest the beam pins
+=================================  ======================  =====  ======================================
+
+Every SRAM has its signal pins on one long edge, so both rows face the band
+between them, where the lanes and the crossbar sit. The banks stand flush with
+the south core edge with channels of about 60 um between them, and the stave
+and clock pins enter through the middle channel. Each SRAM has a halo of 8 um.
+The bank-side address registers and the capture registers are placed by the
+bank pins. The ring node sits at the west end and the scheduler at the east
+end, each next to its pins.
+
+The pins are placed by interface as given in the following table.
+
+=============================================  ==============================
+Pins                                           Edge
+=============================================  ==============================
+core_clk, core_rst_n, rx_clk, rx_rst_n, stave  south, middle
+beam                                           north, east of the middle
+ping, sector_fire                              east
+ring, scan                                     west
+=============================================  ==============================
+
+Signals route on Metal2 to Metal5. The grid has Metal1 rails under the cell
+rows and TopMetal1 straps of 2.2 um at a pitch of 75.6 um, which are the
+block's supply pins. Over each SRAM, Metal5 straps of 2 um at a pitch of
+20 um cross the macro's VDD!, VDDARRAY! and VSS! pins on Metal4 and join the
+TopMetal1 straps. TopMetal2 is the chip's. Its straps are taken to run east to
+west at a 75.6 um pitch and to feed the TopMetal1 straps where they cross,
+which the sign-off configuration lists as the supply sources. The static IR
+drop limit is 3% per rail.
+
+12 Clock Trees
+==============
+
+The core tree is built for a mean insertion delay of 2.7 ns at the
+registers that have no scheduled offset, with a skew of at most 0.6 ns at the
+slow corner on the extracted layout. The only candidate offset groups are the
+four bank read clocks (the B_CLK pins of the stave banks), which may be pulled
+early to give the 6.6 ns slow-corner read room. A group is added only for
+paths that fail without it, since each early clock adds hold paths at the
+fast corner. At placement the bank reads have +0.7 ns with ideal clocks, so
+no group is scheduled yet. The rx and ring trees are built to the core tree's
+insertion delay, so that hold repair between domains stays small in the shift
+mode. The skew schedule, with each group's reason, scheduled arrival and
+routed arrival, is a hand-off view.

@@ -3,7 +3,7 @@
 # Supply feed points, written by scripts/power_sources.tcl
 # ------------------------------------------------------------------
 
-# Generated from 2_floorplan.odb.def with straps every 75.6 um from 13.6 um (VSS VDD).
+# Generated from pushkar_tdb_placed.def with straps every 75.6 um from 13.6 um (VSS VDD).
 [power]
 sources.VSS = [
     ["TopMetal1",    21.280,   13.600],
@@ -17,7 +17,6 @@ sources.VSS = [
     ["TopMetal1",    21.280,  618.400],
     ["TopMetal1",    21.280,  694.000],
     ["TopMetal1",    21.280,  769.600],
-    ["TopMetal1",    21.280,  845.200],
     ["TopMetal1",    96.880,   13.600],
     ["TopMetal1",    96.880,   89.200],
     ["TopMetal1",    96.880,  164.800],
@@ -29,7 +28,6 @@ sources.VSS = [
     ["TopMetal1",    96.880,  618.400],
     ["TopMetal1",    96.880,  694.000],
     ["TopMetal1",    96.880,  769.600],
-    ["TopMetal1",    96.880,  845.200],
     ["TopMetal1",   172.480,   13.600],
     ["TopMetal1",   172.480,   89.200],
     ["TopMetal1",   172.480,  164.800],
@@ -41,7 +39,6 @@ sources.VSS = [
     ["TopMetal1",   172.480,  618.400],
     ["TopMetal1",   172.480,  694.000],
     ["TopMetal1",   172.480,  769.600],
-    ["TopMetal1",   172.480,  845.200],
     ["TopMetal1",   248.080,   13.600],
     ["TopMetal1",   248.080,   89.200],
     ["TopMetal1",   248.080,  164.800],
@@ -53,7 +50,6 @@ sources.VSS = [
     ["TopMetal1",   248.080,  618.400],
     ["TopMetal1",   248.080,  694.000],
     ["TopMetal1",   248.080,  769.600],
-    ["TopMetal1",   248.080,  845.200],
     ["TopMetal1",   323.680,   13.600],
     ["TopMetal1",   323.680,   89.200],
     ["TopMetal1",   323.680,  164.800],
@@ -65,7 +61,6 @@ sources.VSS = [
     ["TopMetal1",   323.680,  618.400],
     ["TopMetal1",   323.680,  694.000],
     ["TopMetal1",   323.680,  769.600],
-    ["TopMetal1",   323.680,  845.200],
     ["TopMetal1",   399.280,   13.600],
     ["TopMetal1",   399.280,   89.200],
     ["TopMetal1",   399.280,  164.800],
@@ -77,7 +72,6 @@ sources.VSS = [
     ["TopMetal1",   399.280,  618.400],
     ["TopMetal1",   399.280,  694.000],
     ["TopMetal1",   399.280,  769.600],
-    ["TopMetal1",   399.280,  845.200],
     ["TopMetal1",   474.880,   13.600],
     ["TopMetal1",   474.880,   89.200],
     ["TopMetal1",   474.880,  164.800],
@@ -89,7 +83,6 @@ sources.VSS = [
     ["TopMetal1",   474.880,  618.400],
     ["TopMetal1",   474.880,  694.000],
     ["TopMetal1",   474.880,  769.600],
-    ["TopMetal1",   474.880,  845.200],
     ["TopMetal1",   550.480,   13.600],
     ["TopMetal1",   550.480,   89.200],
     ["TopMetal1",   550.480,  164.800],
@@ -101,7 +94,6 @@ sources.VSS = [
     ["TopMetal1",   550.480,  618.400],
     ["TopMetal1",   550.480,  694.000],
     ["TopMetal1",   550.480,  769.600],
-    ["TopMetal1",   550.480,  845.200],
     ["TopMetal1",   626.080,   13.600],
     ["TopMetal1",   626.080,   89.200],
     ["TopMetal1",   626.080,  164.800],
@@ -113,7 +105,6 @@ sources.VSS = [
     ["TopMetal1",   626.080,  618.400],
     ["TopMetal1",   626.080,  694.000],
     ["TopMetal1",   626.080,  769.600],
-    ["TopMetal1",   626.080,  845.200],
     ["TopMetal1",   701.680,   13.600],
     ["TopMetal1",   701.680,   89.200],
     ["TopMetal1",   701.680,  164.800],
@@ -125,7 +116,6 @@ sources.VSS = [
     ["TopMetal1",   701.680,  618.400],
     ["TopMetal1",   701.680,  694.000],
     ["TopMetal1",   701.680,  769.600],
-    ["TopMetal1",   701.680,  845.200],
     ["TopMetal1",   777.280,   13.600],
     ["TopMetal1",   777.280,   89.200],
     ["TopMetal1",   777.280,  164.800],
@@ -137,7 +127,6 @@ sources.VSS = [
     ["TopMetal1",   777.280,  618.400],
     ["TopMetal1",   777.280,  694.000],
     ["TopMetal1",   777.280,  769.600],
-    ["TopMetal1",   777.280,  845.200],
     ["TopMetal1",   852.880,   13.600],
     ["TopMetal1",   852.880,   89.200],
     ["TopMetal1",   852.880,  164.800],
@@ -149,7 +138,6 @@ sources.VSS = [
     ["TopMetal1",   852.880,  618.400],
     ["TopMetal1",   852.880,  694.000],
     ["TopMetal1",   852.880,  769.600],
-    ["TopMetal1",   852.880,  845.200],
     ["TopMetal1",   928.480,   13.600],
     ["TopMetal1",   928.480,   89.200],
     ["TopMetal1",   928.480,  164.800],
@@ -161,7 +149,6 @@ sources.VSS = [
     ["TopMetal1",   928.480,  618.400],
     ["TopMetal1",   928.480,  694.000],
     ["TopMetal1",   928.480,  769.600],
-    ["TopMetal1",   928.480,  845.200],
     ["TopMetal1",  1004.080,   13.600],
     ["TopMetal1",  1004.080,   89.200],
     ["TopMetal1",  1004.080,  164.800],
@@ -173,7 +160,7 @@ sources.VSS = [
     ["TopMetal1",  1004.080,  618.400],
     ["TopMetal1",  1004.080,  694.000],
     ["TopMetal1",  1004.080,  769.600],
-    ["TopMetal1",  1004.080,  845.200],
+    ["TopMetal1",  1054.820,  769.600],
     ["TopMetal1",  1079.680,   13.600],
     ["TopMetal1",  1079.680,   89.200],
     ["TopMetal1",  1079.680,  164.800],
@@ -185,9 +172,6 @@ sources.VSS = [
     ["TopMetal1",  1079.680,  618.400],
     ["TopMetal1",  1079.680,  694.000],
     ["TopMetal1",  1079.680,  769.600],
-    ["TopMetal1",  1079.680,  845.200],
-    ["TopMetal1",  1123.220,  769.600],
-    ["TopMetal1",  1123.220,  845.200],
     ["TopMetal1",  1155.280,   13.600],
     ["TopMetal1",  1155.280,   89.200],
     ["TopMetal1",  1155.280,  164.800],
@@ -199,7 +183,6 @@ sources.VSS = [
     ["TopMetal1",  1155.280,  618.400],
     ["TopMetal1",  1155.280,  694.000],
     ["TopMetal1",  1155.280,  769.600],
-    ["TopMetal1",  1155.280,  845.200],
     ["TopMetal1",  1230.880,   13.600],
     ["TopMetal1",  1230.880,   89.200],
     ["TopMetal1",  1230.880,  164.800],
@@ -211,7 +194,6 @@ sources.VSS = [
     ["TopMetal1",  1230.880,  618.400],
     ["TopMetal1",  1230.880,  694.000],
     ["TopMetal1",  1230.880,  769.600],
-    ["TopMetal1",  1230.880,  845.200],
     ["TopMetal1",  1306.480,   13.600],
     ["TopMetal1",  1306.480,   89.200],
     ["TopMetal1",  1306.480,  164.800],
@@ -223,7 +205,6 @@ sources.VSS = [
     ["TopMetal1",  1306.480,  618.400],
     ["TopMetal1",  1306.480,  694.000],
     ["TopMetal1",  1306.480,  769.600],
-    ["TopMetal1",  1306.480,  845.200],
     ["TopMetal1",  1382.080,   13.600],
     ["TopMetal1",  1382.080,   89.200],
     ["TopMetal1",  1382.080,  164.800],
@@ -235,7 +216,6 @@ sources.VSS = [
     ["TopMetal1",  1382.080,  618.400],
     ["TopMetal1",  1382.080,  694.000],
     ["TopMetal1",  1382.080,  769.600],
-    ["TopMetal1",  1382.080,  845.200],
     ["TopMetal1",  1457.680,   13.600],
     ["TopMetal1",  1457.680,   89.200],
     ["TopMetal1",  1457.680,  164.800],
@@ -247,7 +227,6 @@ sources.VSS = [
     ["TopMetal1",  1457.680,  618.400],
     ["TopMetal1",  1457.680,  694.000],
     ["TopMetal1",  1457.680,  769.600],
-    ["TopMetal1",  1457.680,  845.200],
     ["TopMetal1",  1533.280,   13.600],
     ["TopMetal1",  1533.280,   89.200],
     ["TopMetal1",  1533.280,  164.800],
@@ -259,7 +238,6 @@ sources.VSS = [
     ["TopMetal1",  1533.280,  618.400],
     ["TopMetal1",  1533.280,  694.000],
     ["TopMetal1",  1533.280,  769.600],
-    ["TopMetal1",  1533.280,  845.200],
     ["TopMetal1",  1608.880,   13.600],
     ["TopMetal1",  1608.880,   89.200],
     ["TopMetal1",  1608.880,  164.800],
@@ -271,7 +249,6 @@ sources.VSS = [
     ["TopMetal1",  1608.880,  618.400],
     ["TopMetal1",  1608.880,  694.000],
     ["TopMetal1",  1608.880,  769.600],
-    ["TopMetal1",  1608.880,  845.200],
     ["TopMetal1",  1684.480,   13.600],
     ["TopMetal1",  1684.480,   89.200],
     ["TopMetal1",  1684.480,  164.800],
@@ -283,7 +260,6 @@ sources.VSS = [
     ["TopMetal1",  1684.480,  618.400],
     ["TopMetal1",  1684.480,  694.000],
     ["TopMetal1",  1684.480,  769.600],
-    ["TopMetal1",  1684.480,  845.200],
     ["TopMetal1",  1760.080,   13.600],
     ["TopMetal1",  1760.080,   89.200],
     ["TopMetal1",  1760.080,  164.800],
@@ -295,7 +271,6 @@ sources.VSS = [
     ["TopMetal1",  1760.080,  618.400],
     ["TopMetal1",  1760.080,  694.000],
     ["TopMetal1",  1760.080,  769.600],
-    ["TopMetal1",  1760.080,  845.200],
     ["TopMetal1",  1835.680,   13.600],
     ["TopMetal1",  1835.680,   89.200],
     ["TopMetal1",  1835.680,  164.800],
@@ -307,7 +282,6 @@ sources.VSS = [
     ["TopMetal1",  1835.680,  618.400],
     ["TopMetal1",  1835.680,  694.000],
     ["TopMetal1",  1835.680,  769.600],
-    ["TopMetal1",  1835.680,  845.200],
     ["TopMetal1",  1911.280,   13.600],
     ["TopMetal1",  1911.280,   89.200],
     ["TopMetal1",  1911.280,  164.800],
@@ -319,7 +293,6 @@ sources.VSS = [
     ["TopMetal1",  1911.280,  618.400],
     ["TopMetal1",  1911.280,  694.000],
     ["TopMetal1",  1911.280,  769.600],
-    ["TopMetal1",  1911.280,  845.200],
     ["TopMetal1",  1986.880,   13.600],
     ["TopMetal1",  1986.880,   89.200],
     ["TopMetal1",  1986.880,  164.800],
@@ -331,7 +304,6 @@ sources.VSS = [
     ["TopMetal1",  1986.880,  618.400],
     ["TopMetal1",  1986.880,  694.000],
     ["TopMetal1",  1986.880,  769.600],
-    ["TopMetal1",  1986.880,  845.200],
     ["TopMetal1",  2062.480,   13.600],
     ["TopMetal1",  2062.480,   89.200],
     ["TopMetal1",  2062.480,  164.800],
@@ -343,7 +315,6 @@ sources.VSS = [
     ["TopMetal1",  2062.480,  618.400],
     ["TopMetal1",  2062.480,  694.000],
     ["TopMetal1",  2062.480,  769.600],
-    ["TopMetal1",  2062.480,  845.200],
     ["TopMetal1",  2138.080,   13.600],
     ["TopMetal1",  2138.080,   89.200],
     ["TopMetal1",  2138.080,  164.800],
@@ -355,7 +326,6 @@ sources.VSS = [
     ["TopMetal1",  2138.080,  618.400],
     ["TopMetal1",  2138.080,  694.000],
     ["TopMetal1",  2138.080,  769.600],
-    ["TopMetal1",  2138.080,  845.200],
     ["TopMetal1",  2213.680,   13.600],
     ["TopMetal1",  2213.680,   89.200],
     ["TopMetal1",  2213.680,  164.800],
@@ -367,7 +337,6 @@ sources.VSS = [
     ["TopMetal1",  2213.680,  618.400],
     ["TopMetal1",  2213.680,  694.000],
     ["TopMetal1",  2213.680,  769.600],
-    ["TopMetal1",  2213.680,  845.200],
     ["TopMetal1",  2289.280,   13.600],
     ["TopMetal1",  2289.280,   89.200],
     ["TopMetal1",  2289.280,  164.800],
@@ -379,7 +348,6 @@ sources.VSS = [
     ["TopMetal1",  2289.280,  618.400],
     ["TopMetal1",  2289.280,  694.000],
     ["TopMetal1",  2289.280,  769.600],
-    ["TopMetal1",  2289.280,  845.200],
     ["TopMetal1",  2364.880,   13.600],
     ["TopMetal1",  2364.880,   89.200],
     ["TopMetal1",  2364.880,  164.800],
@@ -391,7 +359,10 @@ sources.VSS = [
     ["TopMetal1",  2364.880,  618.400],
     ["TopMetal1",  2364.880,  694.000],
     ["TopMetal1",  2364.880,  769.600],
-    ["TopMetal1",  2364.880,  845.200],
+    ["TopMetal1",  2413.700,   13.600],
+    ["TopMetal1",  2413.700,   89.200],
+    ["TopMetal1",  2413.700,  164.800],
+    ["TopMetal1",  2413.700,  240.400],
     ["TopMetal1",  2440.480,   13.600],
     ["TopMetal1",  2440.480,   89.200],
     ["TopMetal1",  2440.480,  164.800],
@@ -403,11 +374,7 @@ sources.VSS = [
     ["TopMetal1",  2440.480,  618.400],
     ["TopMetal1",  2440.480,  694.000],
     ["TopMetal1",  2440.480,  769.600],
-    ["TopMetal1",  2440.480,  845.200],
-    ["TopMetal1",  2486.660,   13.600],
-    ["TopMetal1",  2486.660,   89.200],
-    ["TopMetal1",  2486.660,  164.800],
-    ["TopMetal1",  2486.660,  240.400],
+    ["TopMetal1",  2466.140,  769.600],
     ["TopMetal1",  2516.080,   13.600],
     ["TopMetal1",  2516.080,   89.200],
     ["TopMetal1",  2516.080,  164.800],
@@ -419,9 +386,6 @@ sources.VSS = [
     ["TopMetal1",  2516.080,  618.400],
     ["TopMetal1",  2516.080,  694.000],
     ["TopMetal1",  2516.080,  769.600],
-    ["TopMetal1",  2516.080,  845.200],
-    ["TopMetal1",  2541.380,  769.600],
-    ["TopMetal1",  2541.380,  845.200],
     ["TopMetal1",  2591.680,   13.600],
     ["TopMetal1",  2591.680,   89.200],
     ["TopMetal1",  2591.680,  164.800],
@@ -433,7 +397,6 @@ sources.VSS = [
     ["TopMetal1",  2591.680,  618.400],
     ["TopMetal1",  2591.680,  694.000],
     ["TopMetal1",  2591.680,  769.600],
-    ["TopMetal1",  2591.680,  845.200],
     ["TopMetal1",  2667.280,   13.600],
     ["TopMetal1",  2667.280,   89.200],
     ["TopMetal1",  2667.280,  164.800],
@@ -445,7 +408,6 @@ sources.VSS = [
     ["TopMetal1",  2667.280,  618.400],
     ["TopMetal1",  2667.280,  694.000],
     ["TopMetal1",  2667.280,  769.600],
-    ["TopMetal1",  2667.280,  845.200],
     ["TopMetal1",  2742.880,   13.600],
     ["TopMetal1",  2742.880,   89.200],
     ["TopMetal1",  2742.880,  164.800],
@@ -457,7 +419,6 @@ sources.VSS = [
     ["TopMetal1",  2742.880,  618.400],
     ["TopMetal1",  2742.880,  694.000],
     ["TopMetal1",  2742.880,  769.600],
-    ["TopMetal1",  2742.880,  845.200],
     ["TopMetal1",  2818.480,   13.600],
     ["TopMetal1",  2818.480,   89.200],
     ["TopMetal1",  2818.480,  164.800],
@@ -469,7 +430,6 @@ sources.VSS = [
     ["TopMetal1",  2818.480,  618.400],
     ["TopMetal1",  2818.480,  694.000],
     ["TopMetal1",  2818.480,  769.600],
-    ["TopMetal1",  2818.480,  845.200],
     ["TopMetal1",  2894.080,   13.600],
     ["TopMetal1",  2894.080,   89.200],
     ["TopMetal1",  2894.080,  164.800],
@@ -481,7 +441,6 @@ sources.VSS = [
     ["TopMetal1",  2894.080,  618.400],
     ["TopMetal1",  2894.080,  694.000],
     ["TopMetal1",  2894.080,  769.600],
-    ["TopMetal1",  2894.080,  845.200],
     ["TopMetal1",  2969.680,   13.600],
     ["TopMetal1",  2969.680,   89.200],
     ["TopMetal1",  2969.680,  164.800],
@@ -493,7 +452,6 @@ sources.VSS = [
     ["TopMetal1",  2969.680,  618.400],
     ["TopMetal1",  2969.680,  694.000],
     ["TopMetal1",  2969.680,  769.600],
-    ["TopMetal1",  2969.680,  845.200],
     ["TopMetal1",  3045.280,   13.600],
     ["TopMetal1",  3045.280,   89.200],
     ["TopMetal1",  3045.280,  164.800],
@@ -505,7 +463,6 @@ sources.VSS = [
     ["TopMetal1",  3045.280,  618.400],
     ["TopMetal1",  3045.280,  694.000],
     ["TopMetal1",  3045.280,  769.600],
-    ["TopMetal1",  3045.280,  845.200],
     ["TopMetal1",  3120.880,   13.600],
     ["TopMetal1",  3120.880,   89.200],
     ["TopMetal1",  3120.880,  164.800],
@@ -517,7 +474,6 @@ sources.VSS = [
     ["TopMetal1",  3120.880,  618.400],
     ["TopMetal1",  3120.880,  694.000],
     ["TopMetal1",  3120.880,  769.600],
-    ["TopMetal1",  3120.880,  845.200],
     ["TopMetal1",  3196.480,   13.600],
     ["TopMetal1",  3196.480,   89.200],
     ["TopMetal1",  3196.480,  164.800],
@@ -529,7 +485,6 @@ sources.VSS = [
     ["TopMetal1",  3196.480,  618.400],
     ["TopMetal1",  3196.480,  694.000],
     ["TopMetal1",  3196.480,  769.600],
-    ["TopMetal1",  3196.480,  845.200],
     ["TopMetal1",  3272.080,   13.600],
     ["TopMetal1",  3272.080,   89.200],
     ["TopMetal1",  3272.080,  164.800],
@@ -541,31 +496,6 @@ sources.VSS = [
     ["TopMetal1",  3272.080,  618.400],
     ["TopMetal1",  3272.080,  694.000],
     ["TopMetal1",  3272.080,  769.600],
-    ["TopMetal1",  3272.080,  845.200],
-    ["TopMetal1",  3347.680,   13.600],
-    ["TopMetal1",  3347.680,   89.200],
-    ["TopMetal1",  3347.680,  164.800],
-    ["TopMetal1",  3347.680,  240.400],
-    ["TopMetal1",  3347.680,  316.000],
-    ["TopMetal1",  3347.680,  391.600],
-    ["TopMetal1",  3347.680,  467.200],
-    ["TopMetal1",  3347.680,  542.800],
-    ["TopMetal1",  3347.680,  618.400],
-    ["TopMetal1",  3347.680,  694.000],
-    ["TopMetal1",  3347.680,  769.600],
-    ["TopMetal1",  3347.680,  845.200],
-    ["TopMetal1",  3423.280,   13.600],
-    ["TopMetal1",  3423.280,   89.200],
-    ["TopMetal1",  3423.280,  164.800],
-    ["TopMetal1",  3423.280,  240.400],
-    ["TopMetal1",  3423.280,  316.000],
-    ["TopMetal1",  3423.280,  391.600],
-    ["TopMetal1",  3423.280,  467.200],
-    ["TopMetal1",  3423.280,  542.800],
-    ["TopMetal1",  3423.280,  618.400],
-    ["TopMetal1",  3423.280,  694.000],
-    ["TopMetal1",  3423.280,  769.600],
-    ["TopMetal1",  3423.280,  845.200],
 ]
 sources.VDD = [
     ["TopMetal1",    59.080,   51.400],
@@ -700,6 +630,9 @@ sources.VDD = [
     ["TopMetal1",   890.680,  656.200],
     ["TopMetal1",   890.680,  731.800],
     ["TopMetal1",   890.680,  807.400],
+    ["TopMetal1",   913.460,   51.400],
+    ["TopMetal1",   913.460,  127.000],
+    ["TopMetal1",   913.460,  202.600],
     ["TopMetal1",   966.280,   51.400],
     ["TopMetal1",   966.280,  127.000],
     ["TopMetal1",   966.280,  202.600],
@@ -711,9 +644,6 @@ sources.VDD = [
     ["TopMetal1",   966.280,  656.200],
     ["TopMetal1",   966.280,  731.800],
     ["TopMetal1",   966.280,  807.400],
-    ["TopMetal1",   995.540,   51.400],
-    ["TopMetal1",   995.540,  127.000],
-    ["TopMetal1",   995.540,  202.600],
     ["TopMetal1",  1041.880,   51.400],
     ["TopMetal1",  1041.880,  127.000],
     ["TopMetal1",  1041.880,  202.600],
@@ -1055,26 +985,4 @@ sources.VDD = [
     ["TopMetal1",  3309.880,  656.200],
     ["TopMetal1",  3309.880,  731.800],
     ["TopMetal1",  3309.880,  807.400],
-    ["TopMetal1",  3385.480,   51.400],
-    ["TopMetal1",  3385.480,  127.000],
-    ["TopMetal1",  3385.480,  202.600],
-    ["TopMetal1",  3385.480,  278.200],
-    ["TopMetal1",  3385.480,  353.800],
-    ["TopMetal1",  3385.480,  429.400],
-    ["TopMetal1",  3385.480,  505.000],
-    ["TopMetal1",  3385.480,  580.600],
-    ["TopMetal1",  3385.480,  656.200],
-    ["TopMetal1",  3385.480,  731.800],
-    ["TopMetal1",  3385.480,  807.400],
-    ["TopMetal1",  3461.080,   51.400],
-    ["TopMetal1",  3461.080,  127.000],
-    ["TopMetal1",  3461.080,  202.600],
-    ["TopMetal1",  3461.080,  278.200],
-    ["TopMetal1",  3461.080,  353.800],
-    ["TopMetal1",  3461.080,  429.400],
-    ["TopMetal1",  3461.080,  505.000],
-    ["TopMetal1",  3461.080,  580.600],
-    ["TopMetal1",  3461.080,  656.200],
-    ["TopMetal1",  3461.080,  731.800],
-    ["TopMetal1",  3461.080,  807.400],
 ]

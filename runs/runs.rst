@@ -1,0 +1,28 @@
+..
+   ==========================================================================
+   runs.rst
+   Table of the implementation runs
+   ==========================================================================
+
+======================
+Pushkar-TDB Runs Table
+======================
+
+Each run is named by its identifier in the following table and has a record
+beside this file where it decided something. Slack is setup at the slow
+corner with ideal clocks, 5% OCV and the locked uncertainty, unless a column
+says otherwise. Hold, overflow and DRC are counted only from the clock tree
+on, so the placement runs show none.
+
+====  ==========  ===================  ========  ========  ====  ========  =====  =================  =======================================
+Run   Commit      Stage reached        WNS (ns)  TNS (ns)  Hold  Overflow  DRC    Area (um2)         Record
+====  ==========  ===================  ========  ========  ====  ========  =====  =================  =======================================
+S1    (tree)      synthesis, LANES 4   -0.29     n/a       n/a   n/a       n/a    1,499,815 (all)    s1_s2_first_synthesis.rst
+S2    (tree)      synthesis, LANES 2   -0.30     -4.54     n/a   n/a       n/a    1,382,457 (all)    s1_s2_first_synthesis.rst
+P1    25e5d72     global placement     +0.725    0.000     n/a   n/a       n/a    556,934 (cells)    p1_placement.rst
+====  ==========  ===================  ========  ========  ====  ========  =====  =================  =======================================
+
+S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
+still being written, so no commit reproduces them exactly. The synthesis
+slacks are the synthesis tool's own estimates with wires by
+fan-out. The synthesis areas count cells and the eight macros.
