@@ -51,3 +51,13 @@ EQUIV_CMD       = $(EQCHECK_EXE) --config $(1)
 # Versions go into the input stamps, so a new tool reruns its steps.
 SYNTH_VERSION = $(shell $(GATESYN_EXE) --version 2>&1)
 PNR_VERSION   = $(shell $(PNR_EXE) -version 2>&1)
+
+# ------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------
+
+# Four-state run of the testbench: $(1) top, $(2) sources and
+# plusargs. The simulator exits 1 on $error or a failed assertion.
+POPPY_EXE         ?= $(shell command -v poppy)
+SIM_FOUR_STATE_CMD = $(POPPY_EXE) sim -DFUNCTIONAL --timescale 1ns/1ps --threads 4 --top $(1) $(2)
+SIM_VERSION        = $(shell $(POPPY_EXE) --version 2>&1)
