@@ -241,6 +241,22 @@ four-state:
 	@tail -1 $(SIM_DIR)/four_state.log | grep -qx "BENCH PASS" || { tail -5 $(SIM_DIR)/four_state.log; exit 1; }
 	@echo "Four-state run passed: $(SIM_DIR)/four_state.log"
 
+# A beam_valid that reset leaves unknown must fail the four-state run.
+BAD_SIM_DIR := $(SIM_DIR)/unknown_valid
+.PHONY: four-state-catches
+four-state-catches:
+	@rm -rf $(BAD_SIM_DIR)
+	@mkdir -p $(BAD_SIM_DIR)/rtl
+	cp $(RTL_FILES) $(BAD_SIM_DIR)/rtl/
+	sed -i "0,/beam_valid <= 1'b0;/s//beam_valid <= 1'bx;/" $(BAD_SIM_DIR)/rtl/beam_output.sv
+	@grep -q "beam_valid <= 1'bx;" $(BAD_SIM_DIR)/rtl/beam_output.sv || { echo "The bad RTL was not made"; exit 1; }
+	-cd $(BAD_SIM_DIR) && $(call SIM_FOUR_STATE_CMD,$(BENCH_TOP),$(addprefix $(BAD_SIM_DIR)/,$(RTL_FILES)) \
+	  $(addprefix $(CURDIR)/,$(BENCH_FILES)) $(abspath $(SIM_MODELS)) +test=resets +period_ns=8.51) > $(BAD_SIM_DIR)/run.log 2>&1
+	@! tail -1 $(BAD_SIM_DIR)/run.log | grep -qx "BENCH PASS" || { echo "The four-state run passed an unknown beam_valid"; exit 1; }
+	@grep -q "beam_valid x" $(BAD_SIM_DIR)/run.log \
+	  || { echo "The four-state run failed, but not on the unknown output"; tail -5 $(BAD_SIM_DIR)/run.log; exit 1; }
+	@echo "The four-state run caught the unknown beam_valid."
+
 # Review finding O1 at LANES = 3 and 4: the same bench against a copy of
 # the RTL whose top has that default, so no parameter is overridden.
 LANES_CHECK := 3 4
@@ -256,7 +272,7 @@ lanes-check:
 	    > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
 	  for test in workload swaths; do \
 	    $$dir/obj/V$(BENCH_TOP) +test=$$test +lanes=$$lanes +period_ns=8.51 > $$dir/$$test.log 2>&1 || true; \
-	    tail -1 $$dir/$$test.log | grep -qx "BENCH PASS" || { echo "LANES $$lanes, $$test failed"; tail -5 $$dir/$$test.log; exit 1; }; \
+	    grep -v "^- " $$dir/$$test.log | tail -1 | grep -qx "BENCH PASS" || { echo "LANES $$lanes, $$test failed"; tail -5 $$dir/$$test.log; exit 1; }; \
 	    echo "LANES $$lanes, $$test: BENCH PASS"; \
 	  done; \
 	done
@@ -286,8 +302,11 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-catches
+	$(MAKE) place-check-catches
 	$(MAKE) four-state
+	$(MAKE) four-state-catches
 	$(MAKE) power-sources
+	$(MAKE) power-sources-catches
 
 # ------------------------------------------------------------------
 # Supply sources of the sign-off configuration
@@ -295,14 +314,46 @@ ci:
 
 # The committed list is generated from the placed layout; this target
 # writes it again and fails when the committed copy differs.
+COMMITTED_SOURCES ?= signoff/pushkar_tdb.sources.toml
 .PHONY: power-sources
 power-sources: $(PLACED_DEF)
 	tclsh scripts/power_sources.tcl $(PLACED_DEF) $(BUILD_DIR)/pushkar_tdb.sources.toml
 	@sed 1,6d $(BUILD_DIR)/pushkar_tdb.sources.toml > $(BUILD_DIR)/sources.new
-	@sed 1,6d signoff/pushkar_tdb.sources.toml > $(BUILD_DIR)/sources.old
+	@sed 1,6d $(COMMITTED_SOURCES) > $(BUILD_DIR)/sources.old
 	@cmp -s $(BUILD_DIR)/sources.new $(BUILD_DIR)/sources.old \
-	  || { echo "signoff/pushkar_tdb.sources.toml is out of date: make power-sources-update"; exit 1; }
+	  || { echo "$(COMMITTED_SOURCES) is out of date: make power-sources-update"; exit 1; }
+
+# A list with one feed point moved must fail the comparison.
+.PHONY: power-sources-catches
+power-sources-catches: $(PLACED_DEF)
+	sed '0,/TopMetal1/s/\(TopMetal1", *\)[0-9.]*/\10.000/' signoff/pushkar_tdb.sources.toml > $(BUILD_DIR)/sources_moved.toml
+	@! cmp -s $(BUILD_DIR)/sources_moved.toml signoff/pushkar_tdb.sources.toml || { echo "The bad list was not made"; exit 1; }
+	@if $(MAKE) --no-print-directory power-sources COMMITTED_SOURCES=$(BUILD_DIR)/sources_moved.toml > $(BUILD_DIR)/sources_moved.log 2>&1; then \
+	  echo "The source comparison passed a moved feed point"; exit 1; \
+	fi
+	@echo "The source comparison caught the moved feed point."
 
 .PHONY: power-sources-update
 power-sources-update: $(PLACED_DEF)
 	tclsh scripts/power_sources.tcl $(PLACED_DEF) signoff/pushkar_tdb.sources.toml
+
+# ------------------------------------------------------------------
+# Bad input of the placement check
+# ------------------------------------------------------------------
+
+# The check must fail on constraints with a query that matches
+# nothing; its outputs go to a folder of their own.
+BAD_PLACE_DIR := $(BUILD_DIR)/place_check_bad
+.PHONY: place-check-catches
+place-check-catches: $(REPORT_DIR)/place_check.pass
+	@mkdir -p $(BAD_PLACE_DIR)
+	@if ODB_FILE=$(RESULTS_DIR)/3_3_place_gp.odb DEF_FILE=$(BAD_PLACE_DIR)/placed.def \
+	    FUNC_SDC=$(CURDIR)/tests/cases/unmatched_query.sdc GOOD_SDC=$(FUNC_SDC) REPORT_DIR=$(BAD_PLACE_DIR) \
+	    NETLIST_FILE=$(BAD_PLACE_DIR)/placed.v EQUIV_NETLIST_FILE=$(BAD_PLACE_DIR)/placed_no_scan_out.v \
+	    SLOW_LIB_FILES="$(SYNTH_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_CMD) flow/place_check.tcl > $(BAD_PLACE_DIR)/place_check.log 2>&1; then \
+	  echo "The placement check passed constraints with an unmatched query"; exit 1; \
+	fi
+	@grep -q "no_such_port" $(BAD_PLACE_DIR)/place_check.txt \
+	  || { echo "The placement check failed, but not on the unmatched query"; tail -5 $(BAD_PLACE_DIR)/place_check.log; exit 1; }
+	@echo "The placement check caught the unmatched query."
