@@ -61,3 +61,12 @@ PNR_VERSION   = $(shell $(PNR_EXE) -version 2>&1)
 POPPY_EXE         ?= $(shell command -v poppy)
 SIM_FOUR_STATE_CMD = $(POPPY_EXE) sim -DFUNCTIONAL --timescale 1ns/1ps --threads 4 --top $(1) $(2)
 SIM_VERSION        = $(shell $(POPPY_EXE) --version 2>&1)
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# The layout tool's tree builder spends skew on data paths unless its
+# own -max_skew bounds it, which left core registers 0.9 ns apart. The
+# bound covers the tree's skew and a reserve for routing.
+PNR_CTS_ARGS = -max_skew 0.3
