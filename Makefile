@@ -357,3 +357,5 @@ place-check-catches: $(REPORT_DIR)/place_check.pass
 	@grep -q "no_such_port" $(BAD_PLACE_DIR)/place_check.txt \
 	  || { echo "The placement check failed, but not on the unmatched query"; tail -5 $(BAD_PLACE_DIR)/place_check.log; exit 1; }
 	@echo "The placement check caught the unmatched query."
+
+include flow/back_end.mk

@@ -73,9 +73,11 @@ proc loop_order { members } {
   return [concat $out $back]
 }
 
-# A chain may not end on a synchronizer's first stage. Such a flop
-# loads from a register of another clock, or, in a reset synchronizer,
-# loads a constant; ports count as synchronous to the flop's clock.
+# A chain may not end on a synchronizer's stage, since the scan output
+# would load it beside the next stage. A first stage loads from a
+# register of another clock, or, in a reset synchronizer, a constant; a
+# later stage loads from such a flop. Ports count as synchronous to the
+# flop's clock.
 proc may_end_chain { member clock } {
   set cell [lindex $member 1]
   foreach pin [get_pins -of_objects $cell] {
@@ -94,6 +96,24 @@ proc may_end_chain { member clock } {
     set clocks [get_property $start clocks]
     if { [llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock } {
       return 0
+    }
+
+    # A start that is fed from another clock is a synchronizer's first
+    # stage, so this flop is a later stage, whose output may feed only the
+    # next stage.
+    foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+      if { [get_property $pin lib_pin_name] ne "D" } {
+        continue
+      }
+      foreach before [get_fanin -to $pin -startpoints_only -flat] {
+        if { [get_property $before is_port] } {
+          continue
+        }
+        set before_clocks [get_property $before clocks]
+        if { [llength $before_clocks] != 1 || [get_name [lindex $before_clocks 0]] ne $clock } {
+          return 0
+        }
+      }
     }
   }
   return 1

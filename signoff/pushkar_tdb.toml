@@ -180,3 +180,13 @@ reason = "each domain's in-reset level, seen by the other domains one stage ahea
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ping_data[23]", "ping_data[24]", "ping_data[25]", "ping_data[26]", "ping_data[27]",
+          "ping_data[28]", "ping_data[29]", "ping_data[30]", "ping_data[31]"]
+reason = "bits 31:23 of a ping request are reserved and ignored, as the interface specification gives the format"

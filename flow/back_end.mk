@@ -1,0 +1,83 @@
+# ------------------------------------------------------------------
+# back_end.mk
+# Clock tree, routing, GDS and sign-off of the block
+# ------------------------------------------------------------------
+
+BACK_END_CONFIG := $(CURDIR)/flow/back_end_config.mk
+SIGNOFF_CONFIG  ?= signoff/pushkar_tdb.toml
+
+ORFS_BACK_END = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(BACK_END_CONFIG) BUILD_DIR=$(BUILD_DIR) FUNC_SDC=$(FUNC_SDC)
+
+# ------------------------------------------------------------------
+# Input stamps
+# ------------------------------------------------------------------
+
+BACK_END_SETTINGS := flow/config.mk flow/back_end_config.mk tools/tools.mk
+
+CTS_INPUTS   := $(RESULTS_DIR)/3_3_place_gp.odb $(FUNC_SDC) $(BACK_END_SETTINGS) flow/scan_ports.tcl \
+                flow/cts.tcl
+GRT_INPUTS   := $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.sdc $(BACK_END_SETTINGS) \
+                flow/fastroute.tcl flow/global_route_check.tcl
+ROUTE_INPUTS := $(RESULTS_DIR)/5_1_grt.odb $(RESULTS_DIR)/5_1_grt.sdc $(BACK_END_SETTINGS)
+GDS_INPUTS   := $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc $(BACK_END_SETTINGS)
+
+$(eval $(call input_stamp,cts,$(CTS_INPUTS),| $(RESULTS_DIR)/3_3_place_gp.odb,$(PNR_VERSION)))
+$(eval $(call input_stamp,grt,$(GRT_INPUTS),| $(RESULTS_DIR)/4_cts.odb,$(PNR_VERSION)))
+$(eval $(call input_stamp,route,$(ROUTE_INPUTS),| $(RESULTS_DIR)/5_1_grt.odb,$(PNR_VERSION)))
+$(eval $(call input_stamp,gds,$(GDS_INPUTS),| $(RESULTS_DIR)/5_route.odb,$(PNR_VERSION)))
+
+# ------------------------------------------------------------------
+# Detailed placement and clock tree
+# ------------------------------------------------------------------
+
+.PHONY: cts
+cts: $(RESULTS_DIR)/4_cts.odb
+
+$(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.sdc &: $(STAMP_DIR)/cts.inputs
+	rm -f $(RESULTS_DIR)/3_4_* $(RESULTS_DIR)/3_5_* $(RESULTS_DIR)/3_place.* $(RESULTS_DIR)/4_* \
+	  $(RESULTS_DIR)/5_* $(RESULTS_DIR)/6_*
+	$(ORFS_BACK_END) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+# ------------------------------------------------------------------
+# Global routing, judged before detailed routing
+# ------------------------------------------------------------------
+
+.PHONY: grt
+grt: $(RESULTS_DIR)/5_1_grt.odb
+
+$(RESULTS_DIR)/5_1_grt.odb $(RESULTS_DIR)/5_1_grt.sdc &: $(STAMP_DIR)/grt.inputs
+	rm -f $(RESULTS_DIR)/5_* $(RESULTS_DIR)/6_*
+	$(ORFS_BACK_END) do-5_1_grt
+
+# ------------------------------------------------------------------
+# Detailed routing, antenna repair and fill cells
+# ------------------------------------------------------------------
+
+.PHONY: route
+route: $(RESULTS_DIR)/5_route.odb
+
+$(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc &: $(STAMP_DIR)/route.inputs
+	rm -f $(RESULTS_DIR)/5_2_* $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.* $(RESULTS_DIR)/6_*
+	$(ORFS_BACK_END) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ------------------------------------------------------------------
+# Final database, DEF, netlist and GDS
+# ------------------------------------------------------------------
+
+# Sign-off reads the DEF, because the open tools cannot read the
+# layout's own database.
+.PHONY: gds
+gds: $(RESULTS_DIR)/6_final.gds
+
+$(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: $(STAMP_DIR)/gds.inputs
+	rm -f $(RESULTS_DIR)/6_*
+	$(ORFS_BACK_END) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+.PHONY: signoff
+signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)

@@ -1,0 +1,70 @@
+# ------------------------------------------------------------------
+# back_end_config.mk
+# Layout flow settings from clock tree to GDS
+# ------------------------------------------------------------------
+
+# These settings stand apart from config.mk, so that a change to them
+# redoes the stages from the clock tree on and leaves the placement.
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
+
+# ------------------------------------------------------------------
+# Placement repair
+# ------------------------------------------------------------------
+
+export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/scan_ports.tcl
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Port budgets follow the built tree, so timing repair runs in the
+# tree's own hook once the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_CONFIG_DIR)/cts.tcl
+
+# The flow unsets SDC_FILE before the clock tree step.
+export BLOCK_SDC = $(FUNC_SDC)
+
+# The library's fanout limit of 8 holds on clock nets too, so leaf
+# clusters take 8 sinks at most. Clock nets keep the default wire rule,
+# because timing repair after the tree can stop on nets that carry a
+# non-default one (ODB-0445).
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                  -apply_ndr none $(PNR_CTS_ARGS)
+
+# Mean insertion of the core registers at the slow corner, and the
+# insertion that the rx and ring trees are built out to
+export CLOCK_INSERTION_NS = 2.7
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+# Extracted wires read hold some tens of picoseconds worse than the
+# estimates, most at the SRAM inputs, which ask up to 1.03 ns of hold.
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# Extraction put two scheduler pins 15 ps over the library's slew
+# limit of 2.507 ns where the estimates had them just under it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/global_route_check.tcl
+
+# Setup slack below which the block does not go on to detailed routing
+export GLOBAL_ROUTE_SETUP_FLOOR_NS = -0.3
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------
+
+# Plain fill only, because the decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
