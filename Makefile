@@ -359,3 +359,5 @@ place-check-catches: $(REPORT_DIR)/place_check.pass
 	@echo "The placement check caught the unmatched query."
 
 include flow/back_end.mk
+include scripts/clock_checks.mk
+include scripts/scan_checks.mk

@@ -78,6 +78,29 @@ $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &
 # Sign-off
 # ------------------------------------------------------------------
 
-.PHONY: signoff
+# The command first, then the project's own scripts, each of which runs
+# even when an earlier one fails; the target fails if any of them does.
+# The skew schedule reads the sign-off command's slow-corner extraction.
+SIGNOFF_SPEF := build/signoff/$(DESIGN_NAME)/parasitics/slow_1p08V_125C.spef
+OWN_CHECKS   := scan-shift scan-shift-catches clock-schedule clock-schedule-catches \
+                hold-buffers hold-buffers-catches four-state four-state-catches lanes-check \
+                check-floorplan check-floorplan-catches power-sources power-sources-catches
+
+.PHONY: signoff own-checks
 signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks FINAL_SPEF=$(SIGNOFF_SPEF) || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+# ------------------------------------------------------------------
+# Picture of the final layout
+# ------------------------------------------------------------------
+
+.PHONY: picture-final
+picture-final: $(RESULTS_DIR)/6_final.def
+	PICTURE_LEFS="$(CHECK_LEFS)" PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_FILE=$(BUILD_DIR)/$(DESIGN_NAME)_final.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_splash -exit scripts/picture.tcl > $(LOG_DIR)/picture_final.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/picture_final.log; exit 1; }

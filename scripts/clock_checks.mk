@@ -1,0 +1,102 @@
+# ------------------------------------------------------------------
+# clock_checks.mk
+# Skew schedule and hold buffer area of the final layout
+# ------------------------------------------------------------------
+
+ifeq ($(strip $(RESULTS_DIR)),)
+  $(error clock_checks.mk must be included after RESULTS_DIR is set)
+endif
+
+# ------------------------------------------------------------------
+# Inputs and outputs
+# ------------------------------------------------------------------
+
+FINAL_NETLIST ?= $(RESULTS_DIR)/6_final.v
+FINAL_SPEF    ?= $(RESULTS_DIR)/6_final.spef
+FINAL_DEF     ?= $(RESULTS_DIR)/6_final.def
+SKEW_SCHEDULE ?= $(BUILD_DIR)/$(DESIGN_NAME)_skew_schedule.txt
+
+STA_EXE ?= $(shell command -v sta)
+
+BAD_SCHEDULE_DIR := $(BUILD_DIR)/clock_schedule_bad
+BAD_HOLD_DIR     := $(BUILD_DIR)/hold_buffers_bad
+
+SCHEDULE_RUN = SLOW_LIB_FILES="$(SYNTH_LIBS)" DESIGN_NAME=$(DESIGN_NAME) SCHEDULE_NETLIST=$(FINAL_NETLIST) \
+               SCHEDULE_SPEF=$(FINAL_SPEF) SCHEDULE_SDC=$(FUNC_SDC) \
+               $(STA_EXE) -no_splash -exit scripts/clock_schedule.tcl
+HOLD_RUN     = HOLD_LEFS="$(CHECK_LEFS)" HOLD_DEF=$(FINAL_DEF) \
+               $(OPENROAD_EXE) -no_splash -exit scripts/hold_buffers.tcl
+
+# ------------------------------------------------------------------
+# Skew schedule
+# ------------------------------------------------------------------
+
+# Routed clock arrivals at the slow corner against the schedule, and
+# the schedule itself as a hand-off view
+.PHONY: clock-schedule
+clock-schedule: $(FINAL_NETLIST) $(FINAL_SPEF)
+	@test -n "$(STA_EXE)" || { echo "No sta found for the schedule check"; exit 1; }
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	@rm -f $(SKEW_SCHEDULE) $(REPORT_DIR)/clock_schedule.txt
+	SCHEDULE_FILE=$(SKEW_SCHEDULE) SCHEDULE_REPORT=$(REPORT_DIR)/clock_schedule.txt $(SCHEDULE_RUN) \
+	  > $(LOG_DIR)/clock_schedule.log 2>&1 \
+	  || { cat $(REPORT_DIR)/clock_schedule.txt; tail -20 $(LOG_DIR)/clock_schedule.log; exit 1; }
+	@cat $(SKEW_SCHEDULE) $(REPORT_DIR)/clock_schedule.txt
+
+# Runs the check on case $(1) of tests/cases, which must fail it on
+# each of the checks named in $(2) and on no other.
+define schedule_catch
+	@if SCHEDULE_CASE=tests/cases/$(1).tcl SCHEDULE_FILE=$(BAD_SCHEDULE_DIR)/$(1)_schedule.txt \
+	    SCHEDULE_REPORT=$(BAD_SCHEDULE_DIR)/$(1).txt $(SCHEDULE_RUN) > $(BAD_SCHEDULE_DIR)/$(1).log 2>&1; then \
+	  echo "The schedule check passed the case $(1)"; exit 1; \
+	fi
+	@expected=0; for item in $(2); do \
+	  grep -q "^FAIL  $$item " $(BAD_SCHEDULE_DIR)/$(1).txt 2>/dev/null \
+	    || { echo "The schedule check failed $(1), but not on $$item"; tail -5 $(BAD_SCHEDULE_DIR)/$(1).log; exit 1; }; \
+	  expected=$$((expected + 1)); \
+	done; \
+	test $$(grep -c "^FAIL" $(BAD_SCHEDULE_DIR)/$(1).txt) -eq $$expected \
+	  || { echo "The schedule check failed $(1) on more than $(2)"; grep "^FAIL" $(BAD_SCHEDULE_DIR)/$(1).txt; exit 1; }
+	@grep "^FAIL" $(BAD_SCHEDULE_DIR)/$(1).txt
+endef
+
+# A delay cell on one core leaf and the rx tree taken off its root
+# delay chain must fail the core skew and the rx mean. A bank read
+# group that the tree was not built for must fail on its arrivals.
+.PHONY: clock-schedule-catches
+clock-schedule-catches: $(FINAL_NETLIST) $(FINAL_SPEF)
+	@test -n "$(STA_EXE)" || { echo "No sta found for the schedule check"; exit 1; }
+	@rm -rf $(BAD_SCHEDULE_DIR)
+	@mkdir -p $(BAD_SCHEDULE_DIR)
+	$(call schedule_catch,clock_delay_added,"core_clk skew" "rx_clk mean")
+	$(call schedule_catch,unmet_offset_group,"bank_read arrivals")
+	@echo "The schedule check caught both bad cases."
+
+# ------------------------------------------------------------------
+# Hold buffer area
+# ------------------------------------------------------------------
+
+.PHONY: hold-buffers
+hold-buffers: $(FINAL_DEF)
+	@test -n "$(OPENROAD_EXE)" || { echo "No openroad found for the hold buffer check"; exit 1; }
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	@rm -f $(REPORT_DIR)/hold_buffers.txt
+	HOLD_REPORT=$(REPORT_DIR)/hold_buffers.txt $(HOLD_RUN) > $(LOG_DIR)/hold_buffers.log 2>&1 \
+	  || { cat $(REPORT_DIR)/hold_buffers.txt; tail -20 $(LOG_DIR)/hold_buffers.log; exit 1; }
+	@cat $(REPORT_DIR)/hold_buffers.txt
+
+# A delay cell ahead of every scan flop's data input, named as the
+# repair names its buffers, must fail the area limit.
+.PHONY: hold-buffers-catches
+hold-buffers-catches: $(FINAL_DEF)
+	@test -n "$(OPENROAD_EXE)" || { echo "No openroad found for the hold buffer check"; exit 1; }
+	@rm -rf $(BAD_HOLD_DIR)
+	@mkdir -p $(BAD_HOLD_DIR)
+	@if HOLD_CASE=tests/cases/hold_overrun.tcl HOLD_REPORT=$(BAD_HOLD_DIR)/hold_overrun.txt $(HOLD_RUN) \
+	    > $(BAD_HOLD_DIR)/hold_overrun.log 2>&1; then \
+	  echo "The hold buffer check passed a layout with a delay cell at every flop"; exit 1; \
+	fi
+	@grep -q "^FAIL  hold buffers take .* over " $(BAD_HOLD_DIR)/hold_overrun.txt 2>/dev/null \
+	  || { echo "The hold buffer check failed, but not on the area"; tail -5 $(BAD_HOLD_DIR)/hold_overrun.log; exit 1; }
+	@grep "^FAIL" $(BAD_HOLD_DIR)/hold_overrun.txt
+	@echo "The hold buffer check caught the bad case."

@@ -1,0 +1,207 @@
+# ------------------------------------------------------------------
+# clock_schedule.tcl
+# Routed clock arrivals against the skew schedule
+# ------------------------------------------------------------------
+
+# Schedule
+set nominal_insertion 2.700
+set offset_range      0.800
+set arrival_tolerance 0.120
+set unscheduled_skew  0.600
+
+# Registers without an offset in each domain, all due at the nominal
+# insertion
+set domains {
+  core  core_clk  "registers without an offset, at the nominal insertion"
+  rx    rx_clk    "built to the core insertion for hold between domains in shift"
+  ring  ring_clk  "built to the core insertion for hold between domains in shift"
+}
+
+# Offset groups of core_clk: name, clock pin patterns, scheduled
+# arrival (ns) and reason. None is scheduled, because the bank reads
+# (B_CLK) met timing without being pulled early.
+set offset_groups {}
+
+# ------------------------------------------------------------------
+# Extracted layout at the slow corner
+# ------------------------------------------------------------------
+
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $::env(SCHEDULE_NETLIST)
+link_design $::env(DESIGN_NAME)
+
+# A case under tests/cases may change the netlist or the schedule.
+if { [info exists ::env(SCHEDULE_CASE)] && $::env(SCHEDULE_CASE) ne "" } {
+  source $::env(SCHEDULE_CASE)
+}
+
+# The SPEF still names the antenna diodes, which the netlist leaves out.
+suppress_msg 1648 1650
+read_spef $::env(SCHEDULE_SPEF)
+
+set ::clock_tree_built 1
+source $::env(SCHEDULE_SDC)
+
+# ------------------------------------------------------------------
+# Arrival at every register clock pin
+# ------------------------------------------------------------------
+
+# Arrival of the rising clock edge, midway between the early and late
+# times that the derates split. The SRAM clock pins count as registers,
+# unlike in the port budgets' mean. The two ports of a bank run on
+# different clocks, so each pin is filed under the clock that reaches it.
+set arrivals [dict create]
+set macro_pins {}
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  set found [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text]
+  if { [llength $found] != 4 } {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  lassign $found -> clock early late
+  set arrival [expr { ($early + $late) / 2.0 }]
+  dict set arrivals $clock [get_full_name $pin] $arrival
+  if { [get_property [get_cells -of_objects $pin] is_memory] } {
+    lappend macro_pins [list [get_full_name $pin] $clock $arrival]
+  }
+}
+
+# ------------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------------
+
+# Each group: clock, scheduled arrival, reason and its pins' arrivals.
+set groups [dict create]
+set domain_of [dict create]
+foreach { name clock reason } $domains {
+  dict set domain_of $clock $name
+  dict set groups $name [dict create clock $clock scheduled $nominal_insertion reason $reason arrivals {}]
+}
+foreach { name patterns scheduled reason } $offset_groups {
+  dict set groups $name [dict create clock core_clk scheduled $scheduled reason $reason arrivals {}]
+}
+
+dict for { clock pins } $arrivals {
+  dict for { pin arrival } $pins {
+    set group [dict get $domain_of $clock]
+    foreach { name patterns scheduled reason } $offset_groups {
+      foreach pattern $patterns {
+        if { $clock eq "core_clk" && [string match $pattern $pin] } {
+          set group $name
+        }
+      }
+    }
+    dict set groups $group arrivals $pin $arrival
+  }
+}
+
+proc summary { times } {
+  set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+set results {}
+proc record { name passed detail } {
+  lappend ::results [list $name [expr { $passed ? "PASS" : "FAIL" }] $detail]
+}
+
+record "register clock pins" [expr { [llength $unclocked] == 0 }] \
+  [string trim "[llength $unclocked] without exactly one rising clock arrival [lrange $unclocked 0 3]"]
+
+# The specification's +-120 ps is the tolerance of each routed arrival
+# of an offset group against its schedule. Holding each domain's mean
+# to it as well is this check's own use of that figure, since the
+# registers about the mean are judged by the 0.6 ns skew.
+foreach { name clock reason } $domains {
+  set times [dict values [dict get $groups $name arrivals]]
+  if { [llength $times] == 0 } {
+    record "$clock mean" 0 "no register clock pins"
+    continue
+  }
+  lassign [summary $times] mean low high
+  record "$clock mean" [expr { abs($mean - $nominal_insertion) <= $arrival_tolerance }] \
+    [format "%.3f ns over %d pins, schedule %.3f +- %.3f" $mean [llength $times] $nominal_insertion $arrival_tolerance]
+  if { $clock eq "core_clk" } {
+    record "core_clk skew" [expr { $high - $low <= $unscheduled_skew }] \
+      [format "%.3f ns (%.3f to %.3f), at most %.3f" [expr { $high - $low }] $low $high $unscheduled_skew]
+  }
+}
+
+foreach { name patterns scheduled reason } $offset_groups {
+  record "$name offset" [expr { abs($scheduled - $nominal_insertion) <= $offset_range }] \
+    [format "scheduled %.3f ns, within %.3f +- %.3f" $scheduled $nominal_insertion $offset_range]
+  set pins [dict get $groups $name arrivals]
+  if { [dict size $pins] == 0 } {
+    record "$name arrivals" 0 "no register clock pin matches $patterns"
+    continue
+  }
+  set off {}
+  dict for { pin arrival } $pins {
+    if { abs($arrival - $scheduled) > $arrival_tolerance } {
+      lappend off [format "%s %.3f" $pin $arrival]
+    }
+  }
+  record "$name arrivals" [expr { [llength $off] == 0 }] \
+    [format "%d of %d pins beyond %.3f +- %.3f ns %s" [llength $off] [dict size $pins] $scheduled $arrival_tolerance \
+       [lrange $off 0 3]]
+}
+
+# ------------------------------------------------------------------
+# Skew schedule
+# ------------------------------------------------------------------
+
+set schedule [open $::env(SCHEDULE_FILE) w]
+puts $schedule "Skew schedule of $::env(DESIGN_NAME): clock arrivals at the slow corner on the extracted layout (ns)."
+puts $schedule "Written by scripts/clock_schedule.tcl from [file tail $::env(SCHEDULE_NETLIST)] and [file tail $::env(SCHEDULE_SPEF)]."
+puts $schedule ""
+set row "%-12s %-9s %6s %10s %7s %7s %7s  %s"
+puts $schedule [format $row group clock pins scheduled mean min max reason]
+dict for { name group } $groups {
+  set times [dict values [dict get $group arrivals]]
+  if { [llength $times] == 0 } {
+    set figures {- - -}
+  } else {
+    set figures [lmap value [summary $times] { format %.3f $value }]
+  }
+  puts $schedule [format $row $name [dict get $group clock] [llength $times] \
+                    [format %.3f [dict get $group scheduled]] {*}$figures [dict get $group reason]]
+}
+close $schedule
+
+# ------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------
+
+set failed 0
+set report [open $::env(SCHEDULE_REPORT) w]
+foreach result $results {
+  lassign $result name verdict detail
+  set line [format "%-4s  %-24s %s" $verdict $name $detail]
+  puts $line
+  puts $report $line
+  if { $verdict eq "FAIL" } {
+    incr failed
+  }
+}
+
+# Macro clock pins, where offset groups would be scheduled
+puts $report ""
+puts $report "Macro clock pins (ns)"
+foreach entry $macro_pins {
+  puts $report [format "      %-36s %-9s %7.3f" {*}$entry]
+}
+puts $report ""
+puts $report "[llength $results] checks, $failed failed"
+close $report
+puts "[llength $results] checks, $failed failed"
+if { $failed > 0 } {
+  exit 1
+}

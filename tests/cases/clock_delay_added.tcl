@@ -1,0 +1,32 @@
+# ------------------------------------------------------------------
+# clock_delay_added.tcl
+# Clock tree edits that the schedule check must reject
+# ------------------------------------------------------------------
+
+proc load_pins { net } {
+  return [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+}
+
+# A delay cell ahead of the registers on one core leaf net, which puts
+# them about 0.6 ns after the rest of the core tree
+set leaf [get_name [get_nets -of_objects [get_pins {g_lane[0].u_lane.acc_i[0]$_DFFE_PP0P_/CLK}]]]
+make_instance late_leaf_delay [get_lib_cells */sg13g2_dlygate4sd3_1]
+make_net late_leaf
+foreach pin [load_pins $leaf] {
+  disconnect_pin $leaf $pin
+  connect_pin late_leaf $pin
+}
+connect_pin $leaf     late_leaf_delay/A
+connect_pin late_leaf late_leaf_delay/X
+
+# The rx tree taken off its root delay chain, as if the chain had not
+# been built, which leaves rx_clk well ahead of the core insertion
+set net rx_clk
+while { [llength [set chain [get_cells -quiet -of_objects [load_pins $net] -filter "name =~ rx_clk_root_delay*"]]] } {
+  set net [get_name [get_nets -of_objects [get_pins -of_objects $chain -filter "direction == output"]]]
+}
+foreach pin [load_pins $net] {
+  disconnect_pin $net $pin
+  connect_pin rx_clk $pin
+}
+puts "Clock case: [llength [load_pins late_leaf]] registers behind a delay cell, rx tree fed from $net's loads at the port."
