@@ -68,14 +68,14 @@ chains hold no lockup latches, since none crosses a domain.
 The views that go to the chip are given in the following table, with their
 state at the commit that the README names.
 
-==========================  ===================================  ================
+==========================  ===================================  ==================
 View                        Source                               State
-==========================  ===================================  ================
-Netlist                     flow, after routing                  not built yet
-GDS                         flow, after fill                     not built yet
+==========================  ===================================  ==================
+Netlist                     ``make gds``, 6_final.v              built
+GDS                         ``make gds``, 6_final.gds            built
+SPEF                        ``make gds``, 6_final.spef           built
+SDC, func and shift         constraints/                         written
+Skew schedule               ``make clock-schedule``              built
 LEF abstract                flow, from the routed block          not built yet
 Liberty, slow and fast      flow, one corner a session           not built yet
-SPEF                        extraction of the routed block       not built yet
-SDC, func and shift         constraints/                         written
-Skew schedule               clock tree step                      not built yet
-==========================  ===================================  ================
+==========================  ===================================  ==================

@@ -10,17 +10,20 @@ Pushkar-TDB Runs Table
 
 Each run is named by its identifier in the following table and has a record
 beside this file where it decided something. Slack is setup at the slow
-corner with ideal clocks, 5% OCV and the locked uncertainty, unless a column
-says otherwise. Hold, overflow and DRC are counted only from the clock tree
-on, so the placement runs show none.
+corner with 5% OCV and the locked uncertainty, with ideal clocks up to
+placement and the sign-off command's figures for R1 and R2. Hold is the worst
+at either corner. Hold, overflow and DRC are counted only from the clock tree
+on, so the synthesis and placement runs show none.
 
-====  ==========  ===================  ========  ========  ====  ========  =====  =================  =======================================
-Run   Commit      Stage reached        WNS (ns)  TNS (ns)  Hold  Overflow  DRC    Area (um2)         Record
-====  ==========  ===================  ========  ========  ====  ========  =====  =================  =======================================
-S1    (tree)      synthesis, LANES 4   -0.29     n/a       n/a   n/a       n/a    1,499,815 (all)    s1_s2_first_synthesis.rst
-S2    (tree)      synthesis, LANES 2   -0.30     -4.54     n/a   n/a       n/a    1,382,457 (all)    s1_s2_first_synthesis.rst
-P1    25e5d72     global placement     +0.725    0.000     n/a   n/a       n/a    556,934 (cells)    p1_placement.rst
-====  ==========  ===================  ========  ========  ====  ========  =====  =================  =======================================
+===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
+Run  Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)       Record
+===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
+S1   (tree)   synthesis, LANES 4  -0.29     n/a       n/a        n/a       n/a  1,499,815 (all)  s1_s2_first_synthesis.rst
+S2   (tree)   synthesis, LANES 2  -0.30     -4.54     n/a        n/a       n/a  1,382,457 (all)  s1_s2_first_synthesis.rst
+P1   25e5d72  global placement    +0.725    0.000     n/a        n/a       n/a  556,934 (cells)  p1_placement.rst
+R1   (tree)   GDS, sign-off       +0.634    0.000     +0.044     0         0    604,186 (cells)  r1_first_route.rst
+R2   be4e776  GDS, sign-off       +0.680    0.000     +0.030     0         0    603,914 (cells)  r2_signoff.rst
+===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
 still being written, so no commit reproduces them exactly. The synthesis
