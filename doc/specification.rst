@@ -517,8 +517,9 @@ slow corner on the extracted layout. The only candidate offset groups are the
 four bank read clocks (the B_CLK pins of the stave banks), which may be pulled
 early to give the 6.6 ns slow-corner read room. A group is added only for
 paths that fail without it, since each early clock adds hold paths at the
-fast corner. At placement the bank reads have +0.7 ns with ideal clocks, so
-no group is scheduled yet. The rx and ring trees are built to the core tree's
+fast corner. On the routed layout the bank reads into the crossbar's capture
+registers are the worst setup paths at +0.68 ns with the tree as built, so
+no group is scheduled. The rx and ring trees are built to the core tree's
 insertion delay, so that hold repair between domains stays small in the shift
 mode. The skew schedule, with each group's reason, scheduled arrival and
 routed arrival, is a hand-off view.
