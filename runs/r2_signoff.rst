@@ -65,6 +65,20 @@ on its bad input:
    PASS  ring_clk mean            2.680 ns over 175 pins, schedule 2.700 +- 0.120
    PASS  hold buffers take 1.42% of the standard-cell area, at most 8%
 
+The skew schedule that the script writes as a hand-off view was:
+
+.. code-block:: text
+
+   group        clock       pins  scheduled    mean     min     max  reason
+   core         core_clk    3157      2.700   2.668   2.435   2.717  registers without an offset, at the nominal insertion
+   rx           rx_clk      1211      2.700   2.704   2.459   2.776  built to the core insertion for hold between domains in shift
+   ring         ring_clk     175      2.700   2.680   2.676   2.685  built to the core insertion for hold between domains in shift
+
+No offset group is scheduled (review finding O6): the bank read clocks were
+the only candidates, and their paths meet setup with the tree as built. The
+shift mode, which review finding B1 concerns, meets setup by 15.2 ns and
+hold by 0.030 ns with the port budgets taken as shares of the 40 ns period.
+
 The script's skew (0.282 ns) counts the SRAM clock pins, which arrive 0.25
 to 0.3 ns before the flip-flops; the sign-off command's register skew
 (0.123 ns) leaves them out. The specification gives the +-120 ps tolerance
