@@ -28,7 +28,7 @@ The findings are given in the following table.
 ID    Failing case                                                Severity  Fix                                                         Test or run
 ====  ==========================================================  ========  ==========================================================  ==============================================
 O1    Bank rotation by core cycle sends lane 0's first swath B    serious   Frame-relative stave counter that holds in the guard; a     Bank assertions in the lanes; beam values after
-      stave to bank 3 after the 5-cycle guard                               lane reads the bank of its stave                            the guard in test=workload; LANES 2 and 3 run
+      stave to bank 3 after the 5-cycle guard                               lane reads the bank of its stave                            the guard in test=workload; make lanes-check
 O2    A pulse booked into slot 0 is cut short or never fires      serious   Slot 0 is never booked; a held pulse shifts at each tick    test=scheduler: start slot 0, stage III across
                                                                             and is dropped before it reaches slot 0                     a tick
 O3    The first 28 frames read unwritten slots and filter state   serious   Frames only with a full window; first filter update of a    test=resets: first beam after snapshot 29;
@@ -39,7 +39,7 @@ O5    A steering reload over the ring mixes old and new words     serious   Two 
 O6    Early clocks on the 256x48 SRAMs only add hold paths        minor     Only the bank read clocks are candidate offset groups       Skew schedule lists each group with its paths
 L1    Guard started by lane 0 mixes the last beams of swath A     serious   Every read and sum carries its swath and beam; guard from   test=workload: both swaths at different
       into swath B's carrier and state                                      the last lane's last read                                   offsets, every beam checked
-L2    An rx reset clears the Gray count mid-word and lets a       serious   Rx in-reset level one stage ahead of the count; no frame    test=resets: rx reset in mid-frame and in each
+L2    An rx reset clears the Gray count mid-word and lets a       serious   Rx in-reset level one stage ahead of the count; no frame    test=rx_resets: rx reset in mid-frame and in each
       frame start over half-written slots                                   starts while rx is in reset                                 phase of a count transfer
 L3    A reset on one side of the register handshake repeats or    serious   In-reset levels ahead of toggles; error while the far side  test=ring_resets: each reset in every phase of
       hangs an access                                                       is in reset; toggles reloaded on release                    an access into each domain
@@ -58,7 +58,7 @@ R1    A skipped snapshot leaves the mixer at the wrong phase for  serious   Each
       the rest of the ping                                                  formed or skipped; a frame latches its phase                a skip
 R2    After a core reset, frames start with stale steering and    serious   Both swaths disabled by a core reset; no frame until a      test=resets: core reset with the window full
       filter state                                                          swath start takes effect                                    and no start
-R3    An rx reset lets the writer overwrite samples that a        serious   After an rx reset the writer waits for the core's           test=resets: rx reset early in a frame, every
+R3    An rx reset lets the writer overwrite samples that a        serious   After an rx reset the writer waits for the core's           test=rx_resets: rx reset early in a frame, every
       running frame still reads                                             frame-running level to fall                                 beam of that frame checked
 R4    A 6-bit count cannot tell the core that the window is full  serious   Window-full level from the writer through its own           test=resets: core reset after 69 snapshots,
       after a core reset                                                    synchronizer                                                frames resume at once
