@@ -11,7 +11,7 @@ Pushkar-TDB Runs Table
 Each run is named by its identifier in the following table and has a record
 beside this file where it decided something. Slack is setup at the slow
 corner with 5% OCV and the locked uncertainty, with ideal clocks up to
-placement and the sign-off command's figures for R1 and R2. Hold is the worst
+placement and the sign-off command's figures from R1 on. Hold is the worst
 at either corner. Hold, overflow and DRC are counted only from the clock tree
 on, so the synthesis and placement runs show none.
 
@@ -23,6 +23,7 @@ S2   (tree)   synthesis, LANES 2  -0.30     -4.54     n/a        n/a       n/a  
 P1   25e5d72  global placement    +0.725    0.000     n/a        n/a       n/a  556,934 (cells)  p1_placement.rst
 R1   (tree)   GDS, sign-off       +0.634    0.000     +0.044     0         0    604,186 (cells)  r1_first_route.rst
 R2   be4e776  GDS, sign-off       +0.680    0.000     +0.030     0         0    603,914 (cells)  r2_signoff.rst
+R3   da48dd3  clean sign-off      +0.680    0.000     +0.030     0         0    603,914 (cells)  r3_clean_signoff.rst
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
