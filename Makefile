@@ -185,16 +185,16 @@ check-floorplan: $(PLACED_DEF)
 	  > $(LOG_DIR)/check_floorplan.log 2>&1 || { cat $(REPORT_DIR)/check_floorplan.txt; exit 1; }
 	@cat $(REPORT_DIR)/check_floorplan.txt
 
-# The case moves a bank, a pin and a flop out of line, and the check
-# must fail on each of them.
+# The case grows the die and moves a bank, a pin and a flop out of
+# line, and the check must fail on each of them.
 .PHONY: check-floorplan-catches
 check-floorplan-catches: $(PLACED_DEF)
 	@if CHECK_DEF=$(PLACED_DEF) CHECK_EDITS=tests/cases/bad_floorplan.tcl \
 	    CHECK_REPORT=$(REPORT_DIR)/check_floorplan_bad.txt $(CHECK_RUN) > $(LOG_DIR)/check_floorplan_bad.log 2>&1; then \
-	  echo "The floorplan check passed a layout with a turned bank, a stray pin and a plain flop"; exit 1; \
+	  echo "The floorplan check passed a layout with a grown die, a turned bank, a stray pin and a plain flop"; exit 1; \
 	fi
 	@grep FAIL $(REPORT_DIR)/check_floorplan_bad.txt
-	@for item in "macro u_bank_2.u_sram" "pins beam_" "scan flops"; do \
+	@for item in "die " "macro u_bank_2.u_sram" "pins beam_" "scan flops"; do \
 	  grep -q "^FAIL  $$item" $(REPORT_DIR)/check_floorplan_bad.txt \
 	    || { echo "The floorplan check missed: $$item"; exit 1; }; \
 	done

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # floorplan.tcl
-# Die and core of the strip, sized from the netlist
+# Utilization of the netlist in the frozen core
 # ------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -31,33 +31,17 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------
-# Strip
+# Frozen outline
 # ------------------------------------------------------------------
 
-set utilization $::env(CORE_TARGET_UTILIZATION)
-set aspect      $::env(CORE_TARGET_ASPECT)
-set site_width  0.48
-set row_height  3.78
-
-set core_area   [expr { ($cell_area + $macro_area) / $utilization }]
-set core_rows   [expr { round(sqrt($core_area / $aspect) / $row_height) }]
-set core_height [expr { $core_rows * $row_height }]
-set core_sites  [expr { round($core_area / $core_height / $site_width) }]
-set core_width  [expr { $core_sites * $site_width }]
-
-# The margin keeps the core on the cells' track grid (16 sites across,
-# 18 Metal1 tracks up) and leaves room for pins to turn into the core.
-set margin_x 7.68
-set margin_y 7.56
-
-set die_width  [expr { $core_width + 2 * $margin_x }]
-set die_height [expr { $core_height + 2 * $margin_y }]
-
-set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-                        [expr { $margin_x + $core_width }] [expr { $margin_y + $core_height }]]
+# The die and core are given as numbers in the flow's settings, so a
+# later netlist moves neither the pins nor the supply feed points. The
+# utilization that this netlist gives in that core goes to the log.
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width  [expr { $core_x1 - $core_x0 }]
+set core_height [expr { $core_y1 - $core_y0 }]
 
 puts [format "Floorplan: cells %.0f um2 (scan flops), macros %.0f um2" $cell_area $macro_area]
-puts [format "Floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
-        $core_width $core_height $die_width $die_height \
+puts [format "Floorplan: core %.2f x %.2f um, die %s um, utilization %.1f%%" \
+        $core_width $core_height [lrange $::env(DIE_AREA) 2 3] \
         [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]

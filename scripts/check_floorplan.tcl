@@ -9,6 +9,10 @@ set utilization_slack  0.02
 set target_aspect      4.0
 set aspect_slack       0.02
 set signal_layers      {Metal2 Metal3 Metal4 Metal5}
+
+# Outline frozen at RTL freeze, in um
+set frozen_die         {0 0 3339.36 842.94}
+set frozen_core        {7.68 7.56 3331.68 835.38}
 set chain_count        8
 
 # ------------------------------------------------------------------
@@ -73,10 +77,25 @@ set utilization [expr { ($cell_area + $macro_area) / ($core_width * $core_height
 record "utilization" [expr { abs($utilization - $target_utilization) <= $utilization_slack }] \
   [format "%.1f%% (cells %.0f um2, macros %.0f um2)" [expr { 100 * $utilization }] $cell_area $macro_area]
 
-set configured [dict get $settings CORE_TARGET_UTILIZATION]
-record "utilization setting" [expr { abs($configured - $target_utilization) < 1e-6 }] "CORE_TARGET_UTILIZATION = $configured"
-set configured [dict get $settings CORE_TARGET_ASPECT]
-record "aspect setting" [expr { abs($configured - $target_aspect) < 1e-6 }] "CORE_TARGET_ASPECT = $configured"
+# ------------------------------------------------------------------
+# Frozen outline
+# ------------------------------------------------------------------
+
+proc same_box { box expected } {
+  foreach value $box frozen $expected {
+    if { $value eq "" || $frozen eq "" || abs($value - $frozen) > 0.001 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+foreach { name rect setting frozen } [list die $die DIE_AREA $frozen_die core $core CORE_AREA $frozen_core] {
+  set layout [list [microns [$rect xMin]] [microns [$rect yMin]] [microns [$rect xMax]] [microns [$rect yMax]]]
+  record "$name" [same_box $layout $frozen] "layout $layout um, frozen $frozen um"
+  set configured [expr { [dict exists $settings $setting] ? [dict get $settings $setting] : "" }]
+  record "$name setting" [same_box $configured $frozen] "$setting = $configured"
+}
 
 # ------------------------------------------------------------------
 # Macro rows, orientation and halos

@@ -32,3 +32,7 @@ set master [[ord::get_db] findMaster sg13g2_dfrbpq_1]
 set flop [odb::dbInst_create $block $master bad_case_plain_flop]
 $flop setLocation 20000 20000
 $flop setPlacementStatus PLACED
+
+# Die grown by one row at the north edge
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr { [$die yMax] + 3780 }]]
