@@ -43,6 +43,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load         0.015                         [all_outputs]
 set_max_fanout   8                             [current_design]
 
+# Data pins stay below the library's next-to-last slew point of 1.263 ns,
+# so no delay is read off the coarse last step of its tables.
+set_max_transition -data_path 1.25 [all_clocks]
+
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------
