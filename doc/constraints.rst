@@ -65,8 +65,20 @@ needs the larger derate for a typical-only view.
 Every input, the clock pins included, is driven by an sg13g2_buf_4 (output
 pin X), and every output carries 15 fF (``set_load 0.015``, in pF as the kit's
 Liberty counts). The fanout of every net, clock nets included, is limited to 8,
-which is also the kit's Liberty default. The SDC sets no maximum transition of
-its own, so the Liberty limits bind, and no clock path limit is set.
+which is also the kit's Liberty default.
+
+Both files limit the transition at every data pin to 1.25 ns
+(``set_max_transition -data_path 1.25 [all_clocks]``). The kit's cell tables
+are characterized at input transitions of up to 2.507 ns, which is also the
+Liberty limit, and their last two points lie at 1.263 ns and 2.507 ns. A
+delay at a transition between those two points is interpolated over the
+widest step of the table, where it is least accurate, so the limit keeps
+every data pin below the next-to-last point, at 15% of the core period. On
+the layout of run R3, which had no such limit, 40 pins lay above 1.25 ns and
+the worst at 1.37 ns. They were weak drivers on wires of 0.5 to 0.9 mm, such
+as buffers of size 1 between the crossbar and the lanes and crossbar capture
+registers that drive both lanes, so repair now sizes or buffers them. Clock
+paths carry no limit of the SDC's own, so the Liberty limits bind there.
 
 4 Port Budgets
 ==============
@@ -209,6 +221,13 @@ budget counts from the register whose clock arrival lies nearest the mean of
 its clock, named as the reference pin of the port delay. The flow must read
 the original SDC at that point, since the copy that it writes after synthesis
 holds the budgets without reference pins.
+
+From the clock tree on, the flow's repair reads both files: the functional
+constraints at the slow and fast corners and the shift constraints at the
+same two corners, four scenes in all. Setup, hold, slew and capacitance are
+then repaired in both modes in the clock tree step, after global routing and
+in the repair of the routed block, and no path of either mode is met by
+chance.
 
 8 Supply Feed Points
 ====================

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 BACK_END_CONFIG := $(CURDIR)/flow/back_end_config.mk
+SHIFT_SDC       ?= $(CURDIR)/constraints/shift.sdc
 SIGNOFF_CONFIG  ?= signoff/pushkar_tdb.toml
 
 ORFS_BACK_END = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -15,17 +16,20 @@ ORFS_BACK_END = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 BACK_END_SETTINGS := flow/config.mk flow/back_end_config.mk tools/tools.mk
 
-CTS_INPUTS   := $(RESULTS_DIR)/3_3_place_gp.odb $(FUNC_SDC) $(BACK_END_SETTINGS) flow/scan_ports.tcl \
-                flow/cts.tcl
-GRT_INPUTS   := $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.sdc $(BACK_END_SETTINGS) \
-                flow/fastroute.tcl flow/global_route_check.tcl
+CTS_INPUTS   := $(RESULTS_DIR)/3_3_place_gp.odb $(FUNC_SDC) $(SHIFT_SDC) $(BACK_END_SETTINGS) \
+                flow/scan_ports.tcl flow/cts.tcl flow/modes.tcl
+GRT_INPUTS   := $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.sdc $(FUNC_SDC) $(SHIFT_SDC) $(BACK_END_SETTINGS) \
+                flow/fastroute.tcl flow/modes.tcl flow/global_route_modes.tcl flow/global_route_check.tcl
 ROUTE_INPUTS := $(RESULTS_DIR)/5_1_grt.odb $(RESULTS_DIR)/5_1_grt.sdc $(BACK_END_SETTINGS)
-GDS_INPUTS   := $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc $(BACK_END_SETTINGS)
+ECO_INPUTS   := $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc $(FUNC_SDC) $(SHIFT_SDC) $(BACK_END_SETTINGS) \
+                flow/eco.tcl flow/modes.tcl flow/fastroute.tcl
+GDS_INPUTS   := $(RESULTS_DIR)/6_1_fill.odb $(RESULTS_DIR)/6_1_fill.sdc $(BACK_END_SETTINGS)
 
 $(eval $(call input_stamp,cts,$(CTS_INPUTS),| $(RESULTS_DIR)/3_3_place_gp.odb,$(PNR_VERSION)))
 $(eval $(call input_stamp,grt,$(GRT_INPUTS),| $(RESULTS_DIR)/4_cts.odb,$(PNR_VERSION)))
 $(eval $(call input_stamp,route,$(ROUTE_INPUTS),| $(RESULTS_DIR)/5_1_grt.odb,$(PNR_VERSION)))
-$(eval $(call input_stamp,gds,$(GDS_INPUTS),| $(RESULTS_DIR)/5_route.odb,$(PNR_VERSION)))
+$(eval $(call input_stamp,eco,$(ECO_INPUTS),| $(RESULTS_DIR)/5_route.odb,$(PNR_VERSION)))
+$(eval $(call input_stamp,gds,$(GDS_INPUTS),| $(RESULTS_DIR)/6_1_fill.odb,$(PNR_VERSION)))
 
 # ------------------------------------------------------------------
 # Detailed placement and clock tree
@@ -62,6 +66,23 @@ $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc &: $(STAMP_DIR)/route.inpu
 	$(ORFS_BACK_END) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ------------------------------------------------------------------
+# Repair on the routed block
+# ------------------------------------------------------------------
+
+# Setup, hold, slew and capacitance in both modes at both corners on
+# extracted wires, then an incremental route and fill. The stage always
+# runs, and its log says so when it finds nothing to repair.
+.PHONY: eco
+eco: $(RESULTS_DIR)/6_1_fill.odb
+
+$(RESULTS_DIR)/6_1_fill.odb $(RESULTS_DIR)/6_1_fill.sdc &: $(STAMP_DIR)/eco.inputs
+	rm -f $(RESULTS_DIR)/6_*
+	$(ORFS_BACK_END) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@test -f $(RESULTS_DIR)/6_1_fill.odb -a -f $(RESULTS_DIR)/6_1_fill.sdc \
+	  || { echo "The repair of the routed block wrote no database"; exit 1; }
+	@cat $(BUILD_DIR)/orfs/reports/ihp-sg13g2/$(DESIGN_NAME)/base/eco.txt
+
+# ------------------------------------------------------------------
 # Final database, DEF, netlist and GDS
 # ------------------------------------------------------------------
 
@@ -71,8 +92,8 @@ $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc &: $(STAMP_DIR)/route.inpu
 gds: $(RESULTS_DIR)/6_final.gds
 
 $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: $(STAMP_DIR)/gds.inputs
-	rm -f $(RESULTS_DIR)/6_*
-	$(ORFS_BACK_END) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	rm -f $(RESULTS_DIR)/6_final.* $(RESULTS_DIR)/6_1_merged.gds
+	$(ORFS_BACK_END) do-6_final.sdc do-6_report do-gds
 
 # ------------------------------------------------------------------
 # Sign-off

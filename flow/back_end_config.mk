@@ -22,8 +22,10 @@ export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/scan_ports.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_CONFIG_DIR)/cts.tcl
 
-# The flow unsets SDC_FILE before the clock tree step.
+# The flow unsets SDC_FILE before the clock tree step. Repair reads the
+# shift constraints too, from the tree on.
 export BLOCK_SDC = $(FUNC_SDC)
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 
 # The library's fanout limit of 8 holds on clock nets too, so leaf
 # clusters take 8 sinks at most. Clock nets keep the default wire rule,
@@ -45,15 +47,16 @@ export CLOCK_INSERTION_NS = 2.7
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 
-# Extraction put two scheduler pins 15 ps over the library's slew
-# limit of 2.507 ns where the estimates had them just under it.
-export SLEW_MARGIN = 20
+# Extracted slews and loads read up to a few percent over the
+# estimates that repair works on.
+export SLEW_MARGIN = 10
 export CAP_MARGIN  = 10
 
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_CONFIG_DIR)/global_route_modes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/global_route_check.tcl
 
 # Setup slack below which the block does not go on to detailed routing
@@ -61,6 +64,17 @@ export GLOBAL_ROUTE_SETUP_FLOOR_NS = -0.3
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ------------------------------------------------------------------
+# Repair on the routed block
+# ------------------------------------------------------------------
+
+# Slack that the routed block must keep on the layout tool's own
+# extraction. The sign-off extraction read the worst fast-corner hold
+# 0.032 ns and the worst setup 0.011 ns below it on the same layout, so
+# these margins leave about 0.07 ns of hold at sign-off.
+export ECO_SETUP_MARGIN_NS = 0.05
+export ECO_HOLD_MARGIN_NS  = 0.10
 
 # ------------------------------------------------------------------
 # Fill

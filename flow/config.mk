@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 FLOW_CONFIG_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_CONFIG_DIR
 PROJECT_DIR     := $(abspath $(FLOW_CONFIG_DIR)/..)
 include $(PROJECT_DIR)/tools/tools.mk
 

@@ -111,8 +111,20 @@ estimate_parasitics -placement
 report_insertion $::env(REPORTS_DIR)/cts_insertion.rpt
 
 # ------------------------------------------------------------------
-# Timing repair at both corners
+# Timing repair in both modes at both corners
 # ------------------------------------------------------------------
+
+source $::env(FLOW_CONFIG_DIR)/modes.tcl
+estimate_parasitics -placement
+
+# Every port net stays as placement buffered it, a port and its buffer,
+# so that no repair hangs logic on the port side of the buffer.
+set port_nets {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  lappend port_nets {*}[get_nets -quiet -of_objects $port]
+}
+set_dont_touch $port_nets
+puts "Port nets held as buffered: [llength $port_nets]"
 
 repair_timing_helper
 detailed_placement
@@ -129,10 +141,10 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/cts_hold.rpt
 
 set summary [open $reports/cts_summary.txt w]
-foreach corner { slow fast } {
-  puts $summary [format "%-34s %8.3f" "Setup worst slack, $corner (ns)" [worst_slack -max -corner $corner]]
-  puts $summary [format "%-34s %8.3f" "Hold worst slack, $corner (ns)" [worst_slack -min -corner $corner]]
+foreach scene { slow fast shift_slow shift_fast } {
+  puts $summary [format "%-40s %8.3f" "Setup worst slack, $scene (ns)" [worst_slack -max -scene $scene]]
+  puts $summary [format "%-40s %8.3f" "Hold worst slack, $scene (ns)" [worst_slack -min -scene $scene]]
 }
-puts $summary [format "%-34s %8.3f" "Setup total negative slack (ns)" [total_negative_slack -max]]
-puts $summary [format "%-34s %8.3f" "Hold total negative slack (ns)" [total_negative_slack -min]]
+puts $summary [format "%-40s %8.3f" "Setup total negative slack (ns)" [total_negative_slack -max]]
+puts $summary [format "%-40s %8.3f" "Hold total negative slack (ns)" [total_negative_slack -min]]
 close $summary

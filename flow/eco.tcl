@@ -1,0 +1,210 @@
+# ------------------------------------------------------------------
+# eco.tcl
+# Repair on the routed, extracted block in both modes
+# ------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(FLOW_CONFIG_DIR)/modes.tcl
+
+set block   [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set scenes  { slow fast shift_slow shift_fast }
+set setup_margin $::env(ECO_SETUP_MARGIN_NS)
+set hold_margin  $::env(ECO_HOLD_MARGIN_NS)
+
+# ------------------------------------------------------------------
+# Figures of the routed block
+# ------------------------------------------------------------------
+
+proc violators { kind } {
+  with_output_to_variable text { report_check_types -$kind -violators }
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
+proc figures { } {
+  set figures [dict create]
+  foreach scene $::scenes {
+    dict set figures "setup $scene" [worst_slack -max -scene $scene]
+    dict set figures "hold $scene"  [worst_slack -min -scene $scene]
+  }
+  foreach kind { max_slew max_capacitance max_fanout } {
+    dict set figures $kind [violators $kind]
+  }
+  dict set figures cells [llength [$::block getInsts]]
+  return $figures
+}
+
+# The repairs that the figures ask for: design for broken limits,
+# setup or hold for a scene under its margin
+proc repairs_needed { figures } {
+  set needed {}
+  foreach kind { max_slew max_capacitance max_fanout } {
+    if { [dict get $figures $kind] > 0 && "design" ni $needed } {
+      lappend needed design
+    }
+  }
+  foreach scene $::scenes {
+    if { [dict get $figures "setup $scene"] < $::setup_margin && "setup" ni $needed } {
+      lappend needed setup
+    }
+    if { [dict get $figures "hold $scene"] < $::hold_margin && "hold" ni $needed } {
+      lappend needed hold
+    }
+  }
+  return $needed
+}
+
+# Timing reads the extracted wires only once they pass through a file.
+proc extract { name } {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+# Master, place and orientation of every instance, and the pins on
+# every net, so that the nets that a repair touches can be found
+proc layout_state { } {
+  set state [dict create]
+  foreach inst [$::block getInsts] {
+    dict set state inst [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$::block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set state net [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+extract 5_4_eco_routed
+set before [figures]
+set repairs [repairs_needed $before]
+
+# ------------------------------------------------------------------
+# Repair round
+# ------------------------------------------------------------------
+
+set changed_nets {}
+set changed_cells {}
+if { [llength $repairs] == 0 } {
+  puts "ECO: every scene meets its margins and no limit is broken; the routed block goes on unchanged."
+} else {
+  puts "ECO: repairs of $repairs."
+  set start [layout_state]
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+
+  if { "design" in $repairs } {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  }
+  if { "setup" in $repairs } {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if { "hold" in $repairs } {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+
+  # Only new and resized cells are legalized; the rest stand locked.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $start inst $name] &&
+         [lindex [dict get $start inst $name] 0] eq [[$inst getMaster] getName] &&
+         [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # A net is routed again where its pins changed or one of its cells
+  # was swapped, moved or turned.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if { ![dict exists $start inst $name] || [dict get $start inst $name] ne $now } {
+      lappend changed_cells $name
+    }
+  }
+  set touched [dict create]
+  foreach name $changed_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set name [$net getName]
+    if { ![dict exists $start net $name] || [dict get $start net $name] ne [lsort $pins] } {
+      dict set touched $name $net
+    }
+  }
+  dict for { name net } $touched {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    lappend changed_nets $name
+  }
+
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+
+  # New wires can break the antenna rule again.
+  set rounds 0
+  while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+    incr rounds
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  if { ![design_is_routed] } {
+    error "ECO: nets are left unrouted."
+  }
+  puts "ECO: [llength $changed_cells] cells added, resized or moved, [llength $changed_nets] nets routed again."
+}
+
+# ------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------
+
+extract 5_4_eco_repaired
+set after [figures]
+
+set report [open $reports/eco.txt w]
+puts $report [format "%-24s %12s %12s" figure before after]
+dict for { name value } $before {
+  set format [expr { [string is integer $value] ? "%-24s %12d %12d" : "%-24s %12.3f %12.3f" }]
+  puts $report [format $format $name $value [dict get $after $name]]
+}
+puts $report ""
+puts $report "Cells added, resized or moved: [llength $changed_cells]"
+puts $report "Nets routed again:             [llength $changed_nets]"
+foreach name [lrange [lsort $changed_cells] 0 199] {
+  puts $report "  cell $name"
+}
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
