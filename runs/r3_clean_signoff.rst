@@ -18,6 +18,9 @@ passed and failed on its bad input. The layout and the figures equal those of
 run R2, so the flow repeats exactly from the committed files, and the record
 check found all 16 figures within 2% of ``runs/signoff.csv``.
 
+The sign-off command printed the following lines, one for each check and
+then its verdict.
+
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
@@ -52,13 +55,12 @@ check found all 16 figures within 2% of ``runs/signoff.csv``.
    PASS  goals        1 of 1 items passed, 0 s
    N/A  faults       no [[fault]] is listed for this run
    PASS  record       16 of 16 items passed, 0 s
-   PASS  every        scan flop lies on exactly one chain, chain i from scan_in[i] to scan_ou
-   FAIL  chain        5: the 1 from scan_in[5] left no scan output within 2430 shifts
-   FAIL  the          chains shift through 4005 flops, the netlist holds 4530 scan flops
-   FAIL  chain        5: 506 of 3622 output bits wrong in the random pass
-   PASS  register     clock pins      0 without exactly one rising clock arrival
-   PASS  core_clk     mean            2.668 ns over 3157 pins, schedule 2.700 +- 0.120
    SIGNOFF PASS pushkar_tdb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own scripts printed the following lines on the final layout
+(make own-checks).
+
+.. code-block:: text
 
    SCAN SHIFT PASS: 8 chains, 4530 scan flops, 30030 shifts
    PASS  core_clk mean            2.668 ns over 3157 pins, schedule 2.700 +- 0.120
@@ -69,6 +71,28 @@ check found all 16 figures within 2% of ``runs/signoff.csv``.
    Four-state run passed
    LANES 3, workload: BENCH PASS (and swaths; LANES 4 the same)
    32 checks, 0 failed (floorplan and scan targets)
+
+Each own script was also run on its bad input and failed there, as it must.
+The scan shift check's broken netlists (make scan-shift-catches) printed the
+following lines. The netlist with two scan inputs of chain 2 swapped shifts
+through 525 flops fewer than it holds. The netlist with one flop of chain 5
+deaf to scan_en fails chain 5 alone, and the chain trace, which cannot see
+that fault, passes it.
+
+.. code-block:: text
+
+   PASS  every scan flop lies on exactly one chain, chain i from scan_in[i] to scan_out[i]
+   FAIL  chain 5: the 1 from scan_in[5] left no scan output within 2430 shifts
+   FAIL  the chains shift through 4005 flops, the netlist holds 4530 scan flops
+   FAIL  chain 5: 506 of 3622 output bits wrong in the random pass
+
+The clock schedule check's report on the final layout (make clock-schedule)
+holds these two lines as well.
+
+.. code-block:: text
+
+   PASS  register clock pins      0 without exactly one rising clock arrival
+   PASS  core_clk mean            2.668 ns over 3157 pins, schedule 2.700 +- 0.120
 
 The whole command took about 30 minutes, most of it in DRC (1,763 s), and
 the own scripts about 9 minutes.
