@@ -185,16 +185,19 @@ check-floorplan: $(PLACED_DEF)
 	  > $(LOG_DIR)/check_floorplan.log 2>&1 || { cat $(REPORT_DIR)/check_floorplan.txt; exit 1; }
 	@cat $(REPORT_DIR)/check_floorplan.txt
 
-# The case grows the die and moves a bank, a pin and a flop out of
-# line, and the check must fail on each of them.
+# The case grows the die, moves a bank, a pin and a flop out of line,
+# lengthens chain 0, mixes the rx and ring chains and ends chain 3 on a
+# synchronizer stage, and the check must fail on each.
 .PHONY: check-floorplan-catches
 check-floorplan-catches: $(PLACED_DEF)
 	@if CHECK_DEF=$(PLACED_DEF) CHECK_EDITS=tests/cases/bad_floorplan.tcl \
 	    CHECK_REPORT=$(REPORT_DIR)/check_floorplan_bad.txt $(CHECK_RUN) > $(LOG_DIR)/check_floorplan_bad.log 2>&1; then \
-	  echo "The floorplan check passed a layout with a grown die, a turned bank, a stray pin and a plain flop"; exit 1; \
+	  echo "The floorplan check passed a layout with a grown die, a turned bank, a stray pin, a plain flop and faulty chains"; exit 1; \
 	fi
 	@grep FAIL $(REPORT_DIR)/check_floorplan_bad.txt
-	@for item in "die " "macro u_bank_2.u_sram" "pins beam_" "scan flops"; do \
+	@for item in "die " "macro u_bank_2.u_sram" "pins beam_" "scan flops" "scan chain 0 .*over the bound" \
+	    "scan chain 3 .*ends on a synchronizer stage" "scan chain 6 .*where rx_clk is due" \
+	    "scan chain 7 .*where ring_clk is due" "scan shift cycles"; do \
 	  grep -q "^FAIL  $$item" $(REPORT_DIR)/check_floorplan_bad.txt \
 	    || { echo "The floorplan check missed: $$item"; exit 1; }; \
 	done

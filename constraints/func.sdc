@@ -51,7 +51,7 @@ set_max_transition -data_path 1.25 [all_clocks]
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------
-# rx_clk: stave stream, scan chain 6
+# rx_clk: stave stream, scan chains 5 and 6
 # ------------------------------------------------------------------
 
 set outside   [at_mean_arrival rx_clk]
@@ -60,9 +60,10 @@ set_input_delay  {*}$outside -max 31.0 $staves
 set_input_delay  {*}$outside -min  0.0 $staves
 
 # scan_out is read only in shift. Here each one keeps the 40% of its chain's period that it has in
-# shift, so that the port stays constrained without an exception (chain 6 here, the rest below).
-set_output_delay {*}$outside -max 31.25 [get_ports {scan_out[6]}]
-set_output_delay {*}$outside -min   0.0 [get_ports {scan_out[6]}]
+# shift, so that the port stays constrained without an exception (chains 5 and 6 here, the rest
+# below).
+set_output_delay {*}$outside -max 31.25 [get_ports {scan_out[5] scan_out[6]}]
+set_output_delay {*}$outside -min   0.0 [get_ports {scan_out[5] scan_out[6]}]
 
 # ------------------------------------------------------------------
 # ring_clk: register ring, scan chain 7
@@ -80,7 +81,7 @@ set_output_delay {*}$outside -max  40.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$outside -min   0.0 [get_ports {scan_out[7]}]
 
 # ------------------------------------------------------------------
-# core_clk: beam stream, ping requests, sector fires, scan chains 0 to 5
+# core_clk: beam stream, ping requests, sector fires, scan chains 0 to 4
 # ------------------------------------------------------------------
 
 set outside   [at_mean_arrival core_clk]
@@ -97,8 +98,8 @@ set_input_delay  {*}$outside -min  0.0 $ping_in
 set_output_delay {*}$outside -max  4.6 $ping_out
 set_output_delay {*}$outside -min  0.0 $ping_out
 
-set_output_delay {*}$outside -max 3.404 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay {*}$outside -min   0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}$outside -max 3.404 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_output_delay {*}$outside -min   0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 
 # ------------------------------------------------------------------
 # Reset pins

@@ -50,7 +50,7 @@ set_max_transition -data_path 1.25 [all_clocks]
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------
-# rx_clk: stave stream, scan chain 6
+# rx_clk: stave stream, scan chains 5 and 6
 # ------------------------------------------------------------------
 
 set outside   [at_mean_arrival rx_clk]
@@ -58,10 +58,12 @@ set staves    [get_ports {stave_valid stave_first stave_data[*]}]
 set_input_delay  {*}$outside -max [expr {0.40 * $shift_period}] $staves
 set_input_delay  {*}$outside -min 0.0                           $staves
 
-set_input_delay  {*}$outside -max [expr {0.40 * $shift_period}] [get_ports {scan_in[6]}]
-set_input_delay  {*}$outside -min 0.0                           [get_ports {scan_in[6]}]
-set_output_delay {*}$outside -max [expr {0.40 * $shift_period}] [get_ports {scan_out[6]}]
-set_output_delay {*}$outside -min 0.0                           [get_ports {scan_out[6]}]
+set chain_in  [get_ports {scan_in[5] scan_in[6]}]
+set chain_out [get_ports {scan_out[5] scan_out[6]}]
+set_input_delay  {*}$outside -max [expr {0.40 * $shift_period}] $chain_in
+set_input_delay  {*}$outside -min 0.0                           $chain_in
+set_output_delay {*}$outside -max [expr {0.40 * $shift_period}] $chain_out
+set_output_delay {*}$outside -min 0.0                           $chain_out
 
 # ------------------------------------------------------------------
 # ring_clk: register ring, scan chain 7
@@ -99,13 +101,13 @@ set_output_delay {*}$outside -max [expr {0.54 * $shift_period}] $ping_out
 set_output_delay {*}$outside -min 0.0                           $ping_out
 
 # ------------------------------------------------------------------
-# core_clk: scan chains 0 to 5
+# core_clk: scan chains 0 to 4
 # ------------------------------------------------------------------
 
 # The tester has 40% of the shift period at each end of a chain. Each chain lies in one domain
-# and is timed against its own clock (chains 6 and 7 above).
-set chain_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+# and is timed against its own clock (chains 5 to 7 above).
+set chain_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay  {*}$outside -max [expr {0.40 * $shift_period}] $chain_in
 set_input_delay  {*}$outside -min 0.0                           $chain_in
 set_output_delay {*}$outside -max [expr {0.40 * $shift_period}] $chain_out

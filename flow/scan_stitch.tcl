@@ -7,14 +7,16 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # Chains by clock domain. Each chain stays inside one domain, so no
-# chain needs a lockup latch.
+# chain needs a lockup latch. Five core chains, two rx chains and one
+# ring chain keep the longest chain, which sets the shift cycles of a
+# pattern, as short as eight such chains can.
 set chain_clocks {
   0 core_clk
   1 core_clk
   2 core_clk
   3 core_clk
   4 core_clk
-  5 core_clk
+  5 rx_clk
   6 rx_clk
   7 ring_clk
 }
@@ -31,12 +33,14 @@ foreach inst [$block getInsts] {
 }
 
 set assigned 0
+set ::scan_flop_clock [dict create]
 foreach clock [lsort -unique [dict values $chain_clocks]] {
   set flops($clock) {}
   foreach cell [all_registers -clock $clock -cells -edge_triggered] {
     set inst [sta::sta_to_db_inst $cell]
     if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
       lappend flops($clock) [list $inst $cell]
+      dict set ::scan_flop_clock [$inst getName] $clock
       incr assigned
     }
   }
@@ -73,12 +77,55 @@ proc loop_order { members } {
   return [concat $out $back]
 }
 
-# A chain may not end on a synchronizer's stage, since the scan output
-# would load it beside the next stage. A first stage loads from a
-# register of another clock, or, in a reset synchronizer, a constant; a
-# later stage loads from such a flop. Ports count as synchronous to the
-# flop's clock.
+# A flop whose data pin is driven, past buffers, from a tie cell, from a
+# flop of another clock or from such a flop in turn is a synchronizer
+# stage. An open data pin counts as tied.
+proc synchronizer_stage { inst clock depth } {
+  set net [[$inst findITerm D] getNet]
+  while { $net ne "NULL" } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return 0
+    }
+    set kind [[$driver getMaster] getName]
+    set name [$driver getName]
+    if { [string match sg13g2_tie* $kind] } {
+      return 1
+    }
+    if { [regexp {^sg13g2_(buf|dlygate)} $kind] } {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    if { ![dict exists $::scan_flop_clock $name] } {
+      return 0
+    }
+    if { [dict get $::scan_flop_clock $name] ne $clock } {
+      return 1
+    }
+    if { $depth == 0 } {
+      return 0
+    }
+    incr depth -1
+    set net [[$driver findITerm D] getNet]
+  }
+  return 1
+}
+
+# A chain may not end on any stage of a synchronizer, so that the scan
+# output never loads a flop that may still be resolving. A first stage
+# loads from a register of another clock, or, in a reset synchronizer,
+# a constant; a later stage loads from such a flop. Ports count as
+# synchronous to the flop's clock. The data cone is searched as well,
+# so that a crossing through logic is refused too.
 proc may_end_chain { member clock } {
+  if { [synchronizer_stage [lindex $member 0] $clock 3] } {
+    return 0
+  }
   set cell [lindex $member 1]
   foreach pin [get_pins -of_objects $cell] {
     if { [get_property $pin lib_pin_name] eq "D" } {
@@ -119,14 +166,34 @@ proc may_end_chain { member clock } {
   return 1
 }
 
+# Height of a chain's two pins on the west edge, added
+proc pin_height { index } {
+  set height 0
+  foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if { $bterm eq "NULL" } {
+      utl::error FLW 933 "The block has no port $name."
+    }
+    foreach bpin [$bterm getBPins] {
+      set box    [lindex [$bpin getBoxes] 0]
+      set height [expr { $height + ([$box yMin] + [$box yMax]) / 2 }]
+    }
+  }
+  return $height
+}
+
 set chains [dict create]
 foreach clock [lsort -unique [dict values $chain_clocks]] {
   set indexes {}
   dict for { index chain_clock } $chain_clocks {
     if { $chain_clock eq $clock } {
-      lappend indexes $index
+      lappend indexes [list [pin_height $index] $index]
     }
   }
+
+  # The pins are placed before the chains exist, so each band goes to
+  # the chain whose pins stand at the same rank up the west edge.
+  set indexes [lmap entry [lsort -integer -index 0 $indexes] { lindex $entry 1 }]
 
   # The domain's flops are cut into as many bands up the strip as it
   # has chains, with equal counts.
@@ -134,8 +201,9 @@ foreach clock [lsort -unique [dict values $chain_clocks]] {
   set total   [llength $members]
   set bands   [llength $indexes]
   set first   0
+  set band    0
   foreach index $indexes {
-    set band  [expr { [lsearch -exact $indexes $index] + 1 }]
+    incr band
     set last  [expr { ($total * $band) / $bands - 1 }]
     set chain [loop_order [lrange $members $first $last]]
     set first [expr { $last + 1 }]
@@ -186,7 +254,9 @@ set buffer_master [$db findMaster sg13g2_buf_1]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report [format "%-6s %-9s %6s  %s" chain clock flops "last flop"]
 
-dict for { index chain } $chains {
+set longest 0
+foreach index [lsort -integer [dict keys $chains]] {
+  set chain    [dict get $chains $index]
   set previous [port_net "scan_in\[$index\]"]
   foreach member $chain {
     set inst [lindex $member 0]
@@ -221,7 +291,12 @@ dict for { index chain } $chains {
 
   puts $report [format "%-6s %-9s %6d  %s" $index [dict get $chain_clocks $index] [llength $chain] \
                   [string map {\\ {}} [$last getName]]]
+  if { [llength $chain] > $longest } {
+    set longest [llength $chain]
+  }
 }
+puts $report ""
+puts $report "Shift cycles per pattern: $longest"
 close $report
 global_connect
 puts "Scan: [dict size $chains] chains stitched over $flop_count flops."

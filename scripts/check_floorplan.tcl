@@ -13,7 +13,19 @@ set signal_layers      {Metal2 Metal3 Metal4 Metal5}
 # Outline frozen at RTL freeze, in um
 set frozen_die         {0 0 3339.36 842.94}
 set frozen_core        {7.68 7.56 3331.68 835.38}
-set chain_count        8
+
+# Scan targets
+set chain_clocks {
+  0 core_clk
+  1 core_clk
+  2 core_clk
+  3 core_clk
+  4 core_clk
+  5 rx_clk
+  6 rx_clk
+  7 ring_clk
+}
+set balance_slack 0.01
 
 # ------------------------------------------------------------------
 # Layout and settings
@@ -346,15 +358,95 @@ foreach inst $scan_flops {
 }
 record "scan enable" [expr { $unenabled == 0 }] "$unenabled scan flops not fed from scan_en"
 
+# A flop whose data pin is driven, past buffers, from a tie cell, from a
+# flop of another clock or from such a flop in turn is a synchronizer
+# stage. An open data pin counts as tied.
+proc synchronizer_stage { inst clock depth } {
+  set net [[$inst findITerm D] getNet]
+  while { $net ne "NULL" } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+    }
+    if { $driver eq "" } {
+      return 0
+    }
+    set kind [[$driver getMaster] getName]
+    if { [string match sg13g2_tie* $kind] } {
+      return 1
+    }
+    if { [regexp {^sg13g2_(buf|dlygate)} $kind] } {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    if { ![string match sg13g2_sdf* $kind] } {
+      return 0
+    }
+    if { [driving_port [$driver findITerm CLK]] ne $clock } {
+      return 1
+    }
+    if { $depth == 0 } {
+      return 0
+    }
+    incr depth -1
+    set net [[$driver findITerm D] getNet]
+  }
+  return 1
+}
+
+# Fewest shift cycles that a number of chains can give, each chain
+# inside one domain, for the domains' flop counts
+proc fewest_cycles { counts chains } {
+  set own_count [lindex $counts 0]
+  set rest      [lrange $counts 1 end]
+  if { [llength $rest] == 0 } {
+    return [expr { ($own_count + $chains - 1) / $chains }]
+  }
+  set best ""
+  for { set own 1 } { $own <= $chains - [llength $rest] } { incr own } {
+    set cycles [expr { max(($own_count + $own - 1) / $own, [fewest_cycles $rest [expr { $chains - $own }]]) }]
+    if { $best eq "" || $cycles < $best } {
+      set best $cycles
+    }
+  }
+  return $best
+}
+
+# Flops and chains of each domain
+set domain_flops [dict create]
+foreach inst $scan_flops {
+  dict incr domain_flops [driving_port [$inst findITerm CLK]]
+}
+set domain_chains [dict create]
+dict for { index clock } $chain_clocks {
+  dict incr domain_chains $clock
+}
+
+# Balance bound. The stitch cuts each domain into equal bands, within
+# one flop of the domain's mean, and the longest chain sets the shift
+# cycles of every pattern. A chain may therefore hold at most 1% more
+# than its domain's mean, and the longest chain at most 1% more than
+# the fewest cycles that the chains can give at all. Any other split
+# of the chains among the domains costs far more (25% here).
+set domain_mean  [dict create]
+set domain_bound [dict create]
+dict for { clock chains } $domain_chains {
+  set flops [expr { [dict exists $domain_flops $clock] ? [dict get $domain_flops $clock] : 0 }]
+  dict set domain_mean  $clock [expr { double($flops) / $chains }]
+  dict set domain_bound $clock [expr { int(ceil((1 + $balance_slack) * $flops / $chains)) }]
+}
+
 set stitched 0
-set chain_faults {}
-for { set index 0 } { $index < $chain_count } { incr index } {
+set longest  0
+set longest_chain none
+foreach index [lsort -integer [dict keys $chain_clocks]] {
+  set expected [dict get $chain_clocks $index]
   set port [$block findBTerm "scan_in\[$index\]"]
   set net  [expr { $port eq "NULL" ? "NULL" : [$port getNet] }]
   set length 0
   set clocks {}
   set last ""
-  while { $net ne "NULL" } {
+  while { $net ne "NULL" && $length <= [llength $scan_flops] } {
     set next ""
     foreach iterm [$net getITerms] {
       if { [[$iterm getMTerm] getName] eq "SCD" } { set next [$iterm getInst] }
@@ -379,28 +471,50 @@ for { set index 0 } { $index < $chain_count } { incr index } {
     }
     if { [$out getNet] eq $net } { set reaches_out 1 }
   }
-  if { $length == 0 || [llength $clocks] != 1 || !$reaches_out } {
-    lappend chain_faults "chain $index: $length flops, clocks $clocks, [expr { $reaches_out ? "" : "not " }]to scan_out"
-  }
 
-  # A chain may not end where a flop loads straight from another clock
-  # domain or from a constant, as a synchronizer's first stage does.
-  if { $last ne "" } {
-    set data [[$last findITerm D] getNet]
-    foreach iterm [expr { $data eq "NULL" ? {} : [$data getITerms] }] {
-      if { ![$iterm isOutputSignal] } { continue }
-      set driver [$iterm getInst]
-      set kind [[$driver getMaster] getName]
-      if { [string match sg13g2_tie* $kind] ||
-           ([string match sg13g2_sdf* $kind] && [driving_port [$driver findITerm CLK]] ne [lindex $clocks 0]) } {
-        lappend chain_faults "chain $index ends on a synchronizer's first stage"
-      }
-    }
+  set faults {}
+  if { $length == 0 } {
+    lappend faults "no flops"
   }
+  if { $clocks ne [list $expected] } {
+    lappend faults "clocks [join $clocks {, }] where $expected is due"
+  }
+  if { !$reaches_out } {
+    lappend faults "not to scan_out\[$index\]"
+  }
+  if { $last ne "" && [synchronizer_stage $last $expected 3] } {
+    lappend faults "ends on a synchronizer stage"
+  }
+  set bound [dict get $domain_bound $expected]
+  if { $length > $bound } {
+    lappend faults "over the bound"
+  }
+  set mean [dict get $domain_mean $expected]
+  set over [expr { $mean > 0 ? 100.0 * ($length / $mean - 1) : 0.0 }]
+  record "scan chain $index" [expr { [llength $faults] == 0 }] \
+    [format "%s, %d flops, %+.1f%% on the domain mean, bound %d%s" \
+       [expr { [llength $clocks] ? [join $clocks {, }] : "no clock" }] $length $over $bound \
+       [expr { [llength $faults] ? ": [join $faults {; }]" : "" }]]
+
   incr stitched $length
+  if { $length > $longest } {
+    set longest       $length
+    set longest_chain $index
+  }
 }
-record "scan chains" [expr { [llength $chain_faults] == 0 && $stitched == [llength $scan_flops] }] \
-  "$stitched of [llength $scan_flops] flops on $chain_count chains[expr { [llength $chain_faults] ? ": [lrange $chain_faults 0 3]" : "" }]"
+record "scan chains" [expr { $stitched == [llength $scan_flops] }] \
+  "$stitched of [llength $scan_flops] scan flops on [dict size $chain_clocks] chains"
+
+# Only the domains of the table count. A flop of any other clock lies
+# on a chain of the wrong clock, which that chain's record fails.
+set counts {}
+dict for { clock chains } $domain_chains {
+  lappend counts [expr { [dict exists $domain_flops $clock] ? [dict get $domain_flops $clock] : 0 }]
+}
+set fewest [fewest_cycles $counts [dict size $chain_clocks]]
+set bound  [expr { int(ceil((1 + $balance_slack) * $fewest)) }]
+record "scan shift cycles" [expr { $longest <= $bound }] \
+  "$longest per pattern (chain $longest_chain), fewest possible $fewest, bound $bound"
 
 # ------------------------------------------------------------------
 # Summary

@@ -19,9 +19,9 @@ scan-shift: $(SCAN_NETLIST)
 # Broken chains that the check must reject
 # ------------------------------------------------------------------
 
-# Two scan inputs of chain 2 swapped, which the trace and the bench
-# both see, and one flop of chain 5 deaf to scan_en, which only the
-# bench can see.
+# Two scan inputs of core chain 2 swapped, which the trace and the
+# bench both see, and one flop of rx chain 5 deaf to scan_en, which
+# only the bench can see.
 .PHONY: scan-shift-catches
 scan-shift-catches: $(SCAN_NETLIST)
 	@rm -rf $(SCAN_CASES)

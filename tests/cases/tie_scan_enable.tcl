@@ -5,9 +5,9 @@
 
 # Usage: tclsh tie_scan_enable.tcl NETLIST CHAIN_FLOPS OUT_NETLIST
 #
-# Flop 50 of chain 5 loads its functional input while the chain shifts.
-# The chain's connections are all in place, so only the simulation can
-# find this fault.
+# Flop 50 of chain 5, one of the two rx chains, loads its functional
+# input while the chain shifts. The chain's connections are all in
+# place, so only the simulation can find this fault.
 
 lassign $argv netlist_file order_file out_file
 set broken_chain 5

@@ -59,6 +59,8 @@ module scan_shift_tb;
   logic [CHAINS-1:0] inverted;
   int                scan_flops;
   int                longest;
+  int                cycles;
+  int                longest_chain;
   int                failures = 0;
 
   task automatic fail(input string message);
@@ -108,6 +110,7 @@ module scan_shift_tb;
 
   logic [CHAINS-1:0] seen;
   logic [CHAINS-1:0] expected;
+  logic [CHAINS-1:0] stray;
   logic [CHAINS-1:0] stimulus [$];
   int                measured [CHAINS];
   int                errors   [CHAINS];
@@ -130,24 +133,32 @@ module scan_shift_tb;
 
     // Flush with zeros
     repeat (2 * longest + 16) shift('0, seen);
-    if (seen != '0) begin
-      fail($sformatf("scan outputs %b after %0d shifts of zeros", seen, 2 * longest + 16));
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (seen[chain] !== 1'b0) begin
+        fail($sformatf("chain %0d: scan_out[%0d] at %b after %0d shifts of zeros", chain, chain, seen[chain],
+                       2 * longest + 16));
+      end
     end
 
-    // Length of each chain, one at a time, from a single 1
+    // Length of each chain, one at a time, from a single 1. A 1 at
+    // another output is a fault of that output's chain.
     limit = 2 * longest + 16;
     for (int chain = 0; chain < CHAINS; chain++) begin
+      stray           = '0;
       measured[chain] = 0;
       shift(CHAINS'(1) << chain, seen);
       for (int step = 1; step <= limit; step++) begin
         shift('0, seen);
-        if (seen != '0) begin
+        stray |= seen & ~(CHAINS'(1) << chain);
+        if (seen[chain] !== 1'b0) begin
           measured[chain] = step;
-          if (seen != CHAINS'(1) << chain) begin
-            fail($sformatf("chain %0d: the 1 from scan_in[%0d] came out at scan outputs %b after %0d shifts",
-                           chain, chain, seen, step));
-          end
           break;
+        end
+      end
+      for (int other = 0; other < CHAINS; other++) begin
+        if (stray[other]) begin
+          fail($sformatf("chain %0d: scan_out[%0d] gave a 1 while only scan_in[%0d] carried one", other, other,
+                         chain));
         end
       end
       if (measured[chain] == 0) begin
@@ -157,12 +168,16 @@ module scan_shift_tb;
         fail($sformatf("chain %0d: %0d flops measured, %0d in the netlist", chain, measured[chain], length[chain]));
       end
 
-      // Anything that follows the 1 is a fault of the chain.
+      // Anything that follows the 1 is a fault of the chain it comes from.
+      stray = '0;
       repeat (limit) begin
         shift('0, seen);
-        if (seen != '0) begin
-          fail($sformatf("chain %0d: scan outputs %b after the single 1 had left", chain, seen));
-          break;
+        stray |= seen;
+      end
+      for (int other = 0; other < CHAINS; other++) begin
+        if (stray[other]) begin
+          fail($sformatf("chain %0d: scan_out[%0d] gave a 1 after the single 1 of chain %0d had left", other, other,
+                         chain));
         end
       end
     end
@@ -210,6 +225,16 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("%-5d  %7d  %8d  %12d  %5d", chain, length[chain], measured[chain], 2 * length[chain], errors[chain]);
     end
+    $display("");
+    cycles        = 0;
+    longest_chain = 0;
+    foreach (measured[chain]) begin
+      if (measured[chain] > cycles) begin
+        cycles        = measured[chain];
+        longest_chain = chain;
+      end
+    end
+    $display("Shift cycles per pattern: %0d, the longest chain measured (chain %0d)", cycles, longest_chain);
     $display("");
     if (failures == 0) begin
       $display("SCAN SHIFT PASS: %0d chains, %0d scan flops, %0d shifts", CHAINS, total, shifts);

@@ -148,6 +148,15 @@ for { set index 0 } { $index < $chain_count } { incr index } {
   puts $args "+length$index=[llength $chain($index)]"
   puts $args "+inverted$index=$chain_parity($index)"
 }
+
+set longest 0
+for { set index 0 } { $index < $chain_count } { incr index } {
+  if { [llength $chain($index)] > [llength $chain($longest)] } {
+    set longest $index
+  }
+}
+puts $table ""
+puts $table "Shift cycles per pattern: [llength $chain($longest)] (chain $longest)"
 puts $table ""
 foreach fault $faults {
   puts $table "FAIL  $fault"
