@@ -364,3 +364,4 @@ place-check-catches: $(REPORT_DIR)/place_check.pass
 include flow/back_end.mk
 include scripts/clock_checks.mk
 include scripts/scan_checks.mk
+include flow/handoff.mk

@@ -91,7 +91,8 @@ $(RESULTS_DIR)/6_1_fill.odb $(RESULTS_DIR)/6_1_fill.sdc &: $(STAMP_DIR)/eco.inpu
 .PHONY: gds
 gds: $(RESULTS_DIR)/6_final.gds
 
-$(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: $(STAMP_DIR)/gds.inputs
+$(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.odb &: \
+    $(STAMP_DIR)/gds.inputs
 	rm -f $(RESULTS_DIR)/6_final.* $(RESULTS_DIR)/6_1_merged.gds
 	$(ORFS_BACK_END) do-6_final.sdc do-6_report do-gds
 
@@ -102,16 +103,22 @@ $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &
 # The command first, then the project's own scripts, each of which runs
 # even when an earlier one fails; the target fails if any of them does.
 # The skew schedule reads the sign-off command's slow-corner extraction.
-SIGNOFF_SPEF := build/signoff/$(DESIGN_NAME)/parasitics/slow_1p08V_125C.spef
+SIGNOFF_SPEF      := build/signoff/$(DESIGN_NAME)/parasitics/slow_1p08V_125C.spef
+SIGNOFF_FAST_SPEF := build/signoff/$(DESIGN_NAME)/parasitics/fast_1p32V_m40C.spef
 OWN_CHECKS   := scan-shift scan-shift-catches clock-schedule clock-schedule-catches \
                 hold-buffers hold-buffers-catches four-state four-state-catches lanes-check \
-                check-floorplan check-floorplan-catches power-sources power-sources-catches
+                check-floorplan check-floorplan-catches power-sources power-sources-catches \
+                check-models check-models-catches
 
+# The hand-off views are built first, since the command compares the
+# committed ones with them.
 .PHONY: signoff own-checks
 signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
+	$(MAKE) --no-print-directory handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks FINAL_SPEF=$(SIGNOFF_SPEF) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks FINAL_SPEF=$(SIGNOFF_SPEF) FINAL_FAST_SPEF=$(SIGNOFF_FAST_SPEF) \
+	  || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)

@@ -11,19 +11,30 @@ endif
 # Inputs and outputs
 # ------------------------------------------------------------------
 
-FINAL_NETLIST ?= $(RESULTS_DIR)/6_final.v
-FINAL_SPEF    ?= $(RESULTS_DIR)/6_final.spef
-FINAL_DEF     ?= $(RESULTS_DIR)/6_final.def
-SKEW_SCHEDULE ?= $(BUILD_DIR)/$(DESIGN_NAME)_skew_schedule.txt
+FINAL_NETLIST   ?= $(RESULTS_DIR)/6_final.v
+FINAL_SPEF      ?= $(RESULTS_DIR)/6_final.spef
+FINAL_FAST_SPEF ?= $(FINAL_SPEF)
+FINAL_DEF       ?= $(RESULTS_DIR)/6_final.def
+SKEW_SCHEDULE   ?= $(BUILD_DIR)/$(DESIGN_NAME)_skew_schedule.txt
+
+# The fast corner's SRAM views are characterised at -55 C.
+SCHEDULE_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                      $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
 
 STA_EXE ?= $(shell command -v sta)
 
 BAD_SCHEDULE_DIR := $(BUILD_DIR)/clock_schedule_bad
 BAD_HOLD_DIR     := $(BUILD_DIR)/hold_buffers_bad
 
+# The fast corner's figures are written first, into $(1), and the run
+# at the slow corner checks the schedule and writes it with both.
+SCHEDULE_FAST_RUN = SCHEDULE_ROLE=figures SCHEDULE_LIB_FILES="$(SCHEDULE_FAST_LIBS)" DESIGN_NAME=$(DESIGN_NAME) \
+                    SCHEDULE_NETLIST=$(FINAL_NETLIST) SCHEDULE_SPEF=$(FINAL_FAST_SPEF) SCHEDULE_SDC=$(FUNC_SDC) \
+                    SCHEDULE_FIGURES=$(1) $(STA_EXE) -no_splash -exit scripts/clock_schedule.tcl
 SCHEDULE_RUN = SLOW_LIB_FILES="$(SYNTH_LIBS)" DESIGN_NAME=$(DESIGN_NAME) SCHEDULE_NETLIST=$(FINAL_NETLIST) \
-               SCHEDULE_SPEF=$(FINAL_SPEF) SCHEDULE_SDC=$(FUNC_SDC) \
+               SCHEDULE_SPEF=$(FINAL_SPEF) SCHEDULE_SDC=$(FUNC_SDC) SCHEDULE_FAST_FIGURES=$(SCHEDULE_FIGURES) \
                $(STA_EXE) -no_splash -exit scripts/clock_schedule.tcl
+SCHEDULE_FIGURES = $(REPORT_DIR)/clock_schedule_fast.txt
 HOLD_RUN     = HOLD_LEFS="$(CHECK_LEFS)" HOLD_DEF=$(FINAL_DEF) \
                $(OPENROAD_EXE) -no_splash -exit scripts/hold_buffers.tcl
 
@@ -33,10 +44,15 @@ HOLD_RUN     = HOLD_LEFS="$(CHECK_LEFS)" HOLD_DEF=$(FINAL_DEF) \
 
 # Routed clock arrivals at the slow corner against the schedule, and
 # the schedule itself as a hand-off view
-.PHONY: clock-schedule
-clock-schedule: $(FINAL_NETLIST) $(FINAL_SPEF)
+.PHONY: clock-schedule clock-schedule-fast
+clock-schedule-fast: $(FINAL_NETLIST) $(FINAL_FAST_SPEF)
 	@test -n "$(STA_EXE)" || { echo "No sta found for the schedule check"; exit 1; }
 	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	@rm -f $(SCHEDULE_FIGURES)
+	$(call SCHEDULE_FAST_RUN,$(SCHEDULE_FIGURES)) > $(LOG_DIR)/clock_schedule_fast.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/clock_schedule_fast.log; exit 1; }
+
+clock-schedule: clock-schedule-fast $(FINAL_NETLIST) $(FINAL_SPEF)
 	@rm -f $(SKEW_SCHEDULE) $(REPORT_DIR)/clock_schedule.txt
 	SCHEDULE_FILE=$(SKEW_SCHEDULE) SCHEDULE_REPORT=$(REPORT_DIR)/clock_schedule.txt $(SCHEDULE_RUN) \
 	  > $(LOG_DIR)/clock_schedule.log 2>&1 \
@@ -64,7 +80,7 @@ endef
 # delay chain must fail the core skew and the rx mean. A bank read
 # group that the tree was not built for must fail on its arrivals.
 .PHONY: clock-schedule-catches
-clock-schedule-catches: $(FINAL_NETLIST) $(FINAL_SPEF)
+clock-schedule-catches: clock-schedule-fast $(FINAL_NETLIST) $(FINAL_SPEF)
 	@test -n "$(STA_EXE)" || { echo "No sta found for the schedule check"; exit 1; }
 	@rm -rf $(BAD_SCHEDULE_DIR)
 	@mkdir -p $(BAD_SCHEDULE_DIR)

@@ -23,10 +23,15 @@ set domains {
 set offset_groups {}
 
 # ------------------------------------------------------------------
-# Extracted layout at the slow corner
+# Extracted layout at one corner
 # ------------------------------------------------------------------
 
-foreach lib $::env(SLOW_LIB_FILES) {
+# The schedule is checked at the slow corner. A run at the fast corner
+# only writes its group figures, which the slow run adds to the
+# schedule.
+set role [expr { [info exists ::env(SCHEDULE_ROLE)] ? $::env(SCHEDULE_ROLE) : "check" }]
+set libs [expr { [info exists ::env(SCHEDULE_LIB_FILES)] ? $::env(SCHEDULE_LIB_FILES) : $::env(SLOW_LIB_FILES) }]
+foreach lib $libs {
   read_liberty $lib
 }
 read_verilog $::env(SCHEDULE_NETLIST)
@@ -104,6 +109,27 @@ proc summary { times } {
   return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
+proc group_figures { group } {
+  set times [dict values [dict get $group arrivals]]
+  if { [llength $times] == 0 } {
+    return {- - -}
+  }
+  return [lmap value [summary $times] { format %.3f $value }]
+}
+
+if { $role eq "figures" } {
+  set output [open $::env(SCHEDULE_FIGURES) w]
+  dict for { name group } $groups {
+    puts $output [list $name [dict size [dict get $group arrivals]] {*}[group_figures $group]]
+  }
+  close $output
+  if { [llength $unclocked] > 0 } {
+    puts "[llength $unclocked] register clock pins without exactly one rising clock arrival"
+    exit 1
+  }
+  exit 0
+}
+
 # ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
@@ -158,21 +184,38 @@ foreach { name patterns scheduled reason } $offset_groups {
 # Skew schedule
 # ------------------------------------------------------------------
 
-set schedule [open $::env(SCHEDULE_FILE) w]
-puts $schedule "Skew schedule of $::env(DESIGN_NAME): clock arrivals at the slow corner on the extracted layout (ns)."
-puts $schedule "Written by scripts/clock_schedule.tcl from [file tail $::env(SCHEDULE_NETLIST)] and [file tail $::env(SCHEDULE_SPEF)]."
-puts $schedule ""
-set row "%-12s %-9s %6s %10s %7s %7s %7s  %s"
-puts $schedule [format $row group clock pins scheduled mean min max reason]
-dict for { name group } $groups {
-  set times [dict values [dict get $group arrivals]]
-  if { [llength $times] == 0 } {
-    set figures {- - -}
-  } else {
-    set figures [lmap value [summary $times] { format %.3f $value }]
+# Group figures of the fast corner, written by a run of this script
+# there
+set fast [dict create]
+if { [info exists ::env(SCHEDULE_FAST_FIGURES)] && [file readable $::env(SCHEDULE_FAST_FIGURES)] } {
+  set input [open $::env(SCHEDULE_FAST_FIGURES) r]
+  foreach line [split [string trim [read $input]] \n] {
+    dict set fast [lindex $line 0] [lrange $line 1 end]
   }
-  puts $schedule [format $row $name [dict get $group clock] [llength $times] \
-                    [format %.3f [dict get $group scheduled]] {*}$figures [dict get $group reason]]
+  close $input
+}
+set missing {}
+dict for { name group } $groups {
+  if { ![dict exists $fast $name] || [lindex [dict get $fast $name] 0] != [dict size [dict get $group arrivals]] } {
+    lappend missing $name
+  }
+}
+record "fast corner figures" [expr { [llength $missing] == 0 }] \
+  [expr { [llength $missing] ? "none or another pin count for $missing" : "every group at the fast corner" }]
+
+set schedule [open $::env(SCHEDULE_FILE) w]
+puts $schedule "Skew schedule of $::env(DESIGN_NAME): clock arrivals on the extracted layout (ns), checked at the slow corner."
+puts $schedule "Written by scripts/clock_schedule.tcl from [file tail $::env(SCHEDULE_NETLIST)], [file tail $::env(SCHEDULE_SPEF)]"
+puts $schedule "and the same netlist at the fast corner."
+puts $schedule ""
+set row "%-6s %-9s %5s %9s  %6s %6s %6s  %6s %6s %6s  %s"
+puts $schedule [format $row "" "" "" "" slow "" "" fast "" "" ""]
+puts $schedule [format $row group clock pins scheduled mean min max mean min max reason]
+dict for { name group } $groups {
+  set figures [expr { [dict exists $fast $name] ? [lrange [dict get $fast $name] 1 3] : {- - -} }]
+  puts $schedule [format $row $name [dict get $group clock] [dict size [dict get $group arrivals]] \
+                    [format %.3f [dict get $group scheduled]] {*}[group_figures $group] {*}$figures \
+                    [dict get $group reason]]
 }
 close $schedule
 

@@ -175,6 +175,19 @@ stages = 2
 reason = "each domain's in-reset level, seen by the other domains one stage ahead of its toggles and counts"
 
 # ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# make handoff writes these from the routed database before the run
+[[rebuilt]]
+committed = "views/pushkar_tdb.lef"
+built     = "build/handoff/pushkar_tdb.lef"
+
+[[rebuilt]]
+committed = "views/pushkar_tdb_*.lib"
+built     = "build/handoff/pushkar_tdb_*.lib"
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 
