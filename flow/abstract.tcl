@@ -46,6 +46,11 @@ foreach line $lines {
   }
 }
 
+# A case under tests/cases may change the abstract before the checks.
+if { [info exists ::env(ABSTRACT_CASE)] && $::env(ABSTRACT_CASE) ne "" } {
+  source $::env(ABSTRACT_CASE)
+}
+
 set output [open $::env(HANDOFF_LEF) w]
 puts $output [join $kept \n]
 close $output

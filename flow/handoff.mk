@@ -75,6 +75,25 @@ $(HANDOFF_LEF): $(FINAL_ODB) flow/abstract.tcl
 	  || { rm -f $@; cat $(VIEWS_WORK_DIR)/abstract.txt; tail -20 $(VIEWS_WORK_DIR)/abstract.log; exit 1; }
 	@cat $(VIEWS_WORK_DIR)/abstract.txt
 
+# An abstract without the pin scan_in[0] and without its Metal3
+# blockage must fail the abstract's check on both.
+BAD_ABSTRACT_DIR := $(VIEWS_WORK_DIR)/bad_abstract
+.PHONY: abstract-catches
+abstract-catches: $(FINAL_ODB)
+	@rm -rf $(BAD_ABSTRACT_DIR)
+	@mkdir -p $(BAD_ABSTRACT_DIR)
+	@if HANDOFF_ODB=$(FINAL_ODB) HANDOFF_LEF=$(BAD_ABSTRACT_DIR)/$(DESIGN_NAME).lef \
+	    HANDOFF_REPORT=$(BAD_ABSTRACT_DIR)/abstract.txt ABSTRACT_CASE=tests/cases/bad_abstract.tcl \
+	    $(PNR_CMD) flow/abstract.tcl > $(BAD_ABSTRACT_DIR)/abstract.log 2>&1; then \
+	  echo "The abstract check passed an abstract without a pin and a blocked layer"; exit 1; \
+	fi
+	@for item in "pins " "obstructions"; do \
+	  grep -q "^FAIL  $$item" $(BAD_ABSTRACT_DIR)/abstract.txt 2>/dev/null \
+	    || { echo "The abstract check missed: $$item"; tail -5 $(BAD_ABSTRACT_DIR)/abstract.log; exit 1; }; \
+	done
+	@grep "^FAIL" $(BAD_ABSTRACT_DIR)/abstract.txt
+	@echo "The abstract check caught the bad abstract."
+
 $(HANDOFF_V) $(HANDOFF_LVS) &: $(FINAL_ODB) flow/netlists.tcl
 	@mkdir -p $(@D) $(VIEWS_WORK_DIR)
 	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_TIMING_NETLIST=$(HANDOFF_V) HANDOFF_LVS_NETLIST=$(HANDOFF_LVS) \
