@@ -11,31 +11,48 @@ Pushkar-TDB Integration Notes
 1 Block
 =======
 
-Pushkar-TDB is one flat hard block, ``pushkar_tdb``, about 3,340 um by
-840 um, with LANES 2. Its ports, registers and ring packets are in the
-Pushkar-TDB Interface Specification, and its floorplan and clocking in the
-Pushkar-TDB Block Specification, sections 6, 11 and 12.
+Pushkar-TDB is one flat hard block, ``pushkar_tdb``, with LANES 2. Its die is
+3,339.36 um by 842.94 um, fixed at RTL freeze, and its core runs from
+(7.68, 7.56) to (3,331.68, 835.38) um. Its ports, registers and ring packets
+are in the Pushkar-TDB Interface Specification, and its floorplan and
+clocking in the Pushkar-TDB Block Specification, sections 6, 11 and 12. Every
+figure in these notes comes from release run R5 (runs/runs.rst) unless it
+names another run.
 
 2 Placement in the Chip
 =======================
 
-The receive front-end abuts the south long edge, where the stave pins and
-the clock and reset pins enter in the middle. The bottom detector abuts the
-north edge, where the beam pins leave east of the middle. The ring and scan
-pins are at the west end, and the ping and sector pins at the east end. The
-block routes signals on Metal2 to Metal5 only, so the chip may route over it
-on TopMetal1 only between the block's straps and on TopMetal2 freely.
+The receive front-end abuts the south long edge, and the bottom detector the
+north edge. The pins are placed by interface, as given in the following
+table. Every signal pin is on Metal2 or Metal3 at the die edge.
+
+=============================================  ==============================
+Pins                                           Edge
+=============================================  ==============================
+core_clk, core_rst_n, rx_clk, rx_rst_n, stave  south, middle
+beam                                           north, east of the middle
+ping, sector_fire                              east
+ring, scan                                     west
+=============================================  ==============================
+
+The block routes its signals on Metal2 to Metal5, and its LEF abstract blocks
+Metal1 to Metal5 over the whole die. The chip may route over the block on
+TopMetal1 between the block's straps and on TopMetal2.
 
 3 Power
 =======
 
-The block's supply pins are its TopMetal1 straps, VDD and VSS, 2.2 um wide
-at a pitch of 75.6 um. The chip's TopMetal2 straps are expected to run east
-to west over the block at a pitch of 75.6 um per net and to connect to them
-where they cross. The block's static IR drop is judged with its feed points
-at these crossings, assuming the first VSS strap 13.6 um above the block's
-south edge; a chip grid with another offset changes the feed points, and the
-block's share of the 3% drop limit must be agreed with the chip's grid.
+The block's supply pins are its TopMetal1 straps, VDD and VSS, 2.2 um wide at
+a pitch of 75.6 um for each net (45 VDD and 47 VSS shapes in the abstract).
+The chip's TopMetal2 straps are expected to run east to west over the block
+at a pitch of 75.6 um for each net and to join the TopMetal1 straps where they
+cross. The block's static IR drop was judged with its feed points at these
+crossings, with the first VSS strap assumed 13.6 um above the block's south
+edge. A chip grid with another offset moves the feed points, so the list in
+the sign-off configuration must be written again from the chip's grid
+(``make power-sources-update``). The block's drop was 0.09% (run R5), and its
+share of the 3% limit must be agreed with the chip's grid, since the drops of
+the two levels add.
 
 4 Clocks, Resets and Modes
 ==========================
@@ -45,37 +62,267 @@ rx_clk at 12.8 MHz from the front-end, and ring_clk at 10 MHz from the
 register ring. They are asynchronous in the functional mode. In the shift
 mode all three pins must be driven in phase from one 25 MHz source. Each
 domain has its own active-low reset pin, which must be held low for at least
-500 ns with its clock running; a reset of any one domain alone is allowed at
+500 ns with its clock running. A reset of any one domain alone is allowed at
 any time. ``scan_en`` and ``scan_mode`` must be held low in the functional
 mode.
 
-The port budgets of both modes and the drivers and loads that the block was
-timed with are in the Pushkar-TDB Timing Constraints. The chip must meet the
-same budgets, counted from the mean clock arrival at the block's port
-registers.
+5 Port Budgets
+==============
 
-5 Test
+The budgets that the block was signed off with are given in the following
+table, with the drivers and loads of the Pushkar-TDB Timing Constraints,
+section 3 (an sg13g2_buf_4 on every input and 15 fF on every output). A
+budget is the delay outside the block, counted from the mean clock arrival
+at the block's port registers, and every minimum delay is 0 ns.
+
+=================================  =====  =========  ============  ============
+Ports                              Dir    Clock      func          shift
+=================================  =====  =========  ============  ============
+stave_valid, stave_first,          in     rx_clk     31.0 ns       16.0 ns
+stave_data
+beam_ready                         in     core_clk   3.4 ns        16.0 ns
+beam_valid, beam_first, beam_data  out    core_clk   3.8 ns        18.0 ns
+ping_valid, ping_data              in     core_clk   4.6 ns        21.6 ns
+ping_ready, sector_fire            out    core_clk   4.6 ns        21.6 ns
+ring_in_valid, ring_in_data        in     ring_clk   50.0 ns       20.0 ns
+ring_out_valid, ring_out_data      out    ring_clk   50.0 ns       20.0 ns
+scan_in, scan_out                  both   chain's    none, scan    16.0 ns
+                                          clock      outputs as
+                                                     shift's share
+=================================  =====  =========  ============  ============
+
+The mean clock arrivals that the budgets count from are given in the
+following table, on the extracted layout with an sg13g2_buf_4 on each clock
+pin. The chip's tree must deliver its clocks to the block's pins so that the
+block's registers see the chip's own registers' arrival less these figures.
+
+==========  ===================  ===================
+Clock       Slow (1.08 V, 125 C)  Fast (1.32 V, -40 C)
+==========  ===================  ===================
+core_clk    2.644 ns             1.135 ns
+rx_clk      2.623 ns             1.114 ns
+ring_clk    2.667 ns             1.106 ns
+==========  ===================  ===================
+
+6 Skew Schedule
+===============
+
+No offset group is scheduled. On the routed layout the bank reads meet setup
+without an early B_CLK, so every register of a clock is due at the nominal
+insertion of 2.7 ns at the slow corner. The schedule is given in the
+following table, with the routed arrivals at every register and SRAM clock
+pin of each group, midway between the early and late times of the 5% OCV
+derates. The hand-off file ``pushkar_tdb_skew_schedule.txt`` holds the same
+figures, written by scripts/clock_schedule.tcl, which also checks them at
+the slow corner.
+
+=====  ========  =====  ===========================  =========  =====================  =====================
+Group  Clock     Pins   Reason                       Scheduled  Slow mean, min, max    Fast mean, min, max
+=====  ========  =====  ===========================  =========  =====================  =====================
+core   core_clk  3,157  registers without an         2.700 ns   2.644, 2.363, 2.707    1.135, 1.026, 1.161
+                        offset, at the nominal
+                        insertion
+rx     rx_clk    1,211  built to the core insertion  2.700 ns   2.623, 2.353, 2.661    1.114, 0.979, 1.135
+                        for hold between domains in
+                        shift
+ring   ring_clk  175    built to the core insertion  2.700 ns   2.667, 2.662, 2.677    1.106, 1.102, 1.115
+                        for hold between domains in
+                        shift
+=====  ========  =====  ===========================  =========  =====================  =====================
+
+The specification bounds the unscheduled core skew to 0.6 ns (0.344 ns
+here, counting the SRAM clock pins) and each routed arrival of an offset
+group to within 120 ps of its schedule. The check holds each group's mean
+to that 120 ps as well, which is this project's own reading of the figure.
+
+7 Test
 ======
 
-Eight scan chains run inside the block, one clock domain each: chains 0 to 5
-on core_clk, chain 6 on rx_clk and chain 7 on ring_clk. ``scan_in[i]`` and
-``scan_out[i]`` are the ends of chain i, and ``scan_en`` shifts them. The
-chains hold no lockup latches, since none crosses a domain.
+Full scan uses mux-D scan flip-flops on every register, in eight chains.
+Each chain lies inside one clock domain, so no chain holds a lockup latch, and
+no chain ends on a synchronizer stage. ``scan_en`` shifts every chain, and
+``scan_mode`` hands each domain's reset to its pin. The chains are given in
+the following table.
 
-6 Hand-off Views
+=====  ========  =====  ===============  ================
+Chain  Clock     Flops  Scan input       Scan output
+=====  ========  =====  ===============  ================
+0      core_clk  630    ``scan_in[0]``   ``scan_out[0]``
+1      core_clk  630    ``scan_in[1]``   ``scan_out[1]``
+2      core_clk  629    ``scan_in[2]``   ``scan_out[2]``
+3      core_clk  630    ``scan_in[3]``   ``scan_out[3]``
+4      core_clk  629    ``scan_in[4]``   ``scan_out[4]``
+5      rx_clk    604    ``scan_in[5]``   ``scan_out[5]``
+6      rx_clk    603    ``scan_in[6]``   ``scan_out[6]``
+7      ring_clk  175    ``scan_in[7]``   ``scan_out[7]``
+=====  ========  =====  ===============  ================
+
+A pattern is loaded in as many shift cycles as the longest chain holds, 630
+cycles or 25.2 us at 25 MHz. The core domain holds 3,148 flops, rx 1,207 and
+ring 175, so five core chains, two rx chains and one ring chain give the
+fewest cycles that eight single-domain chains allow. The floorplan and scan
+check fails a chain that holds more than 1% over the mean of its domain, or a
+longest chain more than 1% over that fewest count.
+
+8 Hand-off Views
 ================
 
-The views that go to the chip are given in the following table, with their
-state at the commit that the README names.
+8.1 Folder and Manifest
+-----------------------
 
-==========================  ===================================  ==================
-View                        Source                               State
-==========================  ===================================  ==================
-Netlist                     ``make gds``, 6_final.v              built
-GDS                         ``make gds``, 6_final.gds            built
-SPEF                        ``make gds``, 6_final.spef           built
-SDC, func and shift         constraints/                         written
-Skew schedule               ``make clock-schedule``              built
-LEF abstract                flow, from the routed block          not built yet
-Liberty, slow and fast      flow, one corner a session           not built yet
-==========================  ===================================  ==================
+``make handoff`` writes every view of the routed block into one folder,
+build/handoff/, from the routed database, its DEF and GDS, and the committed
+constraints. A plain-text manifest, MANIFEST.txt, names each file with the
+stage that it comes from, the commit (marked "(modified)" when the work tree
+differs from it) and its SHA-256. The files are given in the following
+table.
+
+=====================================  ==========================================
+File                                   Content
+=====================================  ==========================================
+pushkar_tdb.gds                        layout with the SRAM layouts merged
+pushkar_tdb.lef                        LEF abstract (section 8.2)
+pushkar_tdb_MODE_CORNER.lib            Liberty views, four (section 8.3)
+pushkar_tdb.v                          netlist for timing, without fill cells
+pushkar_tdb_lvs.v                      netlist for LVS, every cell and supply
+pushkar_tdb_CORNER.spef                parasitics at the slow and fast corners
+pushkar_tdb_func.sdc, _shift.sdc       constraints of both modes
+pushkar_tdb_skew_schedule.txt          skew schedule (section 6)
+=====================================  ==========================================
+
+The LEF abstract and the four Liberty views are also kept in views/, and the
+sign-off configuration compares them with the built ones, so a view that was
+not renewed after a layout change fails sign-off. A rebuild from the same
+database gives identical views. The SDC files source the sign-off command's
+helper for the mean clock arrival, which must be present where the chip
+reads them, or the budgets there must be given against the arrivals of
+section 5.
+
+8.2 LEF Abstract
+----------------
+
+The abstract is a CLASS BLOCK macro of the die's size. Each of the 153
+signal pins has the shapes of the layout's pin on its own layer at the die
+edge, with its antenna figures. VDD (USE POWER) and VSS (USE GROUND) are pins
+whose ports are the TopMetal1 straps. Metal1 to Metal5 are obstructed over the
+whole die, TopMetal1 carries no obstruction, and TopMetal2 is free. The
+script that writes the abstract compares it with the database (outline, every
+port as a pin with the same layers and shapes, pins on the edge, straps as
+supply ports, blocked layers), and ``make abstract-catches`` shows that
+comparison failing on an abstract without one pin and one blocked layer.
+
+8.3 Liberty Views
+-----------------
+
+Four views are written, one for each mode and corner, as given in the
+following table. Each is written in a session that has only its corner's
+libraries, from the mode's SDC with the set_driving_cell lines removed, since
+a driver there would be counted into every arc.
+
+======  ======================  ==================================================
+Mode    Corner                  Libraries
+======  ======================  ==================================================
+func    slow_1p08V_125C         sg13g2_stdcell_slow_1p08V_125C, SRAMs _slow_1p08V_125C
+func    fast_1p32V_m40C         sg13g2_stdcell_fast_1p32V_m40C, SRAMs _fast_1p32V_m55C
+shift   slow_1p08V_125C         as func slow
+shift   fast_1p32V_m40C         as func fast
+======  ======================  ==================================================
+
+The kit characterizes its SRAMs' fast view at -55 C only. That view stands in
+for the SRAMs at the fast corner (1.32 V, -40 C) in the views, as in the flow
+and in sign-off, so SRAM delays at the fast corner are slightly short.
+
+Each view holds one cell, ``pushkar_tdb``, with setup and hold arcs of every
+timed input against its clock port, clock-to-output arcs of every output,
+min_clock_tree_path and max_clock_tree_path arcs on each clock port (the
+shortest and longest insertion to the block's registers), recovery arcs of
+the reset pins, and in the shift mode the arc from ``core_rst_n`` straight to
+``ping_ready`` past the bypassed reset synchronizer. The setup and hold arcs
+include the block's 5% derates. The clock-to-output arcs, the straight arcs
+and the clock tree paths are written without them, so the chip applies its
+5% early and late cell derates to the block instance as to any cell. The
+inputs held by case analysis in a mode (``scan_en``, ``scan_mode``, and
+``scan_in`` in func) and the reserved ``ping_data[31:23]`` have no arcs.
+
+The reset pins are bounded in the block's SDC by ``set_max_delay
+-ignore_clock_latency``, while their recovery arcs in the views count from
+the clock at the registers. A chip that bounds the reset pins the same way
+reads up to one insertion delay (about 2.5 ns at the slow corner) more slack
+there than the flat block, and must take it off.
+
+8.4 Extraction
+--------------
+
+The views and the hand-off SPEF use the sign-off command's own extraction,
+run alone on the final DEF. It scales the capacitance to 1.12 times nominal
+at the slow corner and 0.88 times at the fast one, with the resistance left
+nominal. The layout tool's own extraction has one model of the same rules and
+no corners, so it would differ from what sign-off times.
+
+8.5 Check of the Views
+----------------------
+
+``make check-models`` times each view in a top level that instantiates the
+block as its Liberty cell, every port wired straight to a top port, and the
+flat routed block (pushkar_tdb.v with the same corner's SPEF), both in
+OpenSTA with the mode's SDC, an sg13g2_buf_4 on every input and 15 fF on
+every output. In the top the budgets are moved by the flat block's reference
+arrival, since the top has no registers of its own. The worst setup and hold
+slack of every port, and the delay of every path from an input straight to an
+output, are compared, and each view's report, build/check_models/MODE_CORNER.txt,
+holds a PASS or FAIL line for each port, path and clock insertion.
+
+The tolerance at a port is the sum of the following parts:
+
+- table interpolation, 5 ps, since the views' tables are close to linear
+  between the points around 15 fF and the driver's slew;
+- for an input, the time constant of its own net (the sum of its resistances
+  times its capacitance, from the SPEF), because the view lumps the net into
+  one pin capacitance and the driver's delay into it errs by up to that much,
+  and likewise the time constant of its clock pin's net (under 1 ps here);
+- for an output, and for a straight path, the difference between the layout
+  tool's timer, which writes the views, and OpenSTA on the flat block at that
+  figure, which the check measures in both timers.
+
+The timers agree within 1.1 ps at every figure but those through the core
+reset fan-out: 13.8 ps at ``ping_ready`` at the slow corner, and 31.2 ps on
+the path from ``core_rst_n`` to ``ping_ready`` in the shift mode. The stave
+inputs have the longest port nets (``stave_valid`` about 130 fF), so their
+setup slack in the views is up to 35 ps worse and their hold slack up to
+33 ps better than in the flat block, and the chip should keep that much hold
+margin at the stave pins.
+
+The results of run R5 are given in the following table.
+
+======  ================  ===============================  =======
+Mode    Corner            Largest difference               Result
+======  ================  ===============================  =======
+func    slow_1p08V_125C   -34.9 ps at stave_valid          pass
+func    fast_1p32V_m40C   -24.5 ps at stave_valid          pass
+shift   slow_1p08V_125C   -34.9 ps at stave_valid          pass
+shift   fast_1p32V_m40C   -24.5 ps at stave_valid          pass
+======  ================  ===============================  =======
+
+``make check-models-catches`` removes the setup arc of ``ping_valid`` from a
+copy of the functional slow view, and the arcs from ``core_rst_n`` to
+``ping_ready`` from a copy of the shift slow view, and the check must fail on
+that port and that path.
+
+9 Not Checked
+=============
+
+The following were not run or not checked for this release:
+
+- the abstract has not been placed and routed in a chip, so pin access through
+  the whole-die blockages on Metal2 and Metal3 is untried;
+- the views are not delivered or checked at the typical corner;
+- the DRC deck's density rules and the stricter antenna deck were not run on
+  the block's GDS, and the block carries no metal fill of its own;
+- the supply feed points rest on the assumed TopMetal2 offset (section 3);
+- the ring node has no time-out, so a pending access waits while a far clock
+  is stopped out of reset.
+
+10 Release
+==========
+
+Release 1.0 is the commit that run R5 was made from, which the README names.

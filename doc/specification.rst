@@ -427,9 +427,11 @@ side's synchronized toggle, so no access is lost, doubled or left hanging.
 ======
 
 Full scan uses mux-D scan flip-flops on every register, in eight chains, each
-inside one clock domain: chains 0 to 5 in core, chain 6 in rx and chain 7 in
-ring. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. No chain ends
-on a synchronizer's first stage. Clock gating uses sg13g2_slgcp_1 through a
+inside one clock domain: chains 0 to 4 in core, chains 5 and 6 in rx and chain
+7 in ring. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. The
+chains of a domain are of equal length within one flip-flop, so a pattern
+takes as many shift cycles as a core chain holds, the fewest that eight
+single-domain chains allow. No chain ends on a synchronizer stage. Clock gating uses sg13g2_slgcp_1 through a
 wrapper whose test enable is ``scan_en``. The lanes, the filter, the
 scheduler's vectors and every configuration register bank are gated.
 ``scan_mode`` bypasses the reset synchronizers.
@@ -450,22 +452,68 @@ is an upper bound of it. The limit is 4,230 cycles, 90% of the sample period.
 =======
 
 LANES was set at the first synthesis to the value whose synthesized cell
-count, plus about 3,200 cells that placement adds (tie cells for the SRAMs'
-unused inputs, about 600 clock buffers under the fanout limit of 8 and about
-800 crossbar repeaters), comes nearest the planned 32,000 placed cells. The
-counts were 41,215 cells at LANES 4 and 30,411 at LANES 2, which gives about
-44,400, 39,000 and 33,600 placed cells at LANES 4, 3 and 2. LANES is
-therefore 2. The record of the two runs gives the counts by unit.
+count, plus about 3,200 cells that placement was then expected to add (tie
+cells for the SRAMs' unused inputs, about 600 clock buffers under the fanout
+limit of 8 and about 800 crossbar repeaters), comes nearest the planned 32,000
+placed cells. The counts were 41,215 cells at LANES 4 and 30,411 at LANES 2,
+which gave about 44,400, 39,000 and 33,600 placed cells at LANES 4, 3 and 2.
+LANES is therefore 2. The record of the two runs gives the counts by unit.
 
-The sign-off ceiling is 64,000 cells, and the synthesized netlist may hold
-1.5 times that.
+The flow adds far more than that estimate. Synthesis of the frozen RTL gives
+31,732 cells, of which 2,823 are buffers that the flow removes before
+placement, and the routed block of release run R5 holds 39,146 placed cells
+besides fill. The cells by class are given in the following table.
+
+==========================================  ======  =========================================
+Class                                       Cells   Added by
+==========================================  ======  =========================================
+Logic and flops from synthesis               28,585  synthesis (28,909 before repair resized,
+                                                     merged or rebuilt some of them)
+Buffers and gates of timing and slew repair  5,548   placement, clock tree and routing repair
+                                                     (4,761 rebuffers, 517 fan-out buffers,
+                                                     206 rebuilt gates, 64 slew and load
+                                                     buffers)
+Clock buffers                                1,777   clock tree, with the root delay chains
+Tie cells                                    1,757   floorplan, one for each unused SRAM input
+                                                     (most of them the BIST pins) and a few
+                                                     constant flop inputs
+Hold buffers                                 1,343   repair in both modes at both corners
+Port buffers                                 136     placement, and the scan ports by hand
+==========================================  ======  =========================================
+
+The scan swap changes no count but raises the flops' area from 49 to 64 um2
+each. The planned size is therefore about 39,000 placed cells at LANES 2
+rather than 33,600, and LANES 2 stays the count nearest 32,000. The sign-off
+ceiling is 64,000 cells, and the synthesized netlist may hold 1.5 times that.
 
 11 Floorplan
 ============
 
 The core is a strip of about 4:1 at 52% starting utilization, counted as
-cells and macros over the core. The macros take 0.911 mm2 and the cells about
-0.56 mm2 after the scan swap, so the core is about 3,320 um by 830 um.
+cells and macros over the core. The outline was fixed at RTL freeze from the
+frozen netlist, and later netlists keep it, so the pins and the supply feed
+points that the chip plans around do not move. The derivation is given in
+the following table.
+
+=======================================  ==================================
+Step                                     Value
+=======================================  ==================================
+Cells after the scan swap, buffers left  519,352 um2
+out
+Macros                                   911,417 um2
+Core area at 52% utilization             (519,352 + 911,417) / 0.52 =
+                                         2,751,479 um2
+Core height at 4:1, in rows of 3.78 um   219 rows, 827.82 um
+Core width, in sites of 0.48 um          6,925 sites, 3,324.00 um
+Margins on the cells' track grid         7.68 um east and west, 7.56 um
+                                         north and south
+Die                                      3,339.36 um by 842.94 um,
+                                         2,814,880 um2
+=======================================  ==================================
+
+The core runs from (7.68, 7.56) to (3,331.68, 835.38) um. The flow takes
+the die and core as these numbers, the floorplan check fails on any other
+outline, and the locked goal on die area is 2,815,000 um2.
 
 The SRAMs are given in the following table.
 
@@ -517,9 +565,8 @@ slow corner on the extracted layout. The only candidate offset groups are the
 four bank read clocks (the B_CLK pins of the stave banks), which may be pulled
 early to give the 6.6 ns slow-corner read room. A group is added only for
 paths that fail without it, since each early clock adds hold paths at the
-fast corner. On the routed layout the bank reads into the crossbar's capture
-registers are the worst setup paths at +0.68 ns with the tree as built, so
-no group is scheduled. The rx and ring trees are built to the core tree's
+fast corner. On the routed layout of release run R5 the worst setup path
+meets with +0.78 ns with the tree as built, so no group is scheduled. The rx and ring trees are built to the core tree's
 insertion delay, so that hold repair between domains stays small in the shift
 mode. The skew schedule, with each group's reason, scheduled arrival and
 routed arrival, is a hand-off view.

@@ -24,6 +24,7 @@ P1   25e5d72  global placement    +0.725    0.000     n/a        n/a       n/a  
 R1   (tree)   GDS, sign-off       +0.634    0.000     +0.044     0         0    604,186 (cells)  r1_first_route.rst
 R2   be4e776  GDS, sign-off       +0.680    0.000     +0.030     0         0    603,914 (cells)  r2_signoff.rst
 R3   da48dd3  clean sign-off      +0.680    0.000     +0.030     0         0    603,914 (cells)  r3_clean_signoff.rst
+R4   05521ea  clean sign-off      +0.680    0.000     +0.030     0         0    603,914 (cells)  r4_outline_goal.rst
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
