@@ -60,10 +60,15 @@ clock-schedule: clock-schedule-fast $(FINAL_NETLIST) $(FINAL_SPEF)
 	@cat $(SKEW_SCHEDULE) $(REPORT_DIR)/clock_schedule.txt
 
 # Runs the check on case $(1) of tests/cases, which must fail it on
-# each of the checks named in $(2) and on no other.
+# each of the checks named in $(2) and on no other. The case's groups
+# are timed at the fast corner first, as in the check of the layout.
 define schedule_catch
+	SCHEDULE_CASE=tests/cases/$(1).tcl $(call SCHEDULE_FAST_RUN,$(BAD_SCHEDULE_DIR)/$(1)_fast.txt) \
+	  > $(BAD_SCHEDULE_DIR)/$(1)_fast.log 2>&1 || { tail -20 $(BAD_SCHEDULE_DIR)/$(1)_fast.log; exit 1; }
 	@if SCHEDULE_CASE=tests/cases/$(1).tcl SCHEDULE_FILE=$(BAD_SCHEDULE_DIR)/$(1)_schedule.txt \
-	    SCHEDULE_REPORT=$(BAD_SCHEDULE_DIR)/$(1).txt $(SCHEDULE_RUN) > $(BAD_SCHEDULE_DIR)/$(1).log 2>&1; then \
+	    SCHEDULE_REPORT=$(BAD_SCHEDULE_DIR)/$(1).txt \
+	    $(subst $(SCHEDULE_FIGURES),$(BAD_SCHEDULE_DIR)/$(1)_fast.txt,$(SCHEDULE_RUN)) \
+	    > $(BAD_SCHEDULE_DIR)/$(1).log 2>&1; then \
 	  echo "The schedule check passed the case $(1)"; exit 1; \
 	fi
 	@expected=0; for item in $(2); do \
