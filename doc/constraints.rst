@@ -118,15 +118,15 @@ scan_in, scan_out   none (unused in func)  40%    16.0 ns       22.8 ns
 ==================  =====================  =====  ============  =============
 
 Each scan chain lies in one clock domain, so its two ports are timed against
-that domain's clock in the shift mode: chains 0 to 5 against core_clk, chain 6
-against rx_clk and chain 7 against ring_clk.
+that domain's clock in the shift mode: chains 0 to 4 against core_clk, chains 5
+and 6 against rx_clk and chain 7 against ring_clk.
 
 In the functional mode the scan ports carry no function. ``scan_in`` reaches
 only the scan inputs of the chains' first flip-flops and is held at 0 by case
 analysis. ``scan_out`` shows the last flip-flop of each chain and keeps the
 40% share of its chain's functional period that it has in shift: 3.404 ns on
-core_clk for chains 0 to 5, 31.25 ns on rx_clk for chain 6 and 40.0 ns on
-ring_clk for chain 7. This keeps the port constrained without an exception
+core_clk for chains 0 to 4, 31.25 ns on rx_clk for chains 5 and 6 and 40.0 ns
+on ring_clk for chain 7. This keeps the port constrained without an exception
 both before the chains are stitched, when the RTL ties it low, and after.
 
 The clock ports and the reset pins have no budget. ``ring_clk`` and

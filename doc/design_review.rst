@@ -82,14 +82,14 @@ ID    Failing case                                                Severity  Fix 
 F1    The floorplan sized the die from the netlist on every run,  minor     Die and core stand as numbers in the flow settings; the     make check-floorplan(-catches): die and core
       so any later netlist would move the die, pins and feed                floorplan check fails on any other outline                  against the frozen outline; goal die_area_um2
       points
-F2    Repair read only the functional constraints, so shift hold  minor     Both modes at both corners in every repair from the clock   Sign-off hold in both modes, release run R5
+F2    Repair read only the functional constraints, so shift hold  minor     Both modes at both corners in every repair from the clock   Sign-off hold in both modes, release run R6
       at the fast corner (+0.030 ns) was met by chance and by               tree on; the scan_in delay cells dropped, their port
       hand-placed delay cells                                               buffers kept
-F3    Data slews reached 2.522 ns against the library's 2.507 ns  minor     Design limit of 1.25 ns on data pins in both SDC files,     Sign-off electrical check, release run R5
+F3    Data slews reached 2.522 ns against the library's 2.507 ns  minor     Design limit of 1.25 ns on data pins in both SDC files,     Sign-off electrical check, release run R6
       before the repair margins were raised                                 derived in the constraints; weak drivers on long wires
                                                                             sized or buffered
 F4    The rx chain held 1,207 flops against about 525 on each     minor     Five core chains, two rx chains and one ring chain          make scan-shift(-catches) with chain lengths,
-      core chain, so one chain set the shift time                                                                                       release run R5
+      core chain, so one chain set the shift time                                                                                       release run R6
 F5    The specification predicted about 33,600 placed cells,      minor     Planned size corrected from the measured figures, by        Specification, section 10
       and run R2 placed 38,364                                              class of cell that the flow adds
 F6    The clean sign-off record mixed the bad-input runs' FAIL    minor     Each excerpt labelled by the run that printed it            Record of run R3

@@ -16,7 +16,7 @@ Pushkar-TDB is one flat hard block, ``pushkar_tdb``, with LANES 2. Its die is
 (7.68, 7.56) to (3,331.68, 835.38) um. Its ports, registers and ring packets
 are in the Pushkar-TDB Interface Specification, and its floorplan and
 clocking in the Pushkar-TDB Block Specification, sections 6, 11 and 12. Every
-figure in these notes comes from release run R5 (runs/runs.rst) unless it
+figure in these notes comes from release run R6 (runs/runs.rst) unless it
 names another run.
 
 2 Placement in the Chip
@@ -50,7 +50,7 @@ cross. The block's static IR drop was judged with its feed points at these
 crossings, with the first VSS strap assumed 13.6 um above the block's south
 edge. A chip grid with another offset moves the feed points, so the list in
 the sign-off configuration must be written again from the chip's grid
-(``make power-sources-update``). The block's drop was 0.09% (run R5), and its
+(``make power-sources-update``). The block's drop was 0.11% (run R6), and its
 share of the 3% limit must be agreed with the chip's grid, since the drops of
 the two levels add.
 
@@ -75,34 +75,37 @@ section 3 (an sg13g2_buf_4 on every input and 15 fF on every output). A
 budget is the delay outside the block, counted from the mean clock arrival
 at the block's port registers, and every minimum delay is 0 ns.
 
-=================================  =====  =========  ============  ============
-Ports                              Dir    Clock      func          shift
-=================================  =====  =========  ============  ============
-stave_valid, stave_first,          in     rx_clk     31.0 ns       16.0 ns
+=================================  =====  ===========  =============  ========
+Ports                              Dir    Clock        func           shift
+=================================  =====  ===========  =============  ========
+stave_valid, stave_first,          in     rx_clk       31.0 ns        16.0 ns
 stave_data
-beam_ready                         in     core_clk   3.4 ns        16.0 ns
-beam_valid, beam_first, beam_data  out    core_clk   3.8 ns        18.0 ns
-ping_valid, ping_data              in     core_clk   4.6 ns        21.6 ns
-ping_ready, sector_fire            out    core_clk   4.6 ns        21.6 ns
-ring_in_valid, ring_in_data        in     ring_clk   50.0 ns       20.0 ns
-ring_out_valid, ring_out_data      out    ring_clk   50.0 ns       20.0 ns
-scan_in, scan_out                  both   chain's    none, scan    16.0 ns
-                                          clock      outputs as
-                                                     shift's share
-=================================  =====  =========  ============  ============
+beam_ready                         in     core_clk     3.4 ns         16.0 ns
+beam_valid, beam_first, beam_data  out    core_clk     3.8 ns         18.0 ns
+ping_valid, ping_data              in     core_clk     4.6 ns         21.6 ns
+ping_ready, sector_fire            out    core_clk     4.6 ns         21.6 ns
+ring_in_valid, ring_in_data        in     ring_clk     50.0 ns        20.0 ns
+ring_out_valid, ring_out_data      out    ring_clk     50.0 ns        20.0 ns
+scan_in                            in     the chain's  none           16.0 ns
+                                          clock
+scan_out                           out    the chain's  40% of its     16.0 ns
+                                          clock        clock period
+=================================  =====  ===========  =============  ========
 
 The mean clock arrivals that the budgets count from are given in the
 following table, on the extracted layout with an sg13g2_buf_4 on each clock
-pin. The chip's tree must deliver its clocks to the block's pins so that the
-block's registers see the chip's own registers' arrival less these figures.
+pin. The register that each budget names as its reference lies nearest the
+mean of its clock. The chip's tree must reach the block's clock pins early by
+these figures against its own registers, or the budgets move by the
+difference.
 
-==========  ===================  ===================
+==========  ====================  ====================
 Clock       Slow (1.08 V, 125 C)  Fast (1.32 V, -40 C)
-==========  ===================  ===================
-core_clk    2.644 ns             1.135 ns
-rx_clk      2.623 ns             1.114 ns
-ring_clk    2.667 ns             1.106 ns
-==========  ===================  ===================
+==========  ====================  ====================
+core_clk    2.644 ns              1.135 ns
+rx_clk      2.623 ns              1.114 ns
+ring_clk    2.667 ns              1.106 ns
+==========  ====================  ====================
 
 6 Skew Schedule
 ===============
@@ -292,7 +295,7 @@ setup slack in the views is up to 35 ps worse and their hold slack up to
 33 ps better than in the flat block, and the chip should keep that much hold
 margin at the stave pins.
 
-The results of run R5 are given in the following table.
+The results of run R6 are given in the following table.
 
 ======  ================  ===============================  =======
 Mode    Corner            Largest difference               Result
@@ -325,4 +328,4 @@ The following were not run or not checked for this release:
 10 Release
 ==========
 
-Release 1.0 is the commit that run R5 was made from, which the README names.
+Release 1.0 is commit 5f6fe67, from which run R6 was made.

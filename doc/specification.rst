@@ -461,25 +461,25 @@ LANES is therefore 2. The record of the two runs gives the counts by unit.
 
 The flow adds far more than that estimate. Synthesis of the frozen RTL gives
 31,732 cells, of which 2,823 are buffers that the flow removes before
-placement, and the routed block of release run R5 holds 39,146 placed cells
+placement, and the routed block of release run R6 holds 39,146 placed cells
 besides fill. The cells by class are given in the following table.
 
-==========================================  ======  =========================================
-Class                                       Cells   Added by
-==========================================  ======  =========================================
-Logic and flops from synthesis               28,585  synthesis (28,909 before repair resized,
-                                                     merged or rebuilt some of them)
-Buffers and gates of timing and slew repair  5,548   placement, clock tree and routing repair
-                                                     (4,761 rebuffers, 517 fan-out buffers,
-                                                     206 rebuilt gates, 64 slew and load
-                                                     buffers)
-Clock buffers                                1,777   clock tree, with the root delay chains
-Tie cells                                    1,757   floorplan, one for each unused SRAM input
-                                                     (most of them the BIST pins) and a few
-                                                     constant flop inputs
-Hold buffers                                 1,343   repair in both modes at both corners
-Port buffers                                 136     placement, and the scan ports by hand
-==========================================  ======  =========================================
+============================================  ======  =========================================
+Class                                         Cells   Added by
+============================================  ======  =========================================
+Logic and flops from synthesis                28,585  synthesis (28,909 before repair resized,
+                                                      merged or rebuilt some of them)
+Buffers and gates of timing and slew repair   5,548   placement, clock tree and routing repair
+                                                      (4,761 rebuffers, 517 fan-out buffers,
+                                                      206 rebuilt gates, 64 slew and load
+                                                      buffers)
+Clock buffers                                 1,777   clock tree, with the root delay chains
+Tie cells                                     1,757   floorplan, one for each unused SRAM input
+                                                      (most of them the BIST pins) and a few
+                                                      constant flop inputs
+Hold buffers                                  1,343   repair in both modes at both corners
+Port buffers                                  136     placement, and the scan ports by hand
+============================================  ======  =========================================
 
 The scan swap changes no count but raises the flops' area from 49 to 64 um2
 each. The planned size is therefore about 39,000 placed cells at LANES 2
@@ -565,7 +565,7 @@ slow corner on the extracted layout. The only candidate offset groups are the
 four bank read clocks (the B_CLK pins of the stave banks), which may be pulled
 early to give the 6.6 ns slow-corner read room. A group is added only for
 paths that fail without it, since each early clock adds hold paths at the
-fast corner. On the routed layout of release run R5 the worst setup path
+fast corner. On the routed layout of release run R6 the worst setup path
 meets with +0.78 ns with the tree as built, so no group is scheduled. The rx and ring trees are built to the core tree's
 insertion delay, so that hold repair between domains stays small in the shift
 mode. The skew schedule, with each group's reason, scheduled arrival and

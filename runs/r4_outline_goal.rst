@@ -17,7 +17,7 @@ the design of run R3 and the locked limits with their new goal on die area
 rebuilt the layout of R3 exactly, the command printed SIGNOFF PASS, and every
 own script passed and failed on its bad input. It showed that the outline of
 R3 meets the goal and that the newer command judges the block as the older
-one did, before any of the closure work of run R5 changed the layout.
+one did, before the closure work that run R6 records changed the layout.
 
 The sign-off command printed the following lines at the end of its run.
 

@@ -25,9 +25,15 @@ R1   (tree)   GDS, sign-off       +0.634    0.000     +0.044     0         0    
 R2   be4e776  GDS, sign-off       +0.680    0.000     +0.030     0         0    603,914 (cells)  r2_signoff.rst
 R3   da48dd3  clean sign-off      +0.680    0.000     +0.030     0         0    603,914 (cells)  r3_clean_signoff.rst
 R4   05521ea  clean sign-off      +0.680    0.000     +0.030     0         0    603,914 (cells)  r4_outline_goal.rst
+R5   df2ab23  clean sign-off      +0.801    0.000     +0.122     0         0    607,670 (cells)  r6_release.rst
+R6   5f6fe67  release sign-off    +0.801    0.000     +0.122     0         0    607,670 (cells)  r6_release.rst
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
 still being written, so no commit reproduces them exactly. The synthesis
 slacks are the synthesis tool's own estimates with wires by
 fan-out. The synthesis areas count cells and the eight macros.
+
+R5 printed SIGNOFF PASS, but one own script, the bad-input run of the skew
+schedule check, failed, so ``make signoff`` failed and R5 is no release. The
+record of R6 gives the cause and fix.
