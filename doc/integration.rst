@@ -66,6 +66,28 @@ domain has its own active-low reset pin, which must be held low for at least
 any time. ``scan_en`` and ``scan_mode`` must be held low in the functional
 mode.
 
+A clock may be stopped in the functional mode, but only after it has run for
+at least four of its own cycles since its reset released, that is for six
+rising edges after its reset pin rises. A domain stopped earlier can absorb a
+register request without executing it, and is then lost to the ring until it
+is reset. A ring reset while a far clock (core_clk or rx_clk) is stopped is
+not seen by that far side, which leaves its side of the register handshake
+unknown. The chip must then reset that domain after its clock restarts and
+before the ring accesses it.
+
+core_clk may be stopped between surveys while the ring keeps serving the rx
+registers, STAVE_STATUS among them. The ring node times out an access to a
+stopped domain after 64 ring_clk cycles (6.4 us) and answers it with a
+time-out error. Later accesses to that domain are answered with a time-out at
+once, without waiting, until the domain acknowledges the timed-out access
+after its clock restarts, or is reset. The timed-out access may be executed
+then, once, so firmware reads the register back after a time-out
+(Pushkar-TDB Interface Specification, section 5.2). The frame-running level
+holds while core_clk is stopped, so if a frame was running when it stopped,
+an rx reset during the stop leaves the stave writer unarmed until core_clk
+runs again. Release 1.0's ring node had no time-out and waited without limit
+for a stopped domain.
+
 5 Port Budgets
 ==============
 
@@ -321,9 +343,7 @@ The following were not run or not checked for this release:
 - the views are not delivered or checked at the typical corner;
 - the DRC deck's density rules and the stricter antenna deck were not run on
   the block's GDS, and the block carries no metal fill of its own;
-- the supply feed points rest on the assumed TopMetal2 offset (section 3);
-- the ring node has no time-out, so a pending access waits while a far clock
-  is stopped out of reset.
+- the supply feed points rest on the assumed TopMetal2 offset (section 3).
 
 10 Release
 ==========

@@ -127,8 +127,8 @@ are given in the following table.
 Byte   Field           Meaning
 =====  ==============  ==================================================
 0      node            destination node; this node is 0x01
-1      command         0x01 read, 0x02 write; in a response, the request's
-                       command with bit 7 set, and bit 6 set for an error
+1      command         0x01 read, 0x02 write; in a response, the response
+                       command
 2..3   address         register address, high byte first
 4..9   data            48-bit data, high byte first
 =====  ==============  ==================================================
@@ -137,29 +137,142 @@ A run whose first byte is not 0x01 is forwarded unchanged: each byte and its
 valid appear on ``ring_out`` exactly two ``ring_clk`` cycles after they were on
 ``ring_in``. A run whose first byte is 0x01 is not forwarded. If it is exactly
 ten bytes long it is executed, and the node sends a ten-byte response with
-byte 0 = 0x01, the response command, the address, and the read data (reads),
-the written data (writes) or the request's data (errors). A run addressed to
-this node of any other length is ignored.
+byte 0 = 0x01, the response command, the request's address, and the read data
+(reads), the written data (writes) or the request's data (errors and
+time-outs). Read data of an rx register fills bits 15:0 and the rest is 0. A
+run addressed to this node of any other length is ignored.
+
+The response command is formed from the request's command as given in the
+following table.
+
+=====  ================================================================
+Bit    Value in the response
+=====  ================================================================
+7      1
+6      1 for an error, a time-out included
+5      1 for a time-out, and then bit 6 is also 1
+4:0    bits 4:0 of the request's command
+=====  ================================================================
+
+A read is therefore answered 0x81 when it is done, 0xC1 on an error and 0xE1
+on a time-out, and a write 0x82, 0xC2 and 0xE2. Every command other than 0x01
+and 0x02 is an error and never a time-out (section 5.2), so bits 7:5 of such a
+command do not reach the response. For example 0x21 is answered 0xC1 (bit 6
+set for the error, bit 5 clear, bits 4:0 = 0x01), the same command byte as a
+read that failed, and 0x00 is answered 0xC0. Release 1.0 had no time-out and
+copied bits 5:0 of the request's command, so it answered 0x21 with 0xE1.
 
 5.2 Outcomes
 ------------
 
-The node holds one access at a time. Where requests can meet, the outcome is
-as follows.
+The node holds one access at a time, from the decode of its request until its
+response has been sent. Cycles below are ``ring_clk`` cycles, counted from
+cycle 0, in which the request's last byte is on ``ring_in``. The request is
+decoded in cycle 2. It is answered at once, without a request to a domain, in
+the cases given in the following table, which are tested in this order.
 
-* A packet for this node that arrives while an access is pending is ignored.
+=====  ==========================================================  ===========
+Order  Case at decode                                              Response
+=====  ==========================================================  ===========
+1      command not 0x01 or 0x02, or address 0x4000 or above        error
+2      the domain of the address in reset                          error
+3      the domain of the address outstanding (see below)           time-out
+=====  ==========================================================  ===========
+
+Addresses 0x1000 to 0x1FFF belong to the rx domain and the others below
+0x4000 to the core domain. Any other access is sent to its domain at the end
+of cycle 3, and the node waits for the domain's acknowledge from cycle 4. The
+access timer counts the cycles of the wait, and wait cycle k is cycle 3 + k.
+The wait ends in the first of its cycles in which one of the following is
+seen, in this order of precedence:
+
+1. the domain in reset: the access is answered with an error;
+2. the domain's acknowledge: the access is done, and after three more cycles
+   it is answered with the domain's status and data, or with an error if the
+   domain is seen in reset in them;
+3. wait cycle TIMEOUT, with TIMEOUT = 64: the access is answered with a
+   time-out, and the domain is marked outstanding.
+
+An acknowledge seen in wait cycle 64 therefore wins over the time-out. The
+access is then done normally and its domain is not marked outstanding. The
+first byte of the response leaves on ``ring_out`` in the cycle given in the
+following table, when no forwarded packet is passing. A forwarded packet that
+is passing delays it until that packet has left.
+
+===============================================  ======================
+Outcome                                          Byte 0 on ``ring_out``
+===============================================  ======================
+Answered at decode (error or time-out)           cycle 4
+Domain seen in reset in wait cycle k             cycle 5 + k
+Acknowledge seen in wait cycle k (1 to 64)       cycle 8 + k
+Time-out                                         cycle 69
+===============================================  ======================
+
+Every request that the node executes is thus answered, and the last byte of
+its response leaves by cycle 81 unless a forwarded packet delays it. A time-out
+is seen only while the domain's clock is stopped, because a running domain
+acknowledges well within the wait (Pushkar-TDB Block Specification,
+section 5.3).
+
+While a domain is outstanding, every access to it is answered at decode with
+a time-out and sends no request. Accesses to the other domain are executed
+normally throughout. The flag of a domain clears at the end of a cycle in
+which one of the following is seen:
+
+* that domain's acknowledge, which is the late acknowledge of the timed-out
+  access. It is discarded, so it sends no response and its status and read
+  data are lost;
+* that domain in reset.
+
+A ring reset also clears both flags. An access decoded in the cycle in which
+the late acknowledge of its domain is seen is still answered with a time-out,
+and the next access to that domain is sent to it normally.
+
+A timed-out access may still be executed. Its request stays posted to the
+domain, and the node keeps its address, write bit and data for that domain
+until it sends the domain its next request, which it does not do while the
+domain is outstanding. When the domain's clock runs again, the
+access is executed exactly once, with its own address and data, and its
+acknowledge clears the flag, unless the domain or the ring is reset first. An access can also have been executed before its
+time-out, with only its acknowledge late. The response does not tell these
+cases apart, nor a timed-out access from one refused while its domain was
+outstanding, which is never executed. After a time-out the host therefore
+reads the register back to learn whether a write was made, and repeats a
+read.
+
+The other outcomes, where requests can meet, are as follows.
+
+* A packet for this node that arrives while an access is held, including the
+  whole wait of up to 64 cycles, is ignored.
 * A forwarded packet that is already passing through is finished before a
   response starts. A packet that arrives while a response is being sent is
   discarded whole, and is neither forwarded nor executed.
 * An access to a domain in reset, or pending when that domain enters reset, is
   answered with an error. An access sent within 2 us after a domain's reset
   pin rises may be answered with an error or executed; later ones are
-  executed.
+  executed, unless the domain's clock has stopped since.
+* A reset of an outstanding domain, which must be made with its clock running
+  (Pushkar-TDB Block Specification, section 7), clears its flag as soon as the
+  node sees the domain in reset. At its release the domain takes the request
+  toggle that it sees as already served, so a timed-out access that it had not
+  taken before the reset is dropped and never executed.
 * A ring reset in the middle of an access leaves the access done or not done,
-  never done twice, and sends no response.
+  never done twice, and sends no response. It also clears both outstanding
+  flags and the held requests. A timed-out access is then done at most once,
+  provided that the domain's clock runs throughout the ring reset. If the
+  domain's clock is stopped during a ring reset, the domain does not see it,
+  and the outcome of later accesses to that domain is not defined until that
+  domain has been reset with its clock running (Pushkar-TDB Integration Notes,
+  section 4).
 * A read or write of an address that is not in the map, a write to a
   read-only register, or a write to the active page of a steering table is
-  answered with an error and changes nothing.
+  answered with an error and changes nothing. Within the domains' ranges this
+  is decided by the domain, so such an access to an outstanding domain is
+  answered with a time-out.
+
+Release 1.0's ring node had no time-out, so a pending access waited without
+limit while its domain's clock was stopped, and every later packet for this
+node was ignored.
 
 5.3 Register Map
 ----------------
@@ -246,6 +359,7 @@ Filter state port              One read and one write per beam sample, in fixed 
                                never coincide.
 Beam FIFO                      A word is written once, and is readable from the next cycle; the
                                read side never passes the write side.
-Ring node                      One access at a time (section 5.2).
+Ring node                      One access at a time, with a held request for each domain
+                               (section 5.2).
 Occupancy vectors              One request at a time; no booking in a tick cycle (section 4).
 =============================  ===================================================================

@@ -334,6 +334,130 @@ by an acknowledge toggle with the status and read data held. The ring carries
 one transaction at a time. The packet format and the outcome of every access
 are in the Pushkar-TDB Interface Specification, section 5.
 
+5.1 Access Sequence
+-------------------
+
+The node takes one access at a time through the steps given in the following
+table. Cycles are ring_clk cycles, counted from cycle 0, in which the
+request's last byte is on ``ring_in``.
+
+=========  ==========  ================================================================
+Step       Cycles      Action
+=========  ==========  ================================================================
+Decode     2           The command, the address's domain, that domain's in-reset level
+                       and its outstanding flag are checked. A refused access goes to
+                       Respond.
+Issue      3           The domain's held address, write bit and write data were loaded
+                       at the end of cycle 2 and are stable, and the domain's request
+                       toggle changes at the end of cycle 3.
+Wait       4 to 67     The access timer counts the cycles. The step ends on the
+                       domain's in-reset level, its acknowledge or the time-out.
+Confirm    3 cycles    After the acknowledge, the node waits three cycles and then
+                       answers with the domain's status and read data, or with an
+                       error if the domain is seen in reset in them, because such a
+                       reset can clear the held status and data as they are taken.
+Respond    10 bytes    The response leaves as soon as no forwarded packet is passing.
+=========  ==========  ================================================================
+
+A domain is seen in reset in a cycle when its in-reset level, after the
+node's two-stage synchronizer, is asserted. Its acknowledge is seen in a cycle
+when its acknowledge toggle, after the node's three-stage synchronizer,
+differs from its value in the cycle before. The node follows both domains'
+acknowledge toggles in every cycle, whatever step it is in.
+
+Each domain has its own held request registers, given in the following table.
+They are loaded only in the cycle before that domain's request toggle
+changes, so they lead the toggle by one ring_clk cycle as the packet register
+did in release 1.0, and they keep their value until the next request to that
+domain. A packet that arrives later can therefore never change a request that
+the far side has still to take. The Issue step adds one ring_clk cycle to
+every core and rx access against release 1.0.
+
+======  =======================  =========  ==========  =====
+Domain  Address                  Write bit  Write data  Flops
+======  =======================  =========  ==========  =====
+core    14 bits (address 13:0)   1          48 bits     63
+rx      12 bits (address 11:0)   1          16 bits     29
+======  =======================  =========  ==========  =====
+
+A ring reset clears the held registers, the request toggles, the timer and
+both outstanding flags.
+
+5.2 Access Timer and Outstanding Flags
+--------------------------------------
+
+The access timer is cleared when a request toggle changes and advances once
+in every cycle of the Wait step. In each cycle of the wait the node checks, in
+this order, whether the domain is seen in reset (the access ends in an error),
+whether its acknowledge is seen (the access goes to Confirm), and whether the
+cycle is the TIMEOUT-th of the wait. In that last case the access is answered
+with a time-out and the domain's outstanding flag is set. An acknowledge seen
+in the expiry cycle therefore completes the access and leaves the flag clear,
+because a flag set while that acknowledge edge is consumed would never clear
+again.
+
+There is one outstanding flag for each domain. While it is set, the domain's
+request toggle and held registers do not change, and an access to the domain
+is refused at decode with a time-out. The flag clears at the end of any cycle
+in which the domain's acknowledge is seen, which is the late acknowledge of
+the timed-out access and is discarded, or in which the domain is seen in
+reset. The decode uses the flag's value at the start of its cycle.
+
+A timed-out request stays posted, so the far side takes it when its clock
+runs again and executes it once with the held address and data. A reset of
+the far domain drops it instead if it has not been taken, because on release
+the far side loads its last-seen request toggle from its synchronized copy.
+
+5.3 Time-out Value
+------------------
+
+TIMEOUT is at least four times the longest acknowledge latency that this
+specification allows, counted in ring_clk cycles of 100 ns and rounded up to a
+power of two. The latency runs from the change of the request toggle to the
+end of the node's Confirm step, at the slowest stated clock of each far
+domain (core_clk 8.51 ns, rx_clk 78.125 ns).
+
+A three-stage synchronizer passes a toggle in up to four cycles of its clock:
+up to two to the edge at which the first stage takes the new value, since that
+stage may resolve to the old value once, and two more through the other
+stages. After the request synchronizer, the far side takes one cycle to
+detect the request and three more to check that the ring is still out of
+reset, and then makes the access.
+
+An rx register answers in the access cycle. A core register answers in the
+access cycle too, and only the steering tables take longer. A table access is
+registered into the table's port and waits there for a cycle without a lane
+read. The lanes read a table in LANES consecutive cycles at the start of each
+group of beams, every 64 cycles, so the wait is at most LANES cycles, 2 in
+this design and taken at 4, the largest LANES. The granted access then takes
+four cycles through the SRAM's input registers, the read, the capture and the
+acknowledge. No other core or rx access can wait.
+
+The steps of the longest access to each domain are summed in the following
+table.
+
+================================================  ===========  ===========  ===========
+Step                                              Cycles       Core table   Rx register
+================================================  ===========  ===========  ===========
+Request synchronizer into the far domain          4 far        34.04 ns     312.50 ns
+Far detection and confirmation                    1 + 3 far    34.04 ns     312.50 ns
+Far access and acknowledge                        register: 1  85.10 ns     78.13 ns
+                                                  table: 2 +
+                                                  LANES + 4
+                                                  = 10 far
+Acknowledge synchronizer into ring                4 ring       400.00 ns    400.00 ns
+Acknowledge seen by the node                      1 ring       100.00 ns    100.00 ns
+Confirm in the node                               3 ring       300.00 ns    300.00 ns
+Total                                                          953.18 ns    1,503.13 ns
+Total in ring_clk cycles, rounded up                           10           16
+================================================  ===========  ===========  ===========
+
+The longest latency is the rx register access, 16 ring_clk cycles. Four times
+that is 64, which is a power of two, so TIMEOUT is 64 cycles, 6.4 us. The
+timer covers only the Wait step, whose longest case is 13 of those 16
+cycles, so a running domain is never timed out. The rx domain would still
+answer in time at an eighth of its stated clock frequency.
+
 6 Clocks and Modes
 ==================
 
@@ -399,7 +523,19 @@ mode the synchronizers are bypassed and the pins drive the resets directly.
 Each reset pin must be held low for at least 500 ns with its clock running.
 This is five ring_clk cycles, which covers the two-stage synchronizers that
 carry each in-reset level into the slowest other domain with a cycle to spare,
-so every handshake sees the reset.
+so every handshake sees the reset. The ring node clears a domain's
+outstanding flag on the same in-reset level, so the time-out needs no longer
+reset.
+
+Each clock must run for at least four of its own cycles after its reset
+releases, that is four rising edges after the edge at which the domain leaves
+reset and six after its reset pin rises, before it may be stopped. A far
+side's register port arms its request detection at the fourth edge after
+release. Until then it takes the synchronized request toggle as already
+served, so a far side whose clock stops earlier would absorb a toggle sent in
+the meantime without executing the access. That access would time out and no
+acknowledge would ever clear the flag. The ring node likewise needs its first
+three cycles to load its last-seen acknowledge toggles.
 
 The effect of a reset of one domain alone is given in the following table.
 
@@ -408,20 +544,32 @@ Reset       In the domain                                          Seen by the o
 ==========  =====================================================  ===================================================
 core        Frame, lanes, filter, FIFO contents and beam output    The ring node answers accesses to core registers
             cleared; both swaths disabled, pages back to 0;        and tables with an error; a pending one is
-            scheduler vectors, pending requests and counters       answered with an error. The writer carries on and
-            cleared; registers to reset values. ``ping_ready``,    keeps its snapshot count and window.
-            ``beam_valid`` and ``sector_fire`` low.
+            scheduler vectors, pending requests and counters       answered with an error. The core's outstanding
+            cleared; registers to reset values. ``ping_ready``,    flag clears. The writer carries on and keeps its
+            ``beam_valid`` and ``sector_fire`` low. A timed-out    snapshot count and window.
+            ring request not yet taken is dropped at release.
 rx          Writer, snapshot count, window-full level, shading     The core starts no frame until the window is full
             coefficients and rx status cleared. After release the  again (29 snapshots); a running frame completes on
             writer waits for the core's frame-running level to be  the old slots. The ring node answers accesses to rx
-            low before it accepts a ``stave_first``.               registers with an error.
-ring        Ring node cleared; ``ring_out_valid`` low. A pending   Core and rx finish or drop an access already
-            access gets no response.                               received, and take no new one until the ring
-                                                                   leaves reset; no access is repeated.
+            low before it accepts a ``stave_first``. A timed-out   registers with an error, and the rx outstanding
+            ring request not yet taken is dropped at release.      flag clears.
+ring        Ring node cleared, with both held requests, the        Core and rx finish or drop an access already
+            access timer and both outstanding flags;               received, and take no new one until the ring
+            ``ring_out_valid`` low. A pending access gets no       leaves reset; no access is repeated. A far side
+            response.                                              whose clock is stopped does not see the reset.
 ==========  =====================================================  ===================================================
 
 On release each side of a handshake loads its last-seen toggle from the other
 side's synchronized toggle, so no access is lost, doubled or left hanging.
+
+The time-out covers a far clock that is stopped while both the ring and the
+far domain are out of reset. A ring reset reaches a far side only through
+that side's own clock. If a far clock is stopped during a ring reset, the far
+side keeps its last-seen request toggle, which need not match the node's
+cleared toggle, so when its clock restarts it may take a request that was
+never sent or absorb the next one. The handshake of that domain is then
+unknown, and the chip must reset that domain after its clock restarts and
+before the ring accesses it.
 
 8 Test
 ======
