@@ -285,11 +285,18 @@ The tolerance at a port is the sum of the following parts:
   and likewise the time constant of its clock pin's net (under 1 ps here);
 - for an output, and for a straight path, the difference between the layout
   tool's timer, which writes the views, and OpenSTA on the flat block at that
-  figure, which the check measures in both timers.
+  figure, which the check measures in both timers, up to a cap of 50 ps.
 
 The timers agree within 1.1 ps at every figure but those through the core
 reset fan-out: 13.8 ps at ``ping_ready`` at the slow corner, and 31.2 ps on
-the path from ``core_rst_n`` to ``ping_ready`` in the shift mode. The stave
+the path from ``core_rst_n`` to ``ping_ready`` in the shift mode. Both timers
+read the same netlist, SPEF and libraries, so they can differ only in how
+they compute delays on RC nets, which is largest on the long nets of the reset
+fan-out. The cap of 50 ps is 1.6 times the largest difference measured, which
+leaves room for the spread of a later layout, and 1.5% of the smallest port
+budget (``beam_ready``, 3.4 ns), so that this term can never hide a view error
+larger than that share of any budget. A port or straight path whose timers
+differ by more than the cap fails, whatever its slack difference. The stave
 inputs have the longest port nets (``stave_valid`` about 130 fF), so their
 setup slack in the views is up to 35 ps worse and their hold slack up to
 33 ps better than in the flat block, and the chip should keep that much hold
@@ -306,10 +313,28 @@ shift   slow_1p08V_125C   -34.9 ps at stave_valid          pass
 shift   fast_1p32V_m40C   -24.5 ps at stave_valid          pass
 ======  ================  ===============================  =======
 
+With the cap in place, the four views gave the same results, on the hand-off
+views of release 1.0 rebuilt from the same routed database.
+
 ``make check-models-catches`` removes the setup arc of ``ping_valid`` from a
 copy of the functional slow view, and the arcs from ``core_rst_n`` to
 ``ping_ready`` from a copy of the shift slow view, and the check must fail on
-that port and that path.
+that port and that path. It then moves the layout tool's setup arrival at
+``beam_valid`` 0.5 ns later in a copy of that timer's figures
+(tests/cases/move_timer_figure.tcl) and checks the good functional slow view
+against it, which must fail at ``beam_valid`` alone. Without the cap the same
+run passed, with the port's tolerance widened to 0.506 ns. Both runs are given
+in the following excerpt.
+
+.. code-block:: text
+
+   without the cap
+   PASS  beam_valid         output data       3.709   3.708  -0.0014     0.598   0.599  +0.0005   0.5056 0.0055
+   156 checks, 0 failed
+
+   with the cap
+   FAIL  beam_valid         output data     the timers differ by 0.5005 ns, over the cap of 0.050 ns
+   156 checks, 1 failed
 
 9 Not Checked
 =============

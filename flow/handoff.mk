@@ -210,10 +210,12 @@ $(MODELS_DIR)/$(1)_$(2).flat: $(HANDOFF_V) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).sp
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
 
-# $(1) mode, $(2) corner, $(3) view, $(4) report
+# $(1) mode, $(2) corner, $(3) view, $(4) report, $(5) the layout
+# timer's figures, if not the flat run's own
 MODEL_RUN = CHECK_ROLE=model DESIGN_NAME=$(DESIGN_NAME) CHECK_LIBS="$(firstword $(CORNER_LIBS_$(2)))" \
             CHECK_MODEL=$(3) CHECK_TOP=$(4:.txt=_top.v) CHECK_SDC=constraints/$(1).sdc \
-            CHECK_FLAT=$(MODELS_DIR)/$(1)_$(2).flat CHECK_TIMER=$(MODELS_DIR)/$(1)_$(2).layout_timer CHECK_REPORT=$(4) \
+            CHECK_FLAT=$(MODELS_DIR)/$(1)_$(2).flat CHECK_REPORT=$(4) \
+            CHECK_TIMER=$(or $(5),$(MODELS_DIR)/$(1)_$(2).layout_timer) \
             $(STA_EXE) -no_splash -exit scripts/check_models.tcl > $(4:.txt=.log) 2>&1
 
 # A view whose report has no summary line failed to run
@@ -237,9 +239,12 @@ check-models: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),chec
 # A copy of the functional slow view without the setup arc of
 # ping_valid must fail the check at that port and at no other, and a
 # copy of the shift slow view without the arc from core_rst_n to
-# ping_ready must fail on that path.
+# ping_ready must fail on that path. With the layout timer's setup
+# arrival at beam_valid 0.5 ns later, the good functional slow view
+# must fail at that port alone, on the cap of the timers' difference.
 BAD_MODEL    := $(MODELS_DIR)/bad/$(DESIGN_NAME)_func_slow_1p08V_125C.lib
 BAD_STRAIGHT := $(MODELS_DIR)/bad/$(DESIGN_NAME)_shift_slow_1p08V_125C.lib
+BAD_TIMER    := $(MODELS_DIR)/bad/func_slow_1p08V_125C.layout_timer
 .PHONY: check-models-catches
 check-models-catches: $(MODELS_DIR)/func_slow_1p08V_125C.flat $(HANDOFF_DIR)/$(DESIGN_NAME)_func_slow_1p08V_125C.lib \
     $(MODELS_DIR)/shift_slow_1p08V_125C.flat $(HANDOFF_DIR)/$(DESIGN_NAME)_shift_slow_1p08V_125C.lib
@@ -262,4 +267,13 @@ check-models-catches: $(MODELS_DIR)/func_slow_1p08V_125C.flat $(HANDOFF_DIR)/$(D
 	@grep -q "^FAIL  core_rst_n to ping_ready " $(dir $(BAD_MODEL))dropped_straight.txt 2>/dev/null \
 	  || { echo "The model check failed, but not on core_rst_n to ping_ready"; tail -5 $(dir $(BAD_MODEL))dropped_straight.log; exit 1; }
 	@grep "^FAIL" $(dir $(BAD_MODEL))dropped_straight.txt
-	@echo "The model check caught both missing arcs."
+	tclsh tests/cases/move_timer_figure.tcl $(MODELS_DIR)/func_slow_1p08V_125C.layout_timer $(BAD_TIMER) beam_valid 0 0.5
+	@if $(call MODEL_RUN,func,slow_1p08V_125C,$(HANDOFF_DIR)/$(DESIGN_NAME)_func_slow_1p08V_125C.lib,$(dir $(BAD_MODEL))timer_gap.txt,$(BAD_TIMER)); then \
+	  echo "The model check passed a timers' difference of 0.5 ns at beam_valid"; exit 1; \
+	fi
+	@grep -q "^FAIL  beam_valid .*over the cap" $(dir $(BAD_MODEL))timer_gap.txt 2>/dev/null \
+	  || { echo "The model check failed, but not on the cap at beam_valid"; tail -5 $(dir $(BAD_MODEL))timer_gap.log; exit 1; }
+	@test $$(grep -c "^FAIL" $(dir $(BAD_MODEL))timer_gap.txt) -eq 1 \
+	  || { echo "The model check failed on more than beam_valid"; grep "^FAIL" $(dir $(BAD_MODEL))timer_gap.txt; exit 1; }
+	@grep "^FAIL" $(dir $(BAD_MODEL))timer_gap.txt
+	@echo "The model check caught both missing arcs and the timers' difference over the cap."

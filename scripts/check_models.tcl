@@ -8,8 +8,12 @@
 # its clock port's net, which the view lumps into a pin capacitance.
 # At an output, and on a path from an input straight to an output, the
 # difference between the layout tool's timer, which writes the views,
-# and this timer on the flat block is added as well.
+# and this timer on the flat block is added as well, up to a cap.
 set interpolation_ns 0.005
+
+# A port or path whose timers differ by more than the cap fails, since
+# a wider tolerance would pass a view that is off by as much.
+set timer_gap_cap_ns 0.050
 
 # The reset pins are bounded by set_max_delay -ignore_clock_latency, but
 # the view's recovery arcs count from the clock at the block's registers.
@@ -480,6 +484,11 @@ foreach name [lsort -dictionary [dict keys $flat_ports]] {
       lappend rows [list FAIL $name output $kind "a clocked path that only one timer finds"]
       continue
     }
+    if { max($setup_gap, $hold_gap) > $timer_gap_cap_ns } {
+      lappend rows [list FAIL $name output $kind [format "the timers differ by %.4f ns, over the cap of %.3f ns" \
+                                                   [expr { max($setup_gap, $hold_gap) }] $timer_gap_cap_ns]]
+      continue
+    }
     set tolerance      [expr { $tolerance + $setup_gap }]
     set hold_tolerance [expr { $hold_tolerance + $hold_gap }]
   }
@@ -516,6 +525,11 @@ foreach name [lsort -dictionary [dict keys $flat_ports]] {
       set gap [timer_gap "$name to $output" 0]
       if { $gap eq "none" } {
         lappend straight_rows [list FAIL "$name to $output" "a path that only one timer finds"]
+        continue
+      }
+      if { $gap > $timer_gap_cap_ns } {
+        lappend straight_rows [list FAIL "$name to $output" \
+                                 [format "the timers differ by %.4f ns, over the cap of %.3f ns" $gap $timer_gap_cap_ns]]
         continue
       }
       set within [expr { $tolerance + $gap }]
