@@ -189,17 +189,14 @@ pushkar_tdb_MODE_CORNER.lib            Liberty views, four (section 8.3)
 pushkar_tdb.v                          netlist for timing, without fill cells
 pushkar_tdb_lvs.v                      netlist for LVS, every cell and supply
 pushkar_tdb_CORNER.spef                parasitics at the slow and fast corners
-pushkar_tdb_func.sdc, _shift.sdc       constraints of both modes
+pushkar_tdb_func.sdc, _shift.sdc       stand-alone constraints (section 8.6)
 pushkar_tdb_skew_schedule.txt          skew schedule (section 6)
 =====================================  ==========================================
 
 The LEF abstract and the four Liberty views are also kept in views/, and the
 sign-off configuration compares them with the built ones, so a view that was
 not renewed after a layout change fails sign-off. A rebuild from the same
-database gives identical views. The SDC files source the sign-off command's
-helper for the mean clock arrival, which must be present where the chip
-reads them, or the budgets there must be given against the arrivals of
-section 5.
+database gives identical views.
 
 8.2 LEF Abstract
 ----------------
@@ -336,6 +333,86 @@ in the following excerpt.
    FAIL  beam_valid         output data     the timers differ by 0.5005 ns, over the cap of 0.050 ns
    156 checks, 1 failed
 
+8.6 Stand-alone Constraints
+---------------------------
+
+The block's own SDC files count each port budget from the mean clock arrival
+at the port registers, which a procedure of the sign-off command finds on the
+routed layout. The hand-off SDC files hold the same constraints with that
+procedure resolved, so that any SDC reader takes them as they are. They are
+written by flow/standalone_sdc.tcl in OpenSTA, which reads the hand-off
+netlist and both extractions, sources the mode's SDC, and writes it again with
+``write_sdc``. Every budget then names its reference register by
+``-reference_pin``, so the timer counts it from that register's clock arrival
+at whichever corner it runs. Both corners are loaded in that session, so the
+reference register of a clock is the one nearest its mean arrival at both
+corners, and one file serves both. The reference registers are given in the
+following table, and each file lists them in its header.
+
+==========  ============================================  =========  =========
+Clock       Reference register clock pin                  Slow mean  Fast mean
+==========  ============================================  =========  =========
+core_clk    u_filter.g_queue[1].entry[47]$_DFF_PP0_/CLK   2.644 ns   1.135 ns
+rx_clk      u_rx_regs.g_shading[33].coefficient[7]        2.623 ns   1.114 ns
+            $_DFF_PP0_/CLK
+ring_clk    u_ring.packet[3]$_DFFE_PP0P_/CLK              2.667 ns   1.106 ns
+==========  ============================================  =========  =========
+
+The files hold no Tcl variables, conditions or comments from the block's
+SDC. The clocks are propagated without a condition, since the files describe
+the routed block, and the reasons for the exceptions are given in the
+Pushkar-TDB Timing Constraints.
+
+``make check-handoff-sdc`` times the flat routed block (pushkar_tdb.v with
+the corner's SPEF) twice in OpenSTA for each mode and corner: once with the
+mode's own SDC and the procedure sourced, as sign-off reads it, and once in a
+bare session with the hand-off SDC. The bare session reads no init file, has
+no ``SDC_DIR`` in its environment, and refuses every ``source``. The check
+fails on a line of the file that is not a plain SDC command with object
+queries, on a failed read, on the procedure present in the session, on a port
+missing from either run, and on a port whose worst setup or hold slack, or
+case value, differs by more than 1 ps. A clock port stands for every path
+that its clock launches. The tolerance is near zero because both runs use
+one timer, netlist, extraction and library set. The only figure that can
+differ is the reference register: one sign-off session holds one corner, and
+there the procedure takes the register nearest that corner's mean, while the
+file names the register nearest both means. Each of the two lies within
+0.3 ps of the mean on this layout, so their arrivals differ by at most
+0.6 ps, and the values written with six decimals add no more than a
+femtosecond.
+
+The results on the hand-off views of release 1.0, rebuilt from the same
+routed database, are given in the following table. Each report,
+build/check_handoff_sdc/MODE_CORNER.txt, holds a line for every port.
+
+======  ================  ===================================  =======
+Mode    Corner            Largest difference                   Result
+======  ================  ===================================  =======
+func    slow_1p08V_125C   +0.3 ps at ``ring_in_data[0]``       pass
+func    fast_1p32V_m40C   +0.3 ps at ``ping_data[7]``          pass
+shift   slow_1p08V_125C   +0.3 ps at ``ring_in_data[1]``       pass
+shift   fast_1p32V_m40C   +0.3 ps at ``ping_data[9]``          pass
+======  ================  ===================================  =======
+
+``make check-handoff-sdc-catches`` makes two bad copies of the functional
+file (tests/cases/bad_handoff_sdc.tcl) and checks them at the slow corner. In
+the first the setup budget of ``ping_valid`` is 0.1 ns longer, and the check
+must fail at that port alone. The second sources the procedure again and
+calls it for the budget of ``beam_ready``, and the check must fail on both
+lines and on the read. The copy of the block's SDC that release 1.0 handed
+off fails the same check on 31 lines and on the read. The runs gave the
+following lines.
+
+.. code-block:: text
+
+   moved budget
+   FAIL  ping_valid         input    1.292       1.192   -0.1003     0.553       0.553   +0.0003   -
+
+   procedure sourced
+   FAIL  line 34            not an SDC command: source /opt/signoff/sdc.tcl
+   FAIL  line 35            not an SDC command: set_input_delay 3.400000 {*}[at_mean_arrival core_clk] -max -add_delay
+   FAIL  read               Error: sourced.sdc, 34 the bare session sources no file, and was asked for /opt/signoff/sdc.tcl
+
 9 Not Checked
 =============
 
@@ -344,6 +421,8 @@ The following were not run or not checked for this release:
 - the abstract has not been placed and routed in a chip, so pin access through
   the whole-die blockages on Metal2 and Metal3 is untried;
 - the views are not delivered or checked at the typical corner;
+- the stand-alone SDC files were read only in OpenSTA, and not in the chip's
+  other tools;
 - the DRC deck's density rules and the stricter antenna deck were not run on
   the block's GDS, and the block carries no metal fill of its own;
 - the supply feed points rest on the assumed TopMetal2 offset (section 3);

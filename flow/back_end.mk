@@ -108,7 +108,8 @@ SIGNOFF_FAST_SPEF := build/signoff/$(DESIGN_NAME)/parasitics/fast_1p32V_m40C.spe
 OWN_CHECKS   := scan-shift scan-shift-catches clock-schedule clock-schedule-catches \
                 hold-buffers hold-buffers-catches four-state four-state-catches lanes-check \
                 check-floorplan check-floorplan-catches power-sources power-sources-catches \
-                check-models check-models-catches abstract-catches
+                check-models check-models-catches abstract-catches \
+                check-handoff-sdc check-handoff-sdc-catches
 
 # The hand-off views are built first, since the command compares the
 # committed ones with them.

@@ -127,9 +127,18 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timi
 # Constraints, GDS and skew schedule
 # ------------------------------------------------------------------
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Each mode's constraints with the budgets resolved against the routed
+# clock tree, so that they read without the sign-off command's
+# procedures
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc flow/standalone_sdc.tcl $(HANDOFF_V) $(HANDOFF_SPEF)
+	@test -n "$(STA_EXE)" || { echo "No sta found for the stand-alone constraints"; exit 1; }
+	@mkdir -p $(@D) $(VIEWS_WORK_DIR)
+	DESIGN_NAME=$(DESIGN_NAME) STANDALONE_SOURCE=$< STANDALONE_FILE=$@ STANDALONE_NETLIST=$(HANDOFF_V) \
+	  STANDALONE_SLOW_LIBS="$(CORNER_LIBS_slow_1p08V_125C)" STANDALONE_FAST_LIBS="$(CORNER_LIBS_fast_1p32V_m40C)" \
+	  STANDALONE_SLOW_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.spef \
+	  STANDALONE_FAST_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_fast_1p32V_m40C.spef \
+	  $(STA_EXE) -no_splash -exit flow/standalone_sdc.tcl > $(VIEWS_WORK_DIR)/$*_sdc.log 2>&1 \
+	  || { rm -f $@; tail -20 $(VIEWS_WORK_DIR)/$*_sdc.log; exit 1; }
 
 $(HANDOFF_GDS): $(RESULTS_DIR)/6_final.gds
 	@mkdir -p $(@D)
@@ -179,7 +188,9 @@ $(MANIFEST): $(HANDOFF_FILES)
 	for corner in $(VIEW_CORNERS); do \
 	  row $(DESIGN_NAME)_$$corner.spef "sign-off parasitics step on 6_final.def, $$corner"; \
 	done; \
-	for mode in $(VIEW_MODES); do row $(DESIGN_NAME)_$$mode.sdc constraints/$$mode.sdc; done; \
+	for mode in $(VIEW_MODES); do \
+	  row $(DESIGN_NAME)_$$mode.sdc "constraints/$$mode.sdc on $(notdir $(HANDOFF_V)) and both extractions, flow/standalone_sdc.tcl"; \
+	done; \
 	row $(notdir $(HANDOFF_SKEW)) "scripts/clock_schedule.tcl on $(notdir $(HANDOFF_V)) and both extractions"
 	@printf '\nsha256\n' >> $@.new
 	@cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) >> $@.new
@@ -277,3 +288,80 @@ check-models-catches: $(MODELS_DIR)/func_slow_1p08V_125C.flat $(HANDOFF_DIR)/$(D
 	  || { echo "The model check failed on more than beam_valid"; grep "^FAIL" $(dir $(BAD_MODEL))timer_gap.txt; exit 1; }
 	@grep "^FAIL" $(dir $(BAD_MODEL))timer_gap.txt
 	@echo "The model check caught both missing arcs and the timers' difference over the cap."
+
+# ------------------------------------------------------------------
+# Check of the stand-alone constraints against the project's
+# ------------------------------------------------------------------
+
+SDC_CHECK_DIR := $(CURDIR)/build/check_handoff_sdc
+
+# $(1) mode, $(2) corner: port slack of the flat block with the mode's
+# own constraints, the mean arrival procedures sourced
+define sdc_flat_run
+$(SDC_CHECK_DIR)/$(1)_$(2).flat: $(HANDOFF_V) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef constraints/$(1).sdc \
+    scripts/check_handoff_sdc.tcl
+	@test -n "$(STA_EXE)" || { echo "No sta found for the constraints check"; exit 1; }
+	@mkdir -p $$(@D)
+	CHECK_ROLE=flat DESIGN_NAME=$(DESIGN_NAME) CHECK_LIBS="$(CORNER_LIBS_$(2))" CHECK_NETLIST=$(HANDOFF_V) \
+	  CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef CHECK_SDC=constraints/$(1).sdc CHECK_FLAT=$$@.new \
+	  $(STA_EXE) -no_splash -exit scripts/check_handoff_sdc.tcl > $(SDC_CHECK_DIR)/$(1)_$(2)_flat.log 2>&1 \
+	  || { tail -20 $(SDC_CHECK_DIR)/$(1)_$(2)_flat.log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_flat_run,$(mode),$(corner)))))
+
+# $(1) mode, $(2) corner, $(3) constraints, $(4) report. The session
+# reads no init file and has no SDC_DIR in its environment, and
+# the script refuses every source.
+SDC_BARE_RUN = env -u SDC_DIR CHECK_ROLE=bare DESIGN_NAME=$(DESIGN_NAME) CHECK_LIBS="$(CORNER_LIBS_$(2))" \
+               CHECK_NETLIST=$(HANDOFF_V) CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef CHECK_SDC=$(3) \
+               CHECK_FLAT=$(SDC_CHECK_DIR)/$(1)_$(2).flat CHECK_REPORT=$(4) \
+               $(STA_EXE) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > $(4:.txt=.log) 2>&1
+
+# A report without its summary line failed to run
+define sdc_check
+.PHONY: check-handoff-sdc-$(1)-$(2)
+check-handoff-sdc-$(1)-$(2): $(SDC_CHECK_DIR)/$(1)_$(2).flat $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).sdc
+	@rm -f $(SDC_CHECK_DIR)/$(1)_$(2).txt
+	@$(call SDC_BARE_RUN,$(1),$(2),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).sdc,$(SDC_CHECK_DIR)/$(1)_$(2).txt); \
+	  status=$$$$?; \
+	  grep -q "checks, 0 failed" $(SDC_CHECK_DIR)/$(1)_$(2).txt 2>/dev/null || status=1; \
+	  grep "^FAIL" $(SDC_CHECK_DIR)/$(1)_$(2).txt 2>/dev/null; \
+	  echo "$(1) $(2): $$$$(tail -2 $(SDC_CHECK_DIR)/$(1)_$(2).txt 2>/dev/null | tr '\n' ' ')"; \
+	  if [ $$$$status -ne 0 ]; then tail -5 $(SDC_CHECK_DIR)/$(1)_$(2).log; fi; \
+	  exit $$$$status
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_check,$(mode),$(corner)))))
+
+.PHONY: check-handoff-sdc
+check-handoff-sdc: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),check-handoff-sdc-$(mode)-$(corner)))
+
+# A copy of the functional constraints with the setup budget of
+# ping_valid 0.1 ns longer must fail at that port and at no other, and
+# a copy that sources the mean arrival procedures again must fail on
+# that line, on the call and on the read.
+BAD_SDC_DIR := $(SDC_CHECK_DIR)/bad
+.PHONY: check-handoff-sdc-catches
+check-handoff-sdc-catches: $(SDC_CHECK_DIR)/func_slow_1p08V_125C.flat $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc
+	@rm -rf $(BAD_SDC_DIR)
+	@mkdir -p $(BAD_SDC_DIR)
+	tclsh tests/cases/bad_handoff_sdc.tcl $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(BAD_SDC_DIR)/moved_budget.sdc \
+	  budget ping_valid 0.1
+	@if $(call SDC_BARE_RUN,func,slow_1p08V_125C,$(BAD_SDC_DIR)/moved_budget.sdc,$(BAD_SDC_DIR)/moved_budget.txt); then \
+	  echo "The constraints check passed a setup budget of ping_valid 0.1 ns longer"; exit 1; \
+	fi
+	@grep -q "^FAIL  ping_valid " $(BAD_SDC_DIR)/moved_budget.txt 2>/dev/null \
+	  || { echo "The constraints check failed, but not on ping_valid"; tail -5 $(BAD_SDC_DIR)/moved_budget.log; exit 1; }
+	@test $$(grep -c "^FAIL" $(BAD_SDC_DIR)/moved_budget.txt) -eq 1 \
+	  || { echo "The constraints check failed on more than ping_valid"; grep "^FAIL" $(BAD_SDC_DIR)/moved_budget.txt; exit 1; }
+	@grep "^FAIL" $(BAD_SDC_DIR)/moved_budget.txt
+	tclsh tests/cases/bad_handoff_sdc.tcl $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(BAD_SDC_DIR)/sourced.sdc sourced
+	@if $(call SDC_BARE_RUN,func,slow_1p08V_125C,$(BAD_SDC_DIR)/sourced.sdc,$(BAD_SDC_DIR)/sourced.txt); then \
+	  echo "The constraints check passed constraints that source the mean arrival procedures"; exit 1; \
+	fi
+	@for item in "line [0-9]* *not an SDC command: source" "line [0-9]* *not an SDC command: set_input_delay" "read "; do \
+	  grep -q "^FAIL  $$item" $(BAD_SDC_DIR)/sourced.txt 2>/dev/null \
+	    || { echo "The constraints check missed: $$item"; tail -5 $(BAD_SDC_DIR)/sourced.log; exit 1; }; \
+	done
+	@grep "^FAIL" $(BAD_SDC_DIR)/sourced.txt
+	@echo "The constraints check caught the moved budget and the sourced procedures."
