@@ -95,3 +95,54 @@ F5    The specification predicted about 33,600 placed cells,      minor     Plan
 F6    The clean sign-off record mixed the bad-input runs' FAIL    minor     Each excerpt labelled by the run that printed it            Record of run R3
       lines into the verdict without labels
 ====  ==========================================================  ========  ==========================================================  ==============================================
+
+4 Review of Release 1.0
+=======================
+
+The constraints, flow and hand-off scripts, integration notes, run records
+and layout picture of release 1.0 (run R6) were read again, and ``make
+signoff`` was run once from a clean checkout to compare with the README. The
+findings are given in the following table.
+
+====  ==========================================================  ========  ==========================================================  ==============================================
+ID    Failing case                                                Severity  Fix                                                         Test or run
+====  ==========================================================  ========  ==========================================================  ==============================================
+G1    The hand-off SDC files sourced the sign-off command's SDC   major     make handoff writes stand-alone SDC files with the budgets  make check-handoff-sdc(-catches), both
+      helper, so a chip team without it could not read them                 resolved                                                    releases
+G2    The model check widened a port's tolerance by the measured  minor     The timer term is capped at a value derived in the          make check-models-catches, a gap over the cap
+      difference between the two timers, without a cap, so a                integration notes, and a port over the cap fails
+      0.5 ns disagreement would pass a view 0.5 ns off
+G3    The block carries no spare cells, so no metal-only fix is   minor     None in 1.1, which is a placement ECO on 1.0. Spare gates   Open: next full layout
+      possible after tape-out                                               and flops go into the next job that places the block
+G4    Repair added 4,761 rebuffers (12% of the placed cells) to   minor     None in 1.1, which keeps 1.0's placement outside the ring   Open: next full layout
+      a block that ends at +0.80 ns setup, and the cause is not             node. The stage and paths that add them are to be found
+      recorded                                                              and the rebuffers that final timing does not need removed
+====  ==========================================================  ========  ==========================================================  ==============================================
+
+5 Review of Change 1.1
+======================
+
+The ring access time-out of release 1.1 (Pushkar-TDB Block Specification,
+section 5) was given with the requirements and the released ring documents
+and RTL to one review pass that hunted failures in ordinary operation, at
+limits, errors and mode changes, and against the budgets. The findings are
+given in the following table.
+
+====  ==========================================================  ========  ==========================================================  ==============================================
+ID    Failing case                                                Severity  Fix                                                         Test or run
+====  ==========================================================  ========  ==========================================================  ==============================================
+E1    The time-out and a late acknowledge in one ring cycle: the  major     An acknowledge seen in the expiry cycle wins; the access    test=ring_timeout: acknowledge in wait cycle
+      flag is set while the acknowledge edge is consumed, so the            completes and the flag is not set                           64
+      domain stays outstanding for good
+E2    A far clock stopped within its first cycles after reset     major     Each clock runs at least four of its own cycles after its   Block Specification, section 7; integration
+      release absorbs the request toggle unarmed, so the access             reset releases                                              notes, section 4; test=ring_timeout: a stop
+      never runs and the flag never clears (1.0 hangs too)                                                                              at the fourth cycle
+E3    Bit 5 as the time-out flag collides with an echoed invalid  minor     Response command = bit 7, bit 6 error, bit 5 time-out,      test=ring_timeout: command 0x21 answered 0xC1
+      command (0x21 answered 0xE1)                                          bits 4:0 from the request
+E4    "Within 120 ps of schedule" named no schedule for           minor     Ring mean within the project's schedule check (2.7 ns,      make clock-schedule and sign-off shift hold on
+      ring_clk, while the new held registers launch into core               120 ps) and ring skew within 1.0's                          the ECO layout
+      and rx registers timed for hold in the shift mode
+E5    Held registers loaded on the toggle's edge lose the one     minor     The held registers load one ring cycle before the toggle    Sign-off crossings and constrained checks of
+      cycle lead that the packet register gives the held data               changes                                                     the ECO
+      in 1.0
+====  ==========================================================  ========  ==========================================================  ==============================================
