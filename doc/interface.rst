@@ -183,8 +183,9 @@ Addresses 0x1000 to 0x1FFF belong to the rx domain and the others below
 0x4000 to the core domain. Any other access is sent to its domain at the end
 of cycle 3, and the node waits for the domain's acknowledge from cycle 4. The
 access timer counts the cycles of the wait, and wait cycle k is cycle 3 + k.
-The wait ends in the first of its cycles in which one of the following is
-seen, in this order of precedence:
+Nothing is checked in cycle 3, so a reset of the domain that is first seen in
+cycle 3 ends the wait in wait cycle 1. The wait ends in the first of its
+cycles in which one of the following is seen, in this order of precedence:
 
 1. the domain in reset: the access is answered with an error;
 2. the domain's acknowledge: the access is done, and after three more cycles

@@ -349,7 +349,9 @@ Decode     2           The command, the address's domain, that domain's in-reset
                        Respond.
 Issue      3           The domain's held address, write bit and write data were loaded
                        at the end of cycle 2 and are stable, and the domain's request
-                       toggle changes at the end of cycle 3.
+                       toggle changes at the end of cycle 3. Nothing is checked. A
+                       reset of the minimum length is seen for at least four cycles,
+                       so one first seen here ends the wait in its first cycle.
 Wait       4 to 67     The access timer counts the cycles. The step ends on the
                        domain's in-reset level, its acknowledge or the time-out.
 Confirm    3 cycles    After the acknowledge, the node waits three cycles and then
