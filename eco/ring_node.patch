@@ -1,5 +1,5 @@
 diff --git a/rtl/ring_node.sv b/rtl/ring_node.sv
-index 9387608..e15842a 100644
+index 9387608..e2dd92e 100644
 --- a/rtl/ring_node.sv
 +++ b/rtl/ring_node.sv
 @@ -37,9 +37,11 @@ module ring_node (
@@ -56,7 +56,7 @@ index 9387608..e15842a 100644
  
    logic        tx_start;
    logic        tx_busy;
-@@ -181,14 +201,48 @@ module ring_node (
+@@ -181,14 +201,49 @@ module ring_node (
    assign region_rx   = (address[15:12] == 4'h1);
    assign region_core = (address[15:14] == 2'b00) & ~region_rx;
  
@@ -73,7 +73,8 @@ index 9387608..e15842a 100644
 +  // Held requests
 +  // Each domain keeps its own request until the next one is sent to it,
 +  // because a timed-out request can still be taken when its clock runs again.
-+  // The fields load in the decode cycle and so lead the toggle by one cycle.
++  // The fields load in the decode cycle, one cycle ahead of the toggle, so
++  // they are stable when the far side sees it.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      core_held_addr  <= 14'd0;
@@ -112,7 +113,7 @@ index 9387608..e15842a 100644
  
    // Acknowledge detection
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -201,8 +255,46 @@ module ring_node (
+@@ -201,8 +256,47 @@ module ring_node (
      end
    end
  
@@ -134,13 +135,14 @@ index 9387608..e15842a 100644
 +    end
 +  end
 +
-+  // The running and acknowledge checks come first, so an acknowledge in
-+  // the last wait cycle completes the access instead of timing it out.
++  // Expiry
++  // An acknowledge in the last wait cycle wins over the time-out, because a
++  // flag set while that edge is consumed would never clear again.
 +  assign expired = (state == WAIT_ACK) & far_running & ~ack_event & (access_timer == 6'(TIMEOUT - 1));
 +
 +  // Outstanding flags
-+  // A late acknowledge or a reset of the domain clears the flag. The late
-+  // acknowledge itself is dropped.
++  // A late acknowledge or a reset of the domain clears the flag, and the
++  // late acknowledge is dropped.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      core_outstanding <= 1'b0;
@@ -161,7 +163,7 @@ index 9387608..e15842a 100644
  
    // Access sequence
    // Held read data and status are cleared if the far domain is reset just
-@@ -214,11 +306,10 @@ module ring_node (
+@@ -214,11 +308,10 @@ module ring_node (
        state               <= IDLE;
        core_request_toggle <= 1'b0;
        rx_request_toggle   <= 1'b0;
@@ -174,7 +176,7 @@ index 9387608..e15842a 100644
        read_data           <= '0;
        confirm_count       <= 2'd0;
      end else begin
-@@ -226,22 +317,25 @@ module ring_node (
+@@ -226,22 +319,25 @@ module ring_node (
          IDLE: begin
            confirm_count <= 2'd0;
            if (execute) begin
@@ -211,7 +213,7 @@ index 9387608..e15842a 100644
          WAIT_ACK: begin
            if (!far_running) begin
              response_error <= 1'b1;
-@@ -250,6 +344,10 @@ module ring_node (
+@@ -250,6 +346,10 @@ module ring_node (
              response_error <= target_rx ? rx_ack_error : core_ack_error;
              read_data      <= target_rx ? {32'd0, rx_ack_rdata} : core_ack_rdata;
              state          <= CONFIRM;
@@ -222,7 +224,7 @@ index 9387608..e15842a 100644
            end
          end
          CONFIRM: begin
-@@ -266,6 +364,9 @@ module ring_node (
+@@ -266,6 +366,9 @@ module ring_node (
              state <= IDLE;
            end
          end
@@ -232,7 +234,7 @@ index 9387608..e15842a 100644
        endcase
      end
    end
-@@ -278,7 +379,7 @@ module ring_node (
+@@ -278,7 +381,7 @@ module ring_node (
  
    always_comb begin
      case (tx_index)
