@@ -24,6 +24,11 @@ foreach inst [$block getInsts] {
 # The check compares functional operation, so the scan outputs go.
 foreach bterm [$block getBTerms] {
   if { [string match {scan_out*} [$bterm getName]] } {
+    # The flow holds the port nets as buffered.
+    set net [$bterm getNet]
+    if { $net ne "NULL" } {
+      $net setDoNotTouch 0
+    }
     odb::dbBTerm_destroy $bterm
   }
 }

@@ -12,6 +12,7 @@ ECO_CONFIG    := signoff/pushkar_tdb_eco.toml
 BASE_RESULTS  := $(BUILD_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_NAME)/base
 ECO_RESULTS   := $(BUILD_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
+BASE_NETLIST  := $(BUILD_DIR)/synth/$(DESIGN_NAME).v
 
 # The patched copy holds every RTL and bench file, so the same lists
 # serve, one folder down.
@@ -86,7 +87,7 @@ $(RESULTS_DIR)/5_0_eco_start.odb $(RESULTS_DIR)/5_0_eco_start.sdc &: $(BASE_RESU
 	cp $(BASE_RESULTS)/6_1_fill.odb $(RESULTS_DIR)/5_0_eco_start.odb
 	cp $(BASE_RESULTS)/6_1_fill.sdc $(RESULTS_DIR)/5_0_eco_start.sdc
 
-RING_ECO_INPUTS := $(RESULTS_DIR)/5_0_eco_start.odb $(ECO_NETLIST) $(SYNTH_DIR)/$(DESIGN_NAME).v $(BACK_END_SETTINGS) flow/ring_eco.tcl \
+RING_ECO_INPUTS := $(RESULTS_DIR)/5_0_eco_start.odb $(ECO_NETLIST) $(BASE_NETLIST) $(BACK_END_SETTINGS) flow/ring_eco.tcl \
                    flow/fastroute.tcl
 $(eval $(call input_stamp,ring_eco,$(RING_ECO_INPUTS),| $(RESULTS_DIR)/5_0_eco_start.odb,$(PNR_VERSION)))
 
@@ -95,7 +96,7 @@ $(eval $(call input_stamp,ring_eco,$(RING_ECO_INPUTS),| $(RESULTS_DIR)/5_0_eco_s
 # GDS stages of 1.0 follow unchanged.
 $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc &: $(STAMP_DIR)/ring_eco.inputs
 	rm -f $(RESULTS_DIR)/5_route.* $(RESULTS_DIR)/6_*
-	ECO_NETLIST=$(ECO_NETLIST) ECO_BASE_NETLIST=$(SYNTH_DIR)/$(DESIGN_NAME).v ECO_UNIT=u_ring ECO_SCAN_CHAIN=7 ECO_SCAN_TAIL='u_ring.out_data*' \
+	ECO_NETLIST=$(ECO_NETLIST) ECO_BASE_NETLIST=$(BASE_NETLIST) ECO_UNIT=u_ring ECO_SCAN_CHAIN=7 ECO_SCAN_TAIL='u_ring.out_data*' \
 	  $(ORFS_BACK_END) run RUN_SCRIPT=$(CURDIR)/flow/ring_eco.tcl RUN_LOG_NAME_STEM=5_3_ring_eco
 	@test -f $(RESULTS_DIR)/5_route.odb -a -f $(RESULTS_DIR)/5_route.sdc \
 	  || { echo "The ring ECO wrote no database"; exit 1; }
@@ -105,6 +106,7 @@ $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc &: $(STAMP_DIR)/ring_eco.i
 # and without the scan outputs
 ECO_EQUIV_V := $(RESULTS_DIR)/6_final_no_scan_out.v
 $(ECO_EQUIV_V): $(RESULTS_DIR)/6_final.odb flow/equivalence_netlist.tcl
+	@mkdir -p $(LOG_DIR)
 	HANDOFF_ODB=$(RESULTS_DIR)/6_final.odb EQUIV_NETLIST_FILE=$@ \
 	  $(PNR_CMD) flow/equivalence_netlist.tcl > $(LOG_DIR)/ring_eco_netlist.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/ring_eco_netlist.log; exit 1; }
@@ -122,8 +124,20 @@ ring-eco: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory eco
 	$(ECO_MAKE) gds
 
+# The patched RTL's reference and synthesis stages against the final
+# netlist of the ECO
+ECO_EQUIV_DIR = $(realpath $(ECO_DIR))/equivalence
 ring-eco-equivalence: ring-eco
-	$(ECO_MAKE) equivalence EQUIV_V=$(ECO_RESULTS)/6_final_no_scan_out.v SYNTH_DIR=$(ECO_SYNTH_DIR)
+	$(ECO_MAKE) $(ECO_RESULTS)/6_final_no_scan_out.v
+	rm -rf $(ECO_EQUIV_DIR)
+	mkdir -p $(ECO_EQUIV_DIR)/in
+	cp $(ECO_RESULTS)/6_final_no_scan_out.v $(ECO_EQUIV_DIR)/in/placed.v
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
+	cp $(ECO_SYNTH_DIR)/reference.v $(ECO_SYNTH_DIR)/reference.v.boxes $(ECO_EQUIV_DIR)/in/
+	sed 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(SYNTH_LIBS))|' $(EQUIV_TEMPLATE) > $(ECO_EQUIV_DIR)/job.yaml
+	cd $(ECO_EQUIV_DIR) && $(call EQUIV_CMD,job.yaml) > $(LOG_DIR)/ring_eco_equivalence.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/ring_eco_equivalence.log; exit 1; }
+	@tail -5 $(LOG_DIR)/ring_eco_equivalence.log
 
 ring-eco-handoff: ring-eco
 	$(ECO_MAKE) handoff
@@ -146,3 +160,12 @@ ring-eco-function: ring-eco-sources
 .PHONY: ring-eco-signoff-run
 ring-eco-signoff-run:
 	$(ECO_MAKE) signoff
+
+# Picture of the ring node's rows in the ECO layout, the ring tree
+# and chain ends at the west end included
+.PHONY: ring-eco-picture
+ring-eco-picture:
+	PICTURE_LEFS="$(CHECK_LEFS)" PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_AREA="0 420 1300 842" \
+	  PICTURE_FILE=$(BUILD_DIR)/$(DESIGN_NAME)_eco_west.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_EXE) -no_splash -exit scripts/picture.tcl > $(LOG_DIR)/ring_eco_picture.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/ring_eco_picture.log; exit 1; }
