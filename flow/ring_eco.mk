@@ -121,7 +121,7 @@ endif
 # variant, and then the ECO variant is made from it.
 .PHONY: ring-eco ring-eco-equivalence ring-eco-signoff ring-eco-handoff
 ring-eco: $(ECO_NETLIST)
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory gds
 	$(ECO_MAKE) gds
 
 # The patched RTL's reference and synthesis stages against the final

@@ -453,6 +453,7 @@ proc root_net { net } {
 # ------------------------------------------------------------------
 
 set clock_leaves [dict create]
+set leaf_share   [dict create]
 set scan_enables {}
 set old_places  [dict create]
 dict for { name inst } $old {
@@ -460,6 +461,7 @@ dict for { name inst } $old {
   set clock [$inst findITerm CLK]
   if { $clock ne "NULL" && [$clock getNet] ne "NULL" } {
     dict set clock_leaves [[$clock getNet] getName] [$clock getNet]
+    dict incr leaf_share [[$clock getNet] getName]
   }
   set enable [$inst findITerm SCE]
   if { $enable ne "NULL" && [$enable getNet] ne "NULL" } {
@@ -896,10 +898,14 @@ place_new_cells
 # Clock leaves
 # ------------------------------------------------------------------
 
-# New flops join the nearest old ring_clk leaf with room under the
-# fanout limit; the rest get new leaf buffers, driven from the leaves'
-# own parent nets so that every flop stays at the same depth.
+# New flops join the nearest old ring_clk leaf up to the number of ring
+# flops that it clocked in 1.0, so that no leaf drives more than it was
+# built for. The rest get new leaf buffers of six flops each, as the
+# 1.0 leaves mostly carry, driven from the leaves' parent nets, or from
+# a copy of a parent where those are full, so every flop stays at the
+# same depth of the tree.
 set fanout_limit 8
+set leaf_sinks   6
 proc sinks { net } {
   llength [loads_of $net]
 }
@@ -927,9 +933,11 @@ foreach inst $flops {
 set clocked [dict create]
 foreach pair [lsort -integer -index 0 $pairs] {
   lassign $pair length inst net
-  if { [dict exists $clocked [$inst getName]] || [sinks $net] >= $fanout_limit } {
+  if { [dict exists $clocked [$inst getName]] || [dict get $leaf_share [$net getName]] <= 0 ||
+       [sinks $net] >= $fanout_limit } {
     continue
   }
+  dict incr leaf_share [$net getName] -1
   [$inst findITerm CLK] connect $net
   dict set clocked [$inst getName] 1
 }
@@ -941,17 +949,18 @@ foreach inst $flops {
 }
 note "new flops on old leaves: [dict size $clocked], left for new leaves: [llength $left]"
 
-set new_leaves 0
+set new_leaves  0
+set new_parents 0
 set parents [lsort -unique [lmap net $leaves { [[driver_of $net] getInst] findITerm A } ]]
 set parent_nets [lsort -unique [lmap iterm $parents { $iterm getNet }]]
 while { [llength $left] > 0 } {
-  # Up to eight flops a leaf, taken in order up the strip from the
-  # westmost one left
+  # Six flops a leaf, taken in order along the strip from the westmost
+  # one left
   set sorted [lsort -command { apply {{a b} {
     expr { [lindex [center_of $a] 0] - [lindex [center_of $b] 0] }
   }} } $left]
-  set group [lrange $sorted 0 [expr { $fanout_limit - 1 }]]
-  set left  [lrange $sorted $fanout_limit end]
+  set group [lrange $sorted 0 [expr { $leaf_sinks - 1 }]]
+  set left  [lrange $sorted $leaf_sinks end]
 
   set sx 0
   set sy 0
@@ -974,7 +983,35 @@ while { [llength $left] > 0 } {
     }
   }
   if { $parent eq "" } {
-    utl::error FLW 956 "No ring_clk parent net has room for another leaf."
+    # A copy of the nearest parent buffer whose own input net has room
+    set original ""
+    foreach net $parent_nets {
+      set driver [[driver_of $net] getInst]
+      if { [string match clkbuf_eco_* [$driver getName]] } {
+        continue
+      }
+      set input [[$driver findITerm A] getNet]
+      if { [sinks $input] >= $fanout_limit } {
+        continue
+      }
+      set length [distance $spot [center_of $driver]]
+      if { $original eq "" || $length < $original_length } {
+        set original $driver
+        set original_length $length
+      }
+    }
+    if { $original eq "" } {
+      utl::error FLW 956 "No ring_clk net above the leaves has room for another branch."
+    }
+    set copy [odb::dbInst_create $block [$original getMaster] "clkbuf_eco_parent_${new_parents}_ring_clk"]
+    set parent [odb::dbNet_create $block "clknet_eco_parent_${new_parents}_ring_clk"]
+    $parent setSigType CLOCK
+    [$copy findITerm A] connect [[$original findITerm A] getNet]
+    [$copy findITerm X] connect $parent
+    $copy setLocation {*}$spot
+    $copy setPlacementStatus PLACED
+    lappend parent_nets $parent
+    incr new_parents
   }
   set model [[lindex $leaves 0] getName]
   set master [[[driver_of [lindex $leaves 0]] getInst] getMaster]
@@ -990,7 +1027,7 @@ while { [llength $left] > 0 } {
   }
   incr new_leaves
 }
-note "new leaf buffers: $new_leaves"
+note "new leaf buffers: $new_leaves, new parent buffers: $new_parents"
 global_connect
 if { $new_leaves > 0 } {
   place_new_cells
