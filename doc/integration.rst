@@ -17,7 +17,8 @@ Pushkar-TDB is one flat hard block, ``pushkar_tdb``, with LANES 2. Its die is
 are in the Pushkar-TDB Interface Specification, and its floorplan and
 clocking in the Pushkar-TDB Block Specification, sections 6, 11 and 12. Every
 figure in these notes comes from release run R6 (runs/runs.rst) unless it
-names another run.
+names another run. Release 1.1 changes the ring node alone, as an ECO on the
+1.0 layout, and section 11 gives what that changes for the chip.
 
 2 Placement in the Chip
 =======================
@@ -181,6 +182,8 @@ Chain  Clock     Flops  Scan input       Scan output
 6      rx_clk    603    ``scan_in[6]``   ``scan_out[6]``
 7      ring_clk  175    ``scan_in[7]``   ``scan_out[7]``
 =====  ========  =====  ===============  ================
+
+In release 1.1 chain 7 holds 275 flops, and the other chains are unchanged.
 
 A pattern is loaded in as many shift cycles as the longest chain holds, 630
 cycles or 25.2 us at 25 MHz. The core domain holds 3,148 flops, rx 1,207 and
@@ -453,3 +456,44 @@ The following were not run or not checked for this release:
 ==========
 
 Release 1.0 is commit 5f6fe67, from which run R6 was made.
+
+11 Release 1.1
+==============
+
+Release 1.1 adds the ring access time-out of the Pushkar-TDB Interface
+Specification, section 5.2. It was made as an ECO on the routed database of
+release 1.0: the ring node's cells were replaced by the resynthesized node,
+placed in the same rows, and the rest of the layout was kept. ``make
+ring-eco`` builds it, ``make ring-eco-handoff`` writes its views into
+build/handoff_eco/, and the LEF abstract and Liberty views are kept in
+views/1.1/. The ports, pins, pin order, outline, supply straps and feed
+points are those of 1.0. The LEF abstract differs from 1.0's only in the
+antenna figures of ``scan_mode``, whose net the ECO routed again, so the chip
+needs no floorplan change.
+
+What changes for the chip is given in the following table. The figures come
+from run R7.
+
+==========================  =====================================  =====================================
+Item                        Release 1.0                            Release 1.1
+==========================  =====================================  =====================================
+Ring access to a stopped    waits without limit, and the node      answered after 64 ring_clk cycles
+far clock                   ignores every later packet             with a time-out error
+Response command            bit 7, bit 6 error, bits 5:0 echoed    bit 7, bit 6 error, bit 5 time-out,
+                                                                   bits 4:0 echoed
+Core or rx access           issued in the decode cycle             issued one ring_clk cycle later
+Clock after reset release   no rule                                four of its own cycles before it may
+                                                                   stop (section 4)
+Chain 7                     175 flops                              275 flops
+ring_clk insertion, slow    2.667 ns mean, 2.662 to 2.677 ns       2.818 ns mean, 2.731 to 2.886 ns
+==========================  =====================================  =====================================
+
+The ring tree's mean insertion stays within the schedule's 120 ps, but its
+spread grew from 15 ps to 155 ps, because the 100 new flops hang from new
+leaves under two copied branch buffers, and the added load slows the old
+branches too. Hold into the core and rx registers in the shift mode is met
+at both corners, so the spread binds nothing at the ports, but it is wider
+than in 1.0 (signoff/pending lists it).
+
+Release 1.1 is commit @RELEASE_1_1@, from which run R7 was made.
+

@@ -118,12 +118,13 @@ OWN_CHECKS   := scan-shift scan-shift-catches clock-schedule clock-schedule-catc
                 check-handoff-sdc check-handoff-sdc-catches
 
 # The hand-off views are built first, since the command compares the
-# committed ones with them.
+# committed ones with them. SIGNOFF_FLAGS may add --record, after a
+# change that moves the recorded figures.
 .PHONY: signoff own-checks
 signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
 	$(MAKE) --no-print-directory handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks FINAL_SPEF=$(SIGNOFF_SPEF) FINAL_FAST_SPEF=$(SIGNOFF_FAST_SPEF) \
 	  || status=1; \
 	if [ "$(FLOW_VARIANT)" = base ]; then $(MAKE) --no-print-directory ring-eco-signoff || status=1; fi; \

@@ -269,6 +269,21 @@ proc is_flow_buffer { inst } {
          ![string match *scan_*_buffer* $name] }
 }
 
+# Inverters that repair adds in pairs are never followed, since they
+# turn the signal over, but they go with the unit like buffers.
+proc is_flow_inverter { inst } {
+  set name [$inst getName]
+  expr { [string match sg13g2_inv_* [[$inst getMaster] getName]] &&
+         ![string match u_* $name] && ![string match g_* $name] && ![string match clkbuf* $name] }
+}
+
+proc flow_output { inst } {
+  if { [is_flow_inverter $inst] } {
+    return [$inst findITerm Y]
+  }
+  return [$inst findITerm X]
+}
+
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -338,33 +353,38 @@ proc last_loads { net } {
   return $found
 }
 
-foreach inst [$block getInsts] {
-  if { [dict exists $old [$inst getName]] || ![is_flow_buffer $inst] } {
-    continue
-  }
-  set input  [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  if { $input eq "NULL" || $output eq "NULL" } {
-    continue
-  }
-  set driver [first_driver $input]
-  if { $driver eq "NULL" || ![dict exists $old [[$driver getInst] getName]] } {
-    continue
-  }
-  set inside 1
-  foreach name [last_loads $output] {
-    if { ![dict exists $old $name] } {
-      set inside 0
+# Repeated until nothing more joins, so that inverter pairs and
+# chains through them join too
+set grown 1
+while { $grown } {
+  set grown 0
+  foreach inst [$block getInsts] {
+    if { [dict exists $old [$inst getName]] || (![is_flow_buffer $inst] && ![is_flow_inverter $inst]) } {
+      continue
+    }
+    set input  [[$inst findITerm A] getNet]
+    set output [[flow_output $inst] getNet]
+    if { $input eq "NULL" || $output eq "NULL" } {
+      continue
+    }
+    set driver [first_driver $input]
+    if { $driver eq "NULL" || ![dict exists $old [[$driver getInst] getName]] } {
+      continue
+    }
+    set inside 1
+    foreach name [last_loads $output] {
+      if { ![dict exists $old $name] } {
+        set inside 0
+      }
+    }
+    if { $inside } {
+      dict set absorbed [$inst getName] $inst
+      dict set old [$inst getName] $inst
+      set grown 1
     }
   }
-  if { $inside } {
-    dict set absorbed [$inst getName] $inst
-  }
 }
-dict for { name inst } $absorbed {
-  dict set old $name $inst
-}
-note "layout: $unit_cells cells of the ring node and [expr { [dict size $old] - $unit_cells }] buffers that serve only them"
+note "layout: $unit_cells cells of the ring node and [dict size $absorbed] buffers and inverters that serve only them"
 
 # Outline of the old unit, which bounds the new cells' places
 set xs {}
@@ -1099,10 +1119,10 @@ set dead 0
 while { $swept } {
   set swept 0
   foreach inst [$block getInsts] {
-    if { ![is_flow_buffer $inst] } {
+    if { ![is_flow_buffer $inst] && ![is_flow_inverter $inst] } {
       continue
     }
-    set output [[$inst findITerm X] getNet]
+    set output [[flow_output $inst] getNet]
     if { $output eq "NULL" || ([llength [loads_of $output]] == 0 && [llength [$output getBTerms]] == 0) } {
       if { $dead < 20 } {
         puts $::log "  removed [$inst getName] [[$inst getMaster] getName]"
@@ -1116,7 +1136,7 @@ while { $swept } {
     }
   }
 }
-note "buffers left without a load and removed: $dead"
+note "buffers and inverters left without a load and removed: $dead"
 
 # ------------------------------------------------------------------
 # Incremental route

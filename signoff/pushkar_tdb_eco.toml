@@ -22,9 +22,9 @@ gds   = "build/flow/orfs/results/ihp-sg13g2/pushkar_tdb/ring_eco/6_final.gds"
 start  = "build/flow/orfs/results/ihp-sg13g2/pushkar_tdb/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # Besides the node and the new tree cells, the list holds the buffers
-# that 1.0's repair put on the node's own nets, which go with it (the
-# ECO report names them), and the cells that the routed repair stage
-# resized and legalized, as run R7 gave them.
+# and inverters that 1.0's repair put on the node's own nets or on its
+# scan links, which go with it, and the cells that the routed repair
+# stage resized and legalized, as run R7 gave them.
 except = ["u_ring.*", "clkbuf_eco_*",
            "fanout8571", "hold10241", "hold10246", "hold10249", "hold10257", "hold10258", "hold10259",
            "hold10332", "hold10333", "hold10334", "hold10335", "hold10336", "hold10337", "hold10338",
@@ -44,13 +44,18 @@ except = ["u_ring.*", "clkbuf_eco_*",
            "hold10673", "hold10674", "hold10677", "hold10678", "hold10679", "hold10681", "hold10682",
            "hold10684", "hold10685", "hold10686", "hold10688", "hold10690", "hold10691", "hold9348",
            "hold9751", "hold9756", "hold9765", "hold9770", "hold9780", "hold9781", "hold9782",
-           "load_slew8146", "load_slew8147", "rebuffer2198", "rebuffer2199", "rebuffer2200", "rebuffer2201",
-           "rebuffer2203", "rebuffer3207", "rebuffer3230", "rebuffer3706", "rebuffer3874", "rebuffer4444",
-           "rebuffer4448", "rebuffer4450", "rebuffer6030", "rebuffer6265", "rebuffer8807", "rebuffer8808",
-           "rebuffer8809", "rebuffer9233", "rebuffer9245", "rebuffer9258",
-           "rebuffer2575", "rebuffer2578", "rebuffer2579", "rebuffer2580", "rebuffer2583", "rebuffer2584",
-           "rebuffer2586", "rebuffer2588", "rebuffer2594", "rebuffer2598", "rebuffer2599", "rebuffer2601",
-           "rebuffer2603", "rebuffer750", "u_core_regs.u_port.addr\\[1\\]$_DFF_PP0_"]
+           "load_slew8146", "load_slew8147", "rebuffer2197", "rebuffer2198", "rebuffer2199", "rebuffer2200",
+           "rebuffer2201", "rebuffer2203", "rebuffer3202", "rebuffer3203", "rebuffer3204", "rebuffer3205",
+           "rebuffer3207", "rebuffer3208", "rebuffer3209", "rebuffer3210", "rebuffer3211", "rebuffer3212",
+           "rebuffer3213", "rebuffer3214", "rebuffer3215", "rebuffer3216", "rebuffer3217", "rebuffer3218",
+           "rebuffer3219", "rebuffer3221", "rebuffer3222", "rebuffer3223", "rebuffer3224", "rebuffer3225",
+           "rebuffer3226", "rebuffer3227", "rebuffer3228", "rebuffer3229", "rebuffer3230", "rebuffer3698",
+           "rebuffer3699", "rebuffer3700", "rebuffer3706", "rebuffer3874", "rebuffer4444", "rebuffer4448",
+           "rebuffer4450", "rebuffer5789", "rebuffer6030", "rebuffer6265", "rebuffer8779", "rebuffer8780",
+           "rebuffer8781", "rebuffer8782", "rebuffer8783", "rebuffer8798", "rebuffer8807", "rebuffer8808",
+           "rebuffer8809", "rebuffer9158", "rebuffer9233", "rebuffer9245", "rebuffer9258", "rebuffer9260",
+           "rebuffer2575", "rebuffer2580", "rebuffer2581", "rebuffer2583", "rebuffer2584", "rebuffer2586",
+           "rebuffer2588", "rebuffer2594", "rebuffer2598", "rebuffer2599", "rebuffer2601", "rebuffer2603"]
 reason = "the ring node of 1.0 is removed with the buffers on its own nets and the resynthesized one placed in its rows; the new ring flops need leaf buffers of the ring_clk tree; the routed repair resizes and legalizes a few cells on the new node's paths"
 
 # Bounds of the ECO, from the patch's synthesized size: the ring node
