@@ -269,19 +269,23 @@ proc is_flow_buffer { inst } {
          ![string match *scan_*_buffer* $name] }
 }
 
-# Inverters that repair adds in pairs are never followed, since they
-# turn the signal over, but they go with the unit like buffers.
+# Other cells that repair adds (inverters, rebuilt gates) are never
+# followed, since they change the signal, but they go with the unit
+# like buffers. Port buffers, tree cells, fill and the top level's own
+# cells are never among them.
 proc is_flow_inverter { inst } {
   set name [$inst getName]
-  expr { [string match sg13g2_inv_* [[$inst getMaster] getName]] &&
-         ![string match u_* $name] && ![string match g_* $name] && ![string match clkbuf* $name] }
+  expr { ![is_flow_buffer $inst] && [flow_output $inst] ne "NULL" &&
+         ![regexp {^(u_|g_|clkbuf|clknet|_|input|output|FILLER|ANTENNA|TAP|scan_)} $name] }
 }
 
 proc flow_output { inst } {
-  if { [is_flow_inverter $inst] } {
-    return [$inst findITerm Y]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
   }
-  return [$inst findITerm X]
+  return NULL
 }
 
 proc driver_of { net } {
@@ -362,13 +366,24 @@ while { $grown } {
     if { [dict exists $old [$inst getName]] || (![is_flow_buffer $inst] && ![is_flow_inverter $inst]) } {
       continue
     }
-    set input  [[$inst findITerm A] getNet]
     set output [[flow_output $inst] getNet]
-    if { $input eq "NULL" || $output eq "NULL" } {
+    if { $output eq "NULL" } {
       continue
     }
-    set driver [first_driver $input]
-    if { $driver eq "NULL" || ![dict exists $old [[$driver getInst] getName]] } {
+
+    # Driven from the unit at one input at least
+    set from_unit 0
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if { ![$iterm isInputSignal] || $input eq "NULL" } {
+        continue
+      }
+      set driver [first_driver $input]
+      if { $driver ne "NULL" && [dict exists $old [[$driver getInst] getName]] } {
+        set from_unit 1
+      }
+    }
+    if { !$from_unit } {
       continue
     }
     set inside 1
