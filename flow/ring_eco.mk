@@ -64,7 +64,12 @@ $(ECO_NETLIST): $(STAMP_DIR)/ring_eco_synth.inputs
 
 # Folders of the variant's own checks and views, so that both releases
 # keep theirs side by side
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) \
+# The ECO's routed repair works with a quarter of margin on slew and
+# load: the new cells are placed by hand, and sign-off reads the slow
+# corner's wire capacitance 12% over the extraction rules that the
+# repair uses, which left three ring node pins at 1.378 ns against the
+# 1.25 ns limit with 1.0's margin of 10%.
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) SLEW_MARGIN=25 CAP_MARGIN=25 \
              SIGNOFF_CONFIG=$(ECO_CONFIG) STAMP_DIR=$(BUILD_DIR)/stamps/$(ECO_VARIANT) \
              REPORT_DIR=$(BUILD_DIR)/reports/$(ECO_VARIANT) LOG_DIR=$(BUILD_DIR)/logs/$(ECO_VARIANT) \
              HANDOFF_DIR=$(CURDIR)/build/handoff_eco VIEWS_WORK_DIR=$(CURDIR)/build/views_eco \

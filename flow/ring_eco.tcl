@@ -913,11 +913,14 @@ foreach inst [$block getInsts] {
 }
 note "fill cells taken out of the unit's rows: $removed_fill"
 
+# Cells of the start database outside the new unit stand locked, so
+# that only the unit's cells, the new tree cells and new buffers move.
 proc place_new_cells { } {
   set locked {}
   foreach inst [$::block getInsts] {
-    if { ![string match $::prefix* [$inst getName]] && ![string match clkbuf_eco_* [$inst getName]] &&
-         [$inst getPlacementStatus] eq "PLACED" } {
+    set name [$inst getName]
+    if { [dict exists $::start inst $name] && ![string match $::prefix* $name] &&
+         ![string match clkbuf_eco_* $name] && [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

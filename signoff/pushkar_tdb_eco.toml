@@ -55,9 +55,9 @@ except = ["u_ring.*", "clkbuf_eco_*",
            "rebuffer8781", "rebuffer8782", "rebuffer8783", "rebuffer8798", "rebuffer8807", "rebuffer8808",
            "rebuffer8809", "rebuffer9158", "rebuffer9233", "rebuffer9245", "rebuffer9258", "rebuffer9260",
            "remap8957", "remap8958",
-           "rebuffer1577", "rebuffer2575", "rebuffer2580", "rebuffer2581", "rebuffer2583", "rebuffer2584",
-           "rebuffer2586", "rebuffer2588", "rebuffer2594", "rebuffer2598", "rebuffer2599", "rebuffer2601",
-           "rebuffer2603", "rebuffer750", "u_core_regs.u_port.addr\\[1\\]$_DFF_PP0_"]
+           "rebuffer1577", "rebuffer1722", "rebuffer2575", "rebuffer2580", "rebuffer2581", "rebuffer2583",
+           "rebuffer2584", "rebuffer2586", "rebuffer2588", "rebuffer2594", "rebuffer2598", "rebuffer2599",
+           "rebuffer2601", "rebuffer2603", "rebuffer5985", "rebuffer885"]
 reason = "the ring node of 1.0 is removed with the buffers on its own nets and the resynthesized one placed in its rows; the new ring flops need leaf buffers of the ring_clk tree; the routed repair resizes and legalizes a few cells on the new node's paths"
 
 # Bounds of the ECO, from the patch's synthesized size: the ring node
