@@ -485,11 +485,11 @@ Core or rx access           issued in the decode cycle             issued one ri
 Clock after reset release   no rule                                four of its own cycles before it may
                                                                    stop (section 4)
 Chain 7                     175 flops                              275 flops
-ring_clk insertion, slow    2.667 ns mean, 2.662 to 2.677 ns       2.818 ns mean, 2.731 to 2.886 ns
+ring_clk insertion, slow    2.667 ns mean, 2.662 to 2.677 ns       2.800 ns mean, 2.722 to 2.880 ns
 ==========================  =====================================  =====================================
 
 The ring tree's mean insertion stays within the schedule's 120 ps, but its
-spread grew from 15 ps to 155 ps, because the 100 new flops hang from new
+spread grew from 15 ps to 158 ps, because the 100 new flops hang from new
 leaves under two copied branch buffers, and the added load slows the old
 branches too. Hold into the core and rx registers in the shift mode is met
 at both corners, so the spread binds nothing at the ports, but it is wider
