@@ -258,7 +258,7 @@ four-state-catches:
 	cp $(RTL_FILES) $(BAD_SIM_DIR)/rtl/
 	sed -i "0,/beam_valid <= 1'b0;/s//beam_valid <= 1'bx;/" $(BAD_SIM_DIR)/rtl/beam_output.sv
 	@grep -q "beam_valid <= 1'bx;" $(BAD_SIM_DIR)/rtl/beam_output.sv || { echo "The bad RTL was not made"; exit 1; }
-	-cd $(BAD_SIM_DIR) && $(call SIM_FOUR_STATE_CMD,$(BENCH_TOP),$(addprefix $(BAD_SIM_DIR)/,$(RTL_FILES)) \
+	-cd $(BAD_SIM_DIR) && $(call SIM_FOUR_STATE_CMD,$(BENCH_TOP),$(addprefix $(BAD_SIM_DIR)/rtl/,$(notdir $(RTL_FILES))) \
 	  $(addprefix $(CURDIR)/,$(BENCH_FILES)) $(abspath $(SIM_MODELS)) +test=resets +period_ns=8.51) > $(BAD_SIM_DIR)/run.log 2>&1
 	@! tail -1 $(BAD_SIM_DIR)/run.log | grep -qx "BENCH PASS" || { echo "The four-state run passed an unknown beam_valid"; exit 1; }
 	@grep -q "beam_valid x" $(BAD_SIM_DIR)/run.log \
@@ -276,7 +276,7 @@ lanes-check:
 	  sed -i 's/parameter int LANES = [0-9]/parameter int LANES = '$$lanes'/' $$dir/rtl/pushkar_tdb.sv; \
 	  grep -q "parameter int LANES = $$lanes" $$dir/rtl/pushkar_tdb.sv || { echo "LANES default not found"; exit 1; }; \
 	  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
-	    --top-module $(BENCH_TOP) -Mdir $$dir/obj $(addprefix $$dir/,$(RTL_FILES)) $(BENCH_FILES) $(SIM_MODELS) \
+	    --top-module $(BENCH_TOP) -Mdir $$dir/obj $(addprefix $$dir/rtl/,$(notdir $(RTL_FILES))) $(BENCH_FILES) $(SIM_MODELS) \
 	    > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
 	  for test in workload swaths; do \
 	    $$dir/obj/V$(BENCH_TOP) +test=$$test +lanes=$$lanes +period_ns=8.51 > $$dir/$$test.log 2>&1 || true; \

@@ -16,8 +16,8 @@ BASE_NETLIST  := $(BUILD_DIR)/synth/$(DESIGN_NAME).v
 
 # The patched copy holds every RTL and bench file, so the same lists
 # serve, one folder down.
-ECO_RTL_FILES   := $(addprefix $(ECO_SRC_DIR)/,$(RTL_FILES))
-ECO_BENCH_FILES := $(addprefix $(ECO_SRC_DIR)/,$(BENCH_FILES))
+ECO_RTL_FILES   := $(addprefix build/ring_eco/src/,$(RTL_FILES))
+ECO_BENCH_FILES := $(addprefix build/ring_eco/src/,$(BENCH_FILES))
 
 # ------------------------------------------------------------------
 # Patched sources
@@ -174,3 +174,9 @@ ring-eco-picture:
 	  PICTURE_FILE=$(BUILD_DIR)/$(DESIGN_NAME)_eco_west.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_EXE) -no_splash -exit scripts/picture.tcl > $(LOG_DIR)/ring_eco_picture.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/ring_eco_picture.log; exit 1; }
+
+# The project's own scripts on the ECO layout alone
+.PHONY: ring-eco-own-checks
+ring-eco-own-checks:
+	$(ECO_MAKE) -k own-checks FINAL_SPEF=build/signoff/$(DESIGN_NAME)_eco/parasitics/slow_1p08V_125C.spef \
+	  FINAL_FAST_SPEF=build/signoff/$(DESIGN_NAME)_eco/parasitics/fast_1p32V_m40C.spef

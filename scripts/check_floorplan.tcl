@@ -292,6 +292,9 @@ set low  [dict get $settings MIN_ROUTING_LAYER]
 set high [dict get $settings MAX_ROUTING_LAYER]
 record "routing layer settings" [expr { $low eq "Metal2" && $high eq "Metal5" }] "$low to $high"
 
+# A routed layout reaches the cells' pins on Metal1 as well, which the
+# requirements allow for signals.
+set wire_layers [concat Metal1 $signal_layers]
 set stray 0
 foreach net [$block getNets] {
   if { [$net getSigType] ni { SIGNAL CLOCK } } {
@@ -301,13 +304,22 @@ foreach net [$block getNets] {
   if { $wire eq "NULL" } {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if { ![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers } {
-      incr stray
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { 1 } {
+    set step [$decoder next]
+    if { $step == $odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT] } {
+      set layer [$decoder getLayer]
+      if { $layer ne "NULL" && [$layer getName] ni $wire_layers } {
+        incr stray
+      }
     }
   }
 }
-record "signal wires" [expr { $stray == 0 }] "$stray wire shapes outside Metal2 to Metal5"
+record "signal wires" [expr { $stray == 0 }] "$stray wire segments outside Metal1 to Metal5"
 
 # ------------------------------------------------------------------
 # Scan
