@@ -107,8 +107,9 @@ findings are given in the following table.
 ====  ==========================================================  ========  ==========================================================  ==============================================
 ID    Failing case                                                Severity  Fix                                                         Test or run
 ====  ==========================================================  ========  ==========================================================  ==============================================
-G1    The hand-off SDC files sourced the sign-off command's SDC   major     make handoff writes stand-alone SDC files with the budgets  make check-handoff-sdc(-catches), both
-      helper, so a chip team without it could not read them                 resolved                                                    releases
+G1    The hand-off SDC files sourced the sign-off command's SDC   major     make handoff writes stand-alone SDC files with the budgets  make check-handoff-sdc(-catches): passes on
+      helper, so a chip team without it could not read them                 resolved                                                    1.0; on 1.1 the ring ports miss by up to
+                                                                                                                                        8.7 ps (open, signoff/pending)
 G2    The model check widened a port's tolerance by the measured  minor     The timer term is capped at a value derived in the          make check-models-catches, a gap over the cap
       difference between the two timers, without a cap, so a                integration notes, and a port over the cap fails
       0.5 ns disagreement would pass a view 0.5 ns off
@@ -140,8 +141,8 @@ E2    A far clock stopped within its first cycles after reset     major     Each
 E3    Bit 5 as the time-out flag collides with an echoed invalid  minor     Response command = bit 7, bit 6 error, bit 5 time-out,      test=ring_timeout: command 0x21 answered 0xC1
       command (0x21 answered 0xE1)                                          bits 4:0 from the request
 E4    "Within 120 ps of schedule" named no schedule for           minor     Ring mean within the project's schedule check (2.7 ns,      make clock-schedule and sign-off shift hold on
-      ring_clk, while the new held registers launch into core               120 ps) and ring skew within 1.0's                          the ECO layout
-      and rx registers timed for hold in the shift mode
+      ring_clk, while the new held registers launch into core               120 ps) and ring skew within 1.0's; the mean is met         the ECO layout, run R7; the spread is open
+      and rx registers timed for hold in the shift mode                     (2.800 ns) and the spread is not (158 ps against 15 ps)     (signoff/pending)
 E5    Held registers loaded on the toggle's edge lose the one     minor     The held registers load one ring cycle before the toggle    Sign-off crossings and constrained checks of
       cycle lead that the packet register gives the held data               changes                                                     the ECO
       in 1.0

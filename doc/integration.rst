@@ -450,7 +450,10 @@ The following were not run or not checked for this release:
   other tools;
 - the DRC deck's density rules and the stricter antenna deck were not run on
   the block's GDS, and the block carries no metal fill of its own;
-- the supply feed points rest on the assumed TopMetal2 offset (section 3).
+- the supply feed points rest on the assumed TopMetal2 offset (section 3);
+- release 1.1's stand-alone SDC files time the ring ports up to 8.7 ps apart
+  from the project's constraints, over the check's 1 ps (section 11), and the
+  floorplan check does not read its routed layout (signoff/pending).
 
 10 Release
 ==========
@@ -495,5 +498,8 @@ branches too. Hold into the core and rx registers in the shift mode is met
 at both corners, so the spread binds nothing at the ports, but it is wider
 than in 1.0 (signoff/pending lists it).
 
-Release 1.1 is commit @RELEASE_1_1@, from which run R7 was made.
+Release 1.1 is commit 0088e91. Run R7 made its layout from the commit
+before, whose ECO flow and settings it shares; 0088e91 changes only the
+own checks and the sources' paths, and its build reruns the synthesis of
+the patched RTL, which gives the same netlist, and nothing after it.
 

@@ -30,6 +30,34 @@ passed, with 12 runs of the bench, lines and branches covered to 99.7% and
 logic. The three survivors (25, 90 and 99) are those of 1.0, and
 tb/README.rst gives why no test at the ports can catch them.
 
+The project's own scripts were then run on the 1.1 layout with the patched
+bench. The scan shift simulation (all eight chains shift, chain 7 of 275),
+the skew schedule, the hold-buffer area (2.02%), the four-state run, the
+bench at LANES 3 and 4, the supply sources, the check of the timing models
+(largest difference 34.9 ps, at stave_valid, as in 1.0) and the abstract
+check passed, and each failed on its bad input. Two failed:
+
+- the floorplan check, 10 of 43 items: it was written for the placed
+  layout, and on the routed one its utilization item reads the repaired
+  cell area (55.5%) and its chain tracer does not follow the hold buffers
+  on scan links;
+- the check of the stand-alone hand-off constraints, 20 of 156 ports in
+  func at the slow corner: the ring ports differ from the project's own
+  constraints by up to 8.7 ps, against 1 ps, because the file names one
+  reference register for ring_clk and no register sits near the mean at
+  both corners with the wider ring spread (section 5). Its bad-input run
+  fails for the same reason.
+
+.. code-block:: text
+
+   FAIL  ring_out_valid     output  46.119      46.128   +0.0087     0.710       0.702   -0.0079   -
+   func slow_1p08V_125C: Largest difference -0.0087 ns at ring_in_data[0], tolerance 0.0010 ns 156 checks, 20 failed
+
+The ECO layout was made from commit 7267008 with the bench merged into the
+work tree. Commit 0088e91 changes only the own checks and the listing of the
+patched sources; a build of it reran the synthesis of the patched RTL,
+which gave the same netlist, and no later stage.
+
 The layout picture below shows the west end of the ECO layout, with the
 ring pins on the west edge, table A's SRAM above and the ring node's rows
 in the middle of the band.

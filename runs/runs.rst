@@ -27,6 +27,7 @@ R3   da48dd3  clean sign-off      +0.680    0.000     +0.030     0         0    
 R4   05521ea  clean sign-off      +0.680    0.000     +0.030     0         0    603,914 (cells)  r4_outline_goal.rst
 R5   df2ab23  clean sign-off      +0.801    0.000     +0.122     0         0    607,670 (cells)  r6_release.rst
 R6   5f6fe67  release sign-off    +0.801    0.000     +0.122     0         0    607,670 (cells)  r6_release.rst
+R7   0088e91  ECO, sign-off 1.1   +0.800    0.000     +0.092     0         0    616,448 (cells)  r7_ring_eco.rst
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
@@ -37,3 +38,8 @@ fan-out. The synthesis areas count cells and the eight macros.
 R5 printed SIGNOFF PASS, but one own script, the bad-input run of the skew
 schedule check, failed, so ``make signoff`` failed and R5 is no release. The
 record of R6 gives the cause and fix.
+
+R7 is the ECO of release 1.1 on the routed database of release 1.0, which
+the same work tree built again first. Its layout was made from commit
+7267008, and 0088e91 rebuilds it unchanged (its record, section 1).
+
