@@ -20,7 +20,10 @@ equivalence checker proved the final netlist equal to the patched RTL
 (EQUIVALENT, exit 0). The sign-off command on signoff/pushkar_tdb_eco.toml
 printed SIGNOFF PASS (31 passed; levels and faults have nothing to
 judge, and record was being written), with --record, which wrote the 1.1
-rows of runs/signoff.csv.
+rows of runs/signoff.csv. ``signoff run signoff/pushkar_tdb_eco.toml
+--release`` on the same build, with the committed 1.1 views, then printed
+SIGNOFF PASS (32 passed, record among them; levels and faults have nothing
+to judge).
 
 That run checked the bench of 1.0 on the patched RTL, since the bench patch
 landed while it ran. The design, bench, coverage and mutant checks were
