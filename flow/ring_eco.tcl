@@ -938,10 +938,7 @@ place_new_cells
 
 # New flops join the nearest old ring_clk leaf up to the number of ring
 # flops that it clocked in 1.0, so that no leaf drives more than it was
-# built for. The rest get new leaf buffers of six flops each, as the
-# 1.0 leaves mostly carry, driven from the leaves' parent nets, or from
-# a copy of a parent where those are full, so every flop stays at the
-# same depth of the tree.
+# built for.
 set fanout_limit 8
 set leaf_sinks   6
 proc sinks { net } {
@@ -987,87 +984,101 @@ foreach inst $flops {
 }
 note "new flops on old leaves: [dict size $clocked], left for new leaves: [llength $left]"
 
-set new_leaves  0
-set new_parents 0
-set parents [lsort -unique [lmap net $leaves { [[driver_of $net] getInst] findITerm A } ]]
-set parent_nets [lsort -unique [lmap iterm $parents { $iterm getNet }]]
-while { [llength $left] > 0 } {
-  # Six flops a leaf, taken in order along the strip from the westmost
-  # one left
-  set sorted [lsort -command { apply {{a b} {
-    expr { [lindex [center_of $a] 0] - [lindex [center_of $b] 0] }
-  }} } $left]
-  set group [lrange $sorted 0 [expr { $leaf_sinks - 1 }]]
-  set left  [lrange $sorted $leaf_sinks end]
+# The rest get a subtree of their own, so that the loads of 1.0's
+# tree stay as they were built. It copies 1.0's path from the last
+# root delay buffer down: a copy of that buffer beside it drives its
+# own long net to a copy of the tree's top buffer, which drives
+# copies of the branch buffers, each with new leaves of about six
+# flops. Every flop so keeps the depth of 1.0's tree, and 1.0's root
+# net gains no load. The copies start as 1.0's masters and are sized
+# after routing.
+set leaf_driver   [[driver_of [lindex $leaves 0]] getInst]
+set leaf_master   [$leaf_driver getMaster]
+set branch_driver [[driver_of [[$leaf_driver findITerm A] getNet]] getInst]
+set tree_top [[driver_of [[$branch_driver findITerm A] getNet]] getInst]
+set tap_driver [[driver_of [[$tree_top findITerm A] getNet]] getInst]
+set tap_net [[$tap_driver findITerm A] getNet]
+note "ring_clk tree: [$tap_driver getName] on [$tap_net getName], top [$tree_top getName], branch [$branch_driver getName]"
 
+proc centroid { insts } {
   set sx 0
   set sy 0
-  foreach inst $group {
+  foreach inst $insts {
     lassign [center_of $inst] x y
     incr sx $x
     incr sy $y
   }
-  set spot [list [expr { $sx / [llength $group] }] [expr { $sy / [llength $group] }]]
-
-  set parent ""
-  foreach net $parent_nets {
-    if { [sinks $net] >= $fanout_limit } {
-      continue
-    }
-    set length [distance $spot [center_of [[driver_of $net] getInst]]]
-    if { $parent eq "" || $length < $parent_length } {
-      set parent $net
-      set parent_length $length
-    }
-  }
-  if { $parent eq "" } {
-    # A copy of the nearest parent buffer whose own input net has room
-    set original ""
-    foreach net $parent_nets {
-      set driver [[driver_of $net] getInst]
-      if { [string match clkbuf_eco_* [$driver getName]] } {
-        continue
-      }
-      set input [[$driver findITerm A] getNet]
-      if { [sinks $input] >= $fanout_limit } {
-        continue
-      }
-      set length [distance $spot [center_of $driver]]
-      if { $original eq "" || $length < $original_length } {
-        set original $driver
-        set original_length $length
-      }
-    }
-    if { $original eq "" } {
-      utl::error FLW 956 "No ring_clk net above the leaves has room for another branch."
-    }
-    set copy [odb::dbInst_create $block [$original getMaster] "clkbuf_eco_parent_${new_parents}_ring_clk"]
-    set parent [odb::dbNet_create $block "clknet_eco_parent_${new_parents}_ring_clk"]
-    $parent setSigType CLOCK
-    [$copy findITerm A] connect [[$original findITerm A] getNet]
-    [$copy findITerm X] connect $parent
-    $copy setLocation {*}$spot
-    $copy setPlacementStatus PLACED
-    lappend parent_nets $parent
-    incr new_parents
-  }
-  set model [[lindex $leaves 0] getName]
-  set master [[[driver_of [lindex $leaves 0]] getInst] getMaster]
-  set buffer [odb::dbInst_create $block $master "clkbuf_eco_leaf_${new_leaves}_ring_clk"]
-  set leaf [odb::dbNet_create $block "clknet_eco_leaf_${new_leaves}_ring_clk"]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm X] connect $leaf
+  list [expr { $sx / [llength $insts] }] [expr { $sy / [llength $insts] }]
+}
+proc new_buffer { master name input spot } {
+  set buffer [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block [string map {clkbuf_ clknet_} $name]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
   $buffer setLocation {*}$spot
   $buffer setPlacementStatus PLACED
-  foreach inst $group {
-    [$inst findITerm CLK] connect $leaf
-  }
-  incr new_leaves
+  return $buffer
 }
-note "new leaf buffers: $new_leaves, new parent buffers: $new_parents"
+proc by_x { insts } {
+  lsort -command { apply {{a b} { expr { [lindex [center_of $a] 0] - [lindex [center_of $b] 0] } }} } $insts
+}
+
+set new_leaves {}
+set new_branches {}
+set eco_root ""
+if { [llength $left] > 0 } {
+  set leaf_count   [expr { ([llength $left] + $leaf_sinks - 1) / $leaf_sinks }]
+  set branch_count [expr { ($leaf_count + $leaf_sinks - 1) / $leaf_sinks }]
+
+  # Leaves split the flops evenly, in order along the strip
+  set groups {}
+  set sorted [by_x $left]
+  for { set index 0 } { $index < $leaf_count } { incr index } {
+    set first [expr { $index * [llength $sorted] / $leaf_count }]
+    set next  [expr { ($index + 1) * [llength $sorted] / $leaf_count }]
+    lappend groups [lrange $sorted $first [expr { $next - 1 }]]
+  }
+
+  # Fill gives way beside the copied root buffer.
+  lassign [center_of $tap_driver] x y
+  set reach [expr { 10 * [$block getDbUnitsPerMicron] }]
+  foreach inst [$block getInsts] {
+    if { [string match FILLER* [$inst getName]] } {
+      lassign [center_of $inst] fx fy
+      if { abs($fx - $x) <= $reach && abs($fy - $y) <= $reach } {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  set eco_tap  [new_buffer [$tap_driver getMaster] clkbuf_eco_tap_ring_clk $tap_net [center_of $tap_driver]]
+  set eco_root [new_buffer [$tree_top getMaster] clkbuf_eco_root_ring_clk [[$eco_tap findITerm X] getNet] \
+                  [center_of $tree_top]]
+  set root_net [[$eco_root findITerm X] getNet]
+  for { set branch 0 } { $branch < $branch_count } { incr branch } {
+    set first [expr { $branch * $leaf_count / $branch_count }]
+    set next  [expr { ($branch + 1) * $leaf_count / $branch_count }]
+    set members [concat {*}[lrange $groups $first [expr { $next - 1 }]]]
+    set buffer [new_buffer [$branch_driver getMaster] clkbuf_eco_branch_${branch}_ring_clk $root_net [centroid $members]]
+    lappend new_branches $buffer
+    foreach group [lrange $groups $first [expr { $next - 1 }]] {
+      set leaf [new_buffer $leaf_master clkbuf_eco_leaf_[llength $new_leaves]_ring_clk \
+                  [[$buffer findITerm X] getNet] [centroid $group]]
+      lappend new_leaves $leaf
+      foreach inst $group {
+        [$inst findITerm CLK] connect [[$leaf findITerm X] getNet]
+      }
+    }
+  }
+}
+# The top copy stands in the middle of its branches, which keeps its
+# net short and the branches alike.
+if { $eco_root ne "" } {
+  $eco_root setLocation {*}[centroid $new_branches]
+}
+note "new ring_clk buffers: 1 root copy, 1 top, [llength $new_branches] branches, [llength $new_leaves] leaves"
 global_connect
-if { $new_leaves > 0 } {
+if { [llength $new_leaves] > 0 } {
   place_new_cells
 }
 
@@ -1190,6 +1201,162 @@ note "cells added, swapped or moved: $changed_cells; nets routed again: $reroute
 
 global_route -end_incremental -congestion_report_file $reports/ring_eco_congestion.rpt
 detailed_route -output_drc $reports/ring_eco_route_drc.rpt -verbose 1
+
+# ------------------------------------------------------------------
+# Balance of the new ring_clk subtree
+# ------------------------------------------------------------------
+
+# The new subtree is timed on the extracted wiring at the slow corner
+# against the middle of the arrivals on 1.0's leaves, which the router
+# may have moved. Its buffers are sized one at a time, from the root
+# copy down, in three passes, for the least distance of the new flops
+# from that middle. The resized cells are placed and routed again, and
+# further rounds size on the new wiring.
+set tree_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_spef $::env(RESULTS_DIR)/5_3_ring_eco_tree.spef
+
+proc extract_tree { } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::tree_spef
+  read_spef $::tree_spef
+}
+
+# Register clock pins of ring_clk on 1.0's leaves and on new ones
+proc ring_pins { } {
+  set old {}
+  set new {}
+  foreach pin [all_registers -clock ring_clk -edge_triggered -clock_pins] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if { [string match clkbuf_eco_* [get_full_name [get_cells -of_objects $driver]]] } {
+      lappend new $pin
+    } else {
+      lappend old $pin
+    }
+  }
+  list $old $new
+}
+# Arrival (ns) of the rising edge at each pin at the slow corner
+proc arrivals { pins } {
+  lmap pin $pins {
+    with_output_to_variable text [list report_arrival -scene slow -digits 5 $pin]
+    set found [regexp -all -inline {\(ring_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text]
+    if { [llength $found] != 3 } {
+      utl::error FLW 958 "No ring_clk arrival at [get_full_name $pin]."
+    }
+    expr { ([lindex $found 1] + [lindex $found 2]) / 2.0 }
+  }
+}
+proc mean { values } {
+  expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }
+}
+# Worst distance of the pins from the target, with half the RMS
+# distance added, so that a cell that does not move the worst pin is
+# still sized for the others
+proc tree_error { pins target } {
+  set worst 0.0
+  set squares 0.0
+  foreach value [arrivals $pins] {
+    set worst [expr { max($worst, abs($value - $target)) }]
+    set squares [expr { $squares + ($value - $target) ** 2 }]
+  }
+  expr { $worst + 0.5 * sqrt($squares / [llength $pins]) }
+}
+proc worst_error { pins target } {
+  set worst 0.0
+  foreach value [arrivals $pins] {
+    set worst [expr { max($worst, abs($value - $target)) }]
+  }
+  return $worst
+}
+proc tree_note { stage } {
+  lassign [ring_pins] old new
+  set old_values [arrivals $old]
+  set new_values [arrivals $new]
+  set all [concat $old_values $new_values]
+  note [format "ring_clk %s: 1.0 leaves %.4f ns (%.4f to %.4f), new leaves %.4f ns, all %.4f to %.4f ns" \
+          $stage [mean $old_values] [tcl::mathfunc::min {*}$old_values] [tcl::mathfunc::max {*}$old_values] \
+          [mean $new_values] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+}
+
+if { $eco_root ne "" } {
+  set tree_cells [concat [list $eco_tap $eco_root] $new_branches $new_leaves]
+  extract_tree
+  tree_note "at route"
+  for { set round 1 } { $round <= 3 } { incr round } {
+    lassign [ring_pins] old new
+    set old_values [arrivals $old]
+    set target [expr { ([tcl::mathfunc::min {*}$old_values] + [tcl::mathfunc::max {*}$old_values]) / 2.0 }]
+    set routed [dict create]
+    foreach inst $tree_cells {
+      dict set routed [$inst getName] [[$inst getMaster] getName]
+    }
+    for { set pass 0 } { $pass < 3 } { incr pass } {
+      foreach inst $tree_cells {
+        set name [$inst getName]
+        set best [list [tree_error $new $target] [[$inst getMaster] getName]]
+        foreach master $tree_masters {
+          replace_cell $name $master
+          set error [tree_error $new $target]
+          if { $error < [lindex $best 0] - 0.0001 } {
+            set best [list $error $master]
+          }
+        }
+        replace_cell $name [lindex $best 1]
+      }
+    }
+    set chosen [dict create]
+    foreach inst $tree_cells {
+      dict set chosen [$inst getName] [[$inst getMaster] getName]
+    }
+    note [format "ring_clk round %d: target %.4f ns, predicted worst distance %.4f ns" \
+            $round $target [worst_error $new $target]]
+
+    # Back to the routed masters, then the sizes go in as an
+    # incremental change
+    dict for { name master } $routed {
+      replace_cell $name $master
+    }
+    set resized {}
+    global_route -start_incremental
+    dict for { name master } $chosen {
+      if { $master ne [dict get $routed $name] } {
+        replace_cell $name $master
+        lappend resized [$block findInst $name]
+        puts $::log "  $name $master"
+      }
+    }
+    if { [llength $resized] > 0 } {
+      set locked {}
+      foreach inst [$block getInsts] {
+        if { $inst ni $resized && [$inst getPlacementStatus] eq "PLACED" } {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+      }
+    }
+    global_route -end_incremental -congestion_report_file $reports/ring_eco_tree_congestion.rpt
+    note "ring_clk round $round: buffers resized: [llength $resized]"
+    if { [llength $resized] == 0 } {
+      break
+    }
+    detailed_route -output_drc $reports/ring_eco_route_drc.rpt -verbose 1
+    extract_tree
+    tree_note "after round $round"
+  }
+}
 
 set rounds 0
 while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {

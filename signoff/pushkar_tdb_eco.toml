@@ -24,7 +24,7 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # Besides the node and the new tree cells, the list holds the buffers
 # and inverters that 1.0's repair put on the node's own nets or on its
 # scan links, which go with it, and the cells that the routed repair
-# stage resized and legalized, as run R7 gave them.
+# stage resized and legalized, as run R8 gave them.
 except = ["u_ring.*", "clkbuf_eco_*",
            "fanout8571", "hold10241", "hold10246", "hold10249", "hold10257", "hold10258", "hold10259",
            "hold10332", "hold10333", "hold10334", "hold10335", "hold10336", "hold10337", "hold10338",
@@ -55,10 +55,10 @@ except = ["u_ring.*", "clkbuf_eco_*",
            "rebuffer8781", "rebuffer8782", "rebuffer8783", "rebuffer8798", "rebuffer8807", "rebuffer8808",
            "rebuffer8809", "rebuffer9158", "rebuffer9233", "rebuffer9245", "rebuffer9258", "rebuffer9260",
            "remap8957", "remap8958",
-           "rebuffer1577", "rebuffer1722", "rebuffer2575", "rebuffer2580", "rebuffer2581", "rebuffer2583",
+           "rebuffer1722", "rebuffer2575", "rebuffer2580", "rebuffer2581", "rebuffer2583",
            "rebuffer2584", "rebuffer2586", "rebuffer2588", "rebuffer2594", "rebuffer2598", "rebuffer2599",
-           "rebuffer2601", "rebuffer2603", "rebuffer5985", "rebuffer885"]
-reason = "the ring node of 1.0 is removed with the buffers on its own nets and the resynthesized one placed in its rows; the new ring flops need leaf buffers of the ring_clk tree; the routed repair resizes and legalizes a few cells on the new node's paths"
+           "rebuffer2601", "rebuffer2603", "rebuffer5985"]
+reason = "the ring node of 1.0 is removed with the buffers on its own nets and the resynthesized one placed in its rows; the ring flops beyond 1.0's leaf loads hang from a new ring_clk subtree that copies 1.0's path from the last root buffer down; the routed repair resizes and legalizes a few cells on the new node's paths"
 
 # Bounds of the ECO, from the patch's synthesized size: the ring node
 # is 1,112 cells, a quarter more for repair and one tree buffer for six
