@@ -181,7 +181,10 @@ equivalence: $(EQUIV_V)
 # ------------------------------------------------------------------
 
 CHECK_LEFS   := $(SYNTH_LEFS) $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
-CHECK_RUN     = CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/config.mk \
+# A layout changed by an ECO names the placed layout that it started
+# from, whose utilization it is held to.
+CHECK_START_DEF ?=
+CHECK_RUN     = CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_START_DEF=$(CHECK_START_DEF) \
                 $(OPENROAD_EXE) -no_splash -exit scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan
@@ -191,8 +194,9 @@ check-floorplan: $(PLACED_DEF)
 	@cat $(REPORT_DIR)/check_floorplan.txt
 
 # The case grows the die, moves a bank, a pin and a flop out of line,
-# lengthens chain 0, mixes the rx and ring chains and ends chain 3 on a
-# synchronizer stage, and the check must fail on each.
+# lengthens chain 0, inverts a link of chain 2, mixes the rx and ring
+# chains and ends chain 3 on a synchronizer stage, and the check must
+# fail on each.
 .PHONY: check-floorplan-catches
 check-floorplan-catches: $(PLACED_DEF)
 	@if CHECK_DEF=$(PLACED_DEF) CHECK_EDITS=tests/cases/bad_floorplan.tcl \
@@ -202,7 +206,7 @@ check-floorplan-catches: $(PLACED_DEF)
 	@grep FAIL $(REPORT_DIR)/check_floorplan_bad.txt
 	@for item in "die " "macro u_bank_2.u_sram" "pins beam_" "scan flops" "scan chain 0 .*over the bound" \
 	    "scan chain 3 .*ends on a synchronizer stage" "scan chain 6 .*where rx_clk is due" \
-	    "scan chain 7 .*where ring_clk is due" "scan shift cycles"; do \
+	    "scan chain 7 .*where ring_clk is due" "scan chain 2 .*inverted link" "scan shift cycles"; do \
 	  grep -q "^FAIL  $$item" $(REPORT_DIR)/check_floorplan_bad.txt \
 	    || { echo "The floorplan check missed: $$item"; exit 1; }; \
 	done

@@ -77,7 +77,7 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) SLEW_MARGIN=
              SCAN_DIR=$(CURDIR)/build/scan_eco SIM_DIR=$(CURDIR)/build/sim_eco \
              BAD_SCHEDULE_DIR=$(BUILD_DIR)/clock_schedule_bad_eco BAD_HOLD_DIR=$(BUILD_DIR)/hold_buffers_bad_eco \
              SKEW_SCHEDULE=$(BUILD_DIR)/$(DESIGN_NAME)_eco_skew_schedule.txt \
-             PLACED_DEF=$(ECO_RESULTS)/6_final.def \
+             PLACED_DEF=$(ECO_RESULTS)/6_final.def CHECK_START_DEF=$(BUILD_DIR)/$(DESIGN_NAME)_placed.def \
              SIGNOFF_SPEF=build/signoff/$(DESIGN_NAME)_eco/parasitics/slow_1p08V_125C.spef \
              SIGNOFF_FAST_SPEF=build/signoff/$(DESIGN_NAME)_eco/parasitics/fast_1p32V_m40C.spef \
              RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)"
@@ -99,8 +99,9 @@ $(eval $(call input_stamp,ring_eco,$(RING_ECO_INPUTS),| $(RESULTS_DIR)/5_0_eco_s
 # The new ring node goes in, its flops join chain 7 and the ring_clk
 # leaves, and the changed nets are routed; the routed repair, fill and
 # GDS stages of 1.0 follow unchanged.
+# Later stages stay: they run again when the database's content changes.
 $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc &: $(STAMP_DIR)/ring_eco.inputs
-	rm -f $(RESULTS_DIR)/5_route.* $(RESULTS_DIR)/6_*
+	rm -f $(RESULTS_DIR)/5_route.*
 	ECO_NETLIST=$(ECO_NETLIST) ECO_BASE_NETLIST=$(BASE_NETLIST) ECO_UNIT=u_ring ECO_SCAN_CHAIN=7 ECO_SCAN_TAIL='u_ring.out_data*' \
 	  $(ORFS_BACK_END) run RUN_SCRIPT=$(CURDIR)/flow/ring_eco.tcl RUN_LOG_NAME_STEM=5_3_ring_eco
 	@test -f $(RESULTS_DIR)/5_route.odb -a -f $(RESULTS_DIR)/5_route.sdc \
@@ -150,7 +151,7 @@ ring-eco-handoff: ring-eco
 # Sign-off of 1.1: the command on the ECO's configuration, the
 # equivalence of the final netlist with the patched RTL, and every
 # own check on the ECO layout
-ring-eco-signoff: ring-eco
+ring-eco-signoff: ring-eco $(BUILD_DIR)/$(DESIGN_NAME)_placed.def
 	@status=0; \
 	$(MAKE) --no-print-directory ring-eco-equivalence || status=1; \
 	$(ECO_MAKE) signoff || status=1; \
@@ -177,6 +178,6 @@ ring-eco-picture:
 
 # The project's own scripts on the ECO layout alone
 .PHONY: ring-eco-own-checks
-ring-eco-own-checks:
+ring-eco-own-checks: $(BUILD_DIR)/$(DESIGN_NAME)_placed.def
 	$(ECO_MAKE) -k own-checks FINAL_SPEF=build/signoff/$(DESIGN_NAME)_eco/parasitics/slow_1p08V_125C.spef \
 	  FINAL_FAST_SPEF=build/signoff/$(DESIGN_NAME)_eco/parasitics/fast_1p32V_m40C.spef

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # check_floorplan.tcl
-# Placed block held to its floorplan and scan targets
+# Block layout held to its floorplan and scan targets
 # ------------------------------------------------------------------
 
 # Floorplan targets
@@ -74,20 +74,56 @@ set aspect      [expr { $core_width / $core_height }]
 record "core aspect" [expr { abs($aspect - $target_aspect) <= $aspect_slack * $target_aspect }] \
   [format "%.2f x %.2f um, %.3f to 1" $core_width $core_height $aspect]
 
+proc add_area { master } {
+  set area [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
+  if { [$master getType] eq "BLOCK" } {
+    set ::macro_area [expr { $::macro_area + $area }]
+  } elseif { ![$master isFiller] && [$master getType] ni { CORE_WELLTAP CORE_SPACER } } {
+    set ::cell_area [expr { $::cell_area + $area }]
+  }
+}
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area   [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
-  if { [$master getType] eq "BLOCK" } {
-    set macro_area [expr { $macro_area + $area }]
-  } elseif { ![$master isFiller] && [$master getType] ni { CORE_WELLTAP CORE_SPACER } } {
-    set cell_area [expr { $cell_area + $area }]
-  }
+  add_area [$inst getMaster]
 }
 set utilization [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
-record "utilization" [expr { abs($utilization - $target_utilization) <= $utilization_slack }] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2)" [expr { 100 * $utilization }] $cell_area $macro_area]
+set layout_figure [format "%.1f%% (cells %.0f um2, macros %.0f um2)" [expr { 100 * $utilization }] $cell_area $macro_area]
+
+# A layout changed by an ECO is held to the utilization of the placed
+# layout that it started from, since its floorplan and placement are
+# that layout's; its own figure is only reported.
+if { [info exists ::env(CHECK_START_DEF)] && $::env(CHECK_START_DEF) ne "" } {
+  set cell_area  0.0
+  set macro_area 0.0
+  set components 0
+  set def [open $::env(CHECK_START_DEF)]
+  set inside 0
+  while { [gets $def line] >= 0 } {
+    if { [regexp {^COMPONENTS\s+(\d+)} $line -> declared] } {
+      set inside 1
+    } elseif { [regexp {^END COMPONENTS} $line] } {
+      break
+    } elseif { $inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name] } {
+      set master [[ord::get_db] findMaster $name]
+      if { $master eq "NULL" } {
+        error "start layout: no master $name in the libraries"
+      }
+      add_area $master
+      incr components
+    }
+  }
+  close $def
+  if { !$inside || $components != $declared } {
+    error "start layout: read $components of [expr { $inside ? $declared : 0 }] components"
+  }
+  set utilization [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
+  record "utilization" [expr { abs($utilization - $target_utilization) <= $utilization_slack }] \
+    [format "start layout %.1f%% (cells %.0f um2, macros %.0f um2); this layout %s" \
+       [expr { 100 * $utilization }] $cell_area $macro_area $layout_figure]
+} else {
+  record "utilization" [expr { abs($utilization - $target_utilization) <= $utilization_slack }] $layout_figure
+}
 
 # ------------------------------------------------------------------
 # Frozen outline
@@ -448,6 +484,51 @@ dict for { clock chains } $domain_chains {
   dict set domain_bound $clock [expr { int(ceil((1 + $balance_slack) * $flops / $chains)) }]
 }
 
+# Scan links may pass through the buffers, delay cells and inverter
+# pairs that hold repair or timing repair added after placement, so a
+# link is followed through them. A link with an odd number of
+# inverters is a fault.
+proc link_cell { inst } {
+  regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]
+}
+# Nets that a net reaches through such cells, each with its number of
+# inversions modulo 2
+proc buffered_nets { net } {
+  set nets [list [list $net 0]]
+  set seen [list $net]
+  for { set index 0 } { $index < [llength $nets] && $index < 256 } { incr index } {
+    lassign [lindex $nets $index] here parity
+    foreach iterm [$here getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [link_cell $inst] } {
+        set output [[$inst findITerm [expr { [$inst findITerm X] ne "NULL" ? "X" : "Y" }]] getNet]
+        if { $output ne "NULL" && $output ni $seen } {
+          lappend seen $output
+          set flip [string match sg13g2_inv* [[$inst getMaster] getName]]
+          lappend nets [list $output [expr { $parity ^ $flip }]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+# The flop whose scan input a net reaches, how many it reaches, and
+# whether the link inverts
+proc scan_successor { net } {
+  set found {}
+  set inverted 0
+  foreach pair [buffered_nets $net] {
+    lassign $pair each parity
+    foreach iterm [$each getITerms] {
+      if { [[$iterm getMTerm] getName] eq "SCD" } {
+        lappend found [$iterm getInst]
+        set inverted [expr { $inverted || $parity }]
+      }
+    }
+  }
+  list [lindex $found 0] [llength $found] $inverted
+}
+
 set stitched 0
 set longest  0
 set longest_chain none
@@ -458,10 +539,14 @@ foreach index [lsort -integer [dict keys $chain_clocks]] {
   set length 0
   set clocks {}
   set last ""
+  set chain_faults {}
   while { $net ne "NULL" && $length <= [llength $scan_flops] } {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if { [[$iterm getMTerm] getName] eq "SCD" } { set next [$iterm getInst] }
+    lassign [scan_successor $net] next forks inverted
+    if { $forks > 1 } {
+      lappend chain_faults "forks after $length flops"
+    }
+    if { $inverted } {
+      lappend chain_faults "inverted link after $length flops"
     }
     if { $next eq "" } {
       break
@@ -474,17 +559,19 @@ foreach index [lsort -integer [dict keys $chain_clocks]] {
   set clocks [lsort -unique $clocks]
   set out [$block findBTerm "scan_out\[$index\]"]
   set reaches_out 0
-  if { $net ne "NULL" && $out ne "NULL" } {
-    foreach iterm [$net getITerms] {
-      set reader [$iterm getInst]
-      if { [$iterm isInputSignal] && [$reader findITerm X] ne "NULL" && [[$reader findITerm X] getNet] eq [$out getNet] } {
+  if { $net ne "NULL" && $out ne "NULL" && [$out getNet] ne "NULL" } {
+    foreach pair [buffered_nets $net] {
+      lassign $pair each parity
+      if { $each eq [$out getNet] } {
         set reaches_out 1
+        if { $parity } {
+          lappend chain_faults "inverted link to scan_out\[$index\]"
+        }
       }
     }
-    if { [$out getNet] eq $net } { set reaches_out 1 }
   }
 
-  set faults {}
+  set faults $chain_faults
   if { $length == 0 } {
     lappend faults "no flops"
   }

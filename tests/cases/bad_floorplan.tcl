@@ -33,14 +33,30 @@ set flop [odb::dbInst_create $block $master bad_case_plain_flop]
 $flop setLocation 20000 20000
 $flop setPlacementStatus PLACED
 
+# Scan input that a net reaches, past the buffers, delay cells and
+# inverters that repair puts on scan links of a routed layout
+proc next_scan_input { net } {
+  set nets [list $net]
+  for { set index 0 } { $index < [llength $nets] } { incr index } {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if { [[$iterm getMTerm] getName] eq "SCD" } {
+        return $iterm
+      }
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]] } {
+        set output [$inst findITerm [expr { [$inst findITerm X] ne "NULL" ? "X" : "Y" }]]
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  error "no scan input after [$net getName]"
+}
+
 # Flop at a place on a chain, counted from its scan input
 proc chain_flop { index position } {
   set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
   for { set step 1 } { $step <= $position } { incr step } {
-    set flop ""
-    foreach iterm [$net getITerms] {
-      if { [[$iterm getMTerm] getName] eq "SCD" } { set flop [$iterm getInst] }
-    }
+    set flop [[next_scan_input $net] getInst]
     set net [[$flop findITerm Q] getNet]
   }
   return $flop
@@ -73,6 +89,18 @@ trade_segments 0 {101 111} 1 {201 311}
 # the rx and ring domains.
 trade_segments 6 {301 321} 7 {101 121}
 
+# An inverter put on a link of chain 2
+set link_input [[chain_flop 2 51] findITerm SCD]
+set link_net [$link_input getNet]
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] bad_case_inverter]
+$inverter setLocation 30000 30000
+$inverter setPlacementStatus PLACED
+$link_input disconnect
+[$inverter findITerm A] connect $link_net
+set inverted [odb::dbNet_create $block bad_case_inverted]
+[$inverter findITerm Y] connect $inverted
+$link_input connect $inverted
+
 # The second stage of the core reset synchronizer taken off its chain
 # and made the last flop of chain 3
 set stage ""
@@ -82,12 +110,9 @@ foreach inst [$block getInsts] {
   }
 }
 set before [[$stage findITerm SCD] getNet]
-foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
-  if { [[$iterm getMTerm] getName] eq "SCD" } {
-    $iterm disconnect
-    $iterm connect $before
-  }
-}
+set after [next_scan_input [[$stage findITerm Q] getNet]]
+$after disconnect
+$after connect $before
 set buffer ""
 foreach iterm [[[$block findBTerm "scan_out\[3\]"] getNet] getITerms] {
   if { [$iterm isOutputSignal] } { set buffer [$iterm getInst] }
