@@ -74,6 +74,7 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) SLEW_MARGIN=
              REPORT_DIR=$(BUILD_DIR)/reports/$(ECO_VARIANT) LOG_DIR=$(BUILD_DIR)/logs/$(ECO_VARIANT) \
              HANDOFF_DIR=$(CURDIR)/build/handoff_eco VIEWS_WORK_DIR=$(CURDIR)/build/views_eco \
              EXTRACTION_DIR=build/signoff/handoff_eco MODELS_DIR=$(CURDIR)/build/check_models_eco \
+             SDC_CHECK_DIR=$(CURDIR)/build/check_handoff_sdc_eco \
              SCAN_DIR=$(CURDIR)/build/scan_eco SIM_DIR=$(CURDIR)/build/sim_eco \
              BAD_SCHEDULE_DIR=$(BUILD_DIR)/clock_schedule_bad_eco BAD_HOLD_DIR=$(BUILD_DIR)/hold_buffers_bad_eco \
              SKEW_SCHEDULE=$(BUILD_DIR)/$(DESIGN_NAME)_eco_skew_schedule.txt \
