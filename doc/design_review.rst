@@ -140,9 +140,10 @@ E2    A far clock stopped within its first cycles after reset     major     Each
       never runs and the flag never clears (1.0 hangs too)                                                                              at the fourth cycle
 E3    Bit 5 as the time-out flag collides with an echoed invalid  minor     Response command = bit 7, bit 6 error, bit 5 time-out,      test=ring_timeout: command 0x21 answered 0xC1
       command (0x21 answered 0xE1)                                          bits 4:0 from the request
-E4    "Within 120 ps of schedule" named no schedule for           minor     Ring mean within the project's schedule check (2.7 ns,      make clock-schedule and sign-off shift hold on
-      ring_clk, while the new held registers launch into core               120 ps) and ring skew within 1.0's; the mean is met         the ECO layout, run R7; the spread is open
-      and rx registers timed for hold in the shift mode                     (2.800 ns) and the spread is not (158 ps against 15 ps)     (signoff/pending)
+E4    "Within 120 ps of schedule" named no schedule for           minor     Ring mean within the project's schedule check (2.7 ns, 120  make clock-schedule and sign-off shift hold on
+      ring_clk, while the new held registers launch into core               ps) and ring skew within 1.0's. The new flops get a         the ECO layout, run R8; the spread is open
+      and rx registers timed for hold in the shift mode                     ring_clk subtree of their own. The mean is met (2.765 ns)   (signoff/pending)
+                                                                            and the spread is not (46 ps against 15 ps)
 E5    Held registers loaded on the toggle's edge lose the one     minor     The held registers load one ring cycle before the toggle    Sign-off crossings and constrained checks of
       cycle lead that the packet register gives the held data               changes                                                     the ECO
       in 1.0

@@ -475,7 +475,7 @@ antenna figures of ``scan_mode``, whose net the ECO routed again, so the chip
 needs no floorplan change.
 
 What changes for the chip is given in the following table. The figures come
-from run R7.
+from run R8.
 
 ==========================  =====================================  =====================================
 Item                        Release 1.0                            Release 1.1
@@ -488,18 +488,19 @@ Core or rx access           issued in the decode cycle             issued one ri
 Clock after reset release   no rule                                four of its own cycles before it may
                                                                    stop (section 4)
 Chain 7                     175 flops                              275 flops
-ring_clk insertion, slow    2.667 ns mean, 2.662 to 2.677 ns       2.800 ns mean, 2.722 to 2.880 ns
+ring_clk insertion, slow    2.667 ns mean, 2.662 to 2.677 ns       2.765 ns mean, 2.739 to 2.785 ns
 ==========================  =====================================  =====================================
 
 The ring tree's mean insertion stays within the schedule's 120 ps, but its
-spread grew from 15 ps to 158 ps, because the 100 new flops hang from new
-leaves under two copied branch buffers, and the added load slows the old
-branches too. Hold into the core and rx registers in the shift mode is met
-at both corners, so the spread binds nothing at the ports, but it is wider
-than in 1.0 (signoff/pending lists it).
+spread grew from 15 ps to 46 ps. The 100 new flops hang from a subtree of
+their own, which copies 1.0's path from the last root delay buffer, and
+they arrive among 1.0's own leaves, whose spread the ECO's routing widened
+to 36 ps by routing their branch nets again. Hold into the core and rx
+registers in the shift mode is met at both corners, by 76 ps at the fast
+corner from the new held registers, so the spread binds nothing at the
+ports, but it is wider than in 1.0 (signoff/pending lists it).
 
-Release 1.1 is commit 0088e91. Run R7 made its layout from the commit
-before, whose ECO flow and settings it shares; 0088e91 changes only the
-own checks and the sources' paths, and its build reruns the synthesis of
-the patched RTL, which gives the same netlist, and nothing after it.
+Release 1.1 is commit a4ccb3f, and run R8 made its layout from the
+commit's flow. Run R7, commit 0088e91, made the first layout of 1.1, with
+the new flops on 1.0's branches and a spread of 158 ps, and R8 replaces it.
 

@@ -638,10 +638,10 @@ ceiling is 64,000 cells, and the synthesized netlist may hold 1.5 times that.
 
 Release 1.1 changes the ring node alone. Its synthesis gives the node 1,112
 cells (747 in 1.0, each count with the synthesis buffers), of which 275 are
-flops against 175. The ECO replaces the node's 698 placed cells and the 128
-repair buffers on its own nets by the new cells, adds 19 clock buffers, and
-the routed repair adds about 200 hold, fan-out and slew buffers. Run R7 gives
-the counts.
+flops against 175. The ECO replaces the node's 698 placed cells and the 144
+repair buffers and inverters on its own nets by the new cells, adds 22
+clock buffers, and the routed repair adds about 200 hold, fan-out and slew
+buffers. Run R8 gives the counts.
 
 11 Floorplan
 ============

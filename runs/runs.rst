@@ -28,6 +28,7 @@ R4   05521ea  clean sign-off      +0.680    0.000     +0.030     0         0    
 R5   df2ab23  clean sign-off      +0.801    0.000     +0.122     0         0    607,670 (cells)  r6_release.rst
 R6   5f6fe67  release sign-off    +0.801    0.000     +0.122     0         0    607,670 (cells)  r6_release.rst
 R7   0088e91  ECO, sign-off 1.1   +0.800    0.000     +0.092     0         0    616,448 (cells)  r7_ring_eco.rst
+R8   a4ccb3f  ECO, sign-off 1.1   +0.793    0.000     +0.076     0         0    616,506 (cells)  r8_ring_tree.rst
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
@@ -42,4 +43,10 @@ record of R6 gives the cause and fix.
 R7 is the ECO of release 1.1 on the routed database of release 1.0, which
 the same work tree built again first. Its layout was made from commit
 7267008, and 0088e91 rebuilds it unchanged (its record, section 1).
+
+R8 made the layout of 1.1 again with a ring_clk subtree of its own for
+the new flops, and replaces R7 as release 1.1. It ran in the work tree of
+R7 on the flow of commit e2a718d, which a4ccb3f holds unchanged; its
+database was built again by the committed script during the own checks,
+with the same result.
 
