@@ -145,18 +145,19 @@ R8    as try 3, top copy in the middle of its          46 ps        1.0's own le
 ===========================
 
 The worst paths of each mode at the sign-off corners are given in the
-following table, for R7 and R8.
+following table, for release 1.0 (run R6, from the clean build of commit
+3c1d794 that R7's record gives), for R7 and for R8.
 
-=======  ==================  ==================================================================  ==========  ==========
-Mode     Check, corner       Worst path in R8                                                    R7 (ns)     R8 (ns)
-=======  ==================  ==================================================================  ==========  ==========
-func     setup, slow         ``u_bank_3.u_sram`` to ``u_xbar.capture_data[106]``                  +0.800      +0.793
-func     hold, slow          ``u_writer.bank_addr[4]`` to ``u_bank_1.u_sram``                     +0.320      +0.319
-func     hold, fast          ``u_writer.bank_addr[4]`` to ``u_bank_1.u_sram``                     +0.092      +0.099
-shift    setup, slow         ``ping_valid`` to ``u_scheduler.intake_mask[4]``                     +14.832     +14.831
-shift    hold, slow          ``u_writer.bank_addr[4]`` to ``u_bank_1.u_sram``                     +0.320      +0.319
-shift    hold, fast          ``u_ring.core_held_wdata[9]`` to ``u_core_regs.u_port.wdata[9]``     +0.092      +0.076
-=======  ==================  ==================================================================  ==========  ==========
+=======  ==================  ==================================================================  ========  ========  ========
+Mode     Check, corner       Worst path in R8                                                    1.0 (ns)  R7 (ns)   R8 (ns)
+=======  ==================  ==================================================================  ========  ========  ========
+func     setup, slow         ``u_bank_3.u_sram`` to ``u_xbar.capture_data[106]``                  +0.801    +0.800    +0.793
+func     hold, slow          ``u_writer.bank_addr[4]`` to ``u_bank_1.u_sram``                     +0.336    +0.320    +0.319
+func     hold, fast          ``u_writer.bank_addr[4]`` to ``u_bank_1.u_sram``                     +0.122    +0.092    +0.099
+shift    setup, slow         ``ping_valid`` to ``u_scheduler.intake_mask[4]``                     +14.838   +14.832   +14.831
+shift    hold, slow          ``u_writer.bank_addr[4]`` to ``u_bank_1.u_sram``                     +0.336    +0.320    +0.319
+shift    hold, fast          ``u_ring.core_held_wdata[9]`` to ``u_core_regs.u_port.wdata[9]``     +0.122    +0.092    +0.076
+=======  ==================  ==================================================================  ========  ========  ========
 
 The worst shift hold path now starts in the new node: the ring tree's mean
 moved 35 ps earlier, towards the core tree's 2.650 ns, so the held
@@ -165,7 +166,8 @@ is met by 76 ps.
 
 The frozen check passed with 738 cells added (at most 1,410), 424 removed,
 283 resized, 388 moved (at most 846) and 1,672 nets routed again (at most
-2,224). Two repair cells that R7's routed repair legalized were left alone
+2,224). Chain 7 holds 275 flops (175 in 1.0), and the scan shift
+simulation shifts all eight chains of the 1.1 netlist. Two repair cells that R7's routed repair legalized were left alone
 by R8's, so the except list lost them. Cell area is 616,506 um2, total
 power 18.19 mW, static IR drop 0.11% on VDD, DRC clean and LVS passes.
 
