@@ -184,7 +184,30 @@ releases. With the narrower ring spread the stand-alone hand-off
 constraints time every port within 1 ps of the project's own in both modes
 at both corners (largest difference 0.3 ps).
 
-7 Not Checked
+7 Clean Sign-off, Run R9
+========================
+
+``make signoff`` was then run from a clean clone of commit a4ccb3f into an
+empty build folder. It built release 1.0 to GDS, signed it off, ran the
+own scripts on it, built release 1.1 by the ECO, proved its netlist equal
+to the patched RTL, signed it off and ran the own scripts on it. The ECO's
+report came out line for line as in R8, and the recorded figures of both
+configurations came out again, as the following lines of its log show.
+
+.. code-block:: text
+
+   SIGNOFF PASS pushkar_tdb: 31 passed; not applicable: frozen, levels, faults
+   Verdict: EQUIVALENT (exit 0)
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS pushkar_tdb_eco: 32 passed; not applicable: levels, faults
+   43 checks, 0 failed
+   ring   ring_clk    275     2.700   2.765  2.739  2.785   1.138  1.129  1.144
+
+Every own script passed on both layouts, and each of the nine bad-input
+runs failed as it should on both, 18 in all.
+
+8 Not Checked
 =============
 
 The spread limit of review finding E4 is not met. The ECO's frozen except

@@ -29,6 +29,8 @@ R5   df2ab23  clean sign-off      +0.801    0.000     +0.122     0         0    
 R6   5f6fe67  release sign-off    +0.801    0.000     +0.122     0         0    607,670 (cells)  r6_release.rst
 R7   0088e91  ECO, sign-off 1.1   +0.800    0.000     +0.092     0         0    616,448 (cells)  r7_ring_eco.rst
 R8   a4ccb3f  ECO, sign-off 1.1   +0.793    0.000     +0.076     0         0    616,506 (cells)  r8_ring_tree.rst
+R9   a4ccb3f  clean sign-off 1.0  +0.801    0.000     +0.122     0         0    607,670 (cells)  r8_ring_tree.rst
+              and 1.1             +0.793    0.000     +0.076     0         0    616,506 (cells)
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
@@ -49,4 +51,11 @@ the new flops, and replaces R7 as release 1.1. It ran in the work tree of
 R7 on the flow of commit e2a718d, which a4ccb3f holds unchanged; its
 database was built again by the committed script during the own checks,
 with the same result.
+
+R9 is ``make signoff`` from a clean clone of a4ccb3f into an empty build
+folder. It built release 1.0 to GDS and then 1.1 by the ECO, and printed
+SIGNOFF PASS on both configurations (31 passed for 1.0; 32 passed for 1.1,
+record among them, so every recorded figure of R8 came out again), and
+every own script passed on both layouts and failed on its bad input. Its
+ECO report and figures are those of R8, so R9 has no record of its own.
 
