@@ -108,8 +108,8 @@ findings are given in the following table.
 ID    Failing case                                                Severity  Fix                                                         Test or run
 ====  ==========================================================  ========  ==========================================================  ==============================================
 G1    The hand-off SDC files sourced the sign-off command's SDC   major     make handoff writes stand-alone SDC files with the budgets  make check-handoff-sdc(-catches): passes on
-      helper, so a chip team without it could not read them                 resolved                                                    1.0; on 1.1 the ring ports miss by up to
-                                                                                                                                        8.7 ps (open, signoff/pending)
+      helper, so a chip team without it could not read them                 resolved                                                    1.0 and on 1.1 (runs R8 and R9), every port
+                                                                                                                                        within 1 ps
 G2    The model check widened a port's tolerance by the measured  minor     The timer term is capped at a value derived in the          make check-models-catches, a gap over the cap
       difference between the two timers, without a cap, so a                integration notes, and a port over the cap fails
       0.5 ns disagreement would pass a view 0.5 ns off

@@ -451,9 +451,8 @@ The following were not run or not checked for this release:
 - the DRC deck's density rules and the stricter antenna deck were not run on
   the block's GDS, and the block carries no metal fill of its own;
 - the supply feed points rest on the assumed TopMetal2 offset (section 3);
-- release 1.1's stand-alone SDC files time the ring ports up to 8.7 ps apart
-  from the project's constraints, over the check's 1 ps (section 11), and the
-  floorplan check does not read its routed layout (signoff/pending).
+- release 1.1's ring_clk spread of 46 ps is over the 15 ps of release 1.0
+  (section 11, signoff/pending).
 
 10 Release
 ==========
