@@ -28,8 +28,6 @@ STAMP_DIR   := $(BUILD_DIR)/stamps
 LOG_DIR     := $(BUILD_DIR)/logs
 REPORT_DIR  := $(BUILD_DIR)/reports
 SYNTH_DIR   := $(BUILD_DIR)/synth
-# Release 1.0 is the base variant; release 1.1 is the ring_eco variant,
-# made on the base variant's routed database (flow/ring_eco.mk).
 FLOW_VARIANT ?= base
 RESULTS_DIR := $(BUILD_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_NAME)/$(FLOW_VARIANT)
 PLACED_DEF  := $(BUILD_DIR)/$(DESIGN_NAME)_placed.def
@@ -148,9 +146,7 @@ $(REPORT_DIR)/place_check.pass: $(STAMP_DIR)/place_check.inputs
 	@cat $(REPORT_DIR)/place_check.txt
 	touch $@
 
-ifeq ($(FLOW_VARIANT),base)
 $(PLACED_DEF) $(PLACED_V) $(EQUIV_V): $(REPORT_DIR)/place_check.pass
-endif
 
 # ------------------------------------------------------------------
 # Equivalence of the placed netlist and the RTL
@@ -309,7 +305,6 @@ early: $(PLACED_DEF)
 .PHONY: ci
 ci:
 	$(MAKE) function
-	$(MAKE) ring-eco-function
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -375,4 +370,3 @@ include flow/back_end.mk
 include scripts/clock_checks.mk
 include scripts/scan_checks.mk
 include flow/handoff.mk
-include flow/ring_eco.mk

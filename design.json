@@ -80,7 +80,9 @@
       "+test=swaths",
       "+test=ring",
       "+test=scheduler +seed=2",
-      "+test=backpressure +seed=3"
+      "+test=backpressure +seed=3",
+      "+test=ring_timeout",
+      "+test=ring_timeout +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,10 +31,6 @@ $(eval $(call input_stamp,route,$(ROUTE_INPUTS),| $(RESULTS_DIR)/5_1_grt.odb,$(P
 $(eval $(call input_stamp,eco,$(ECO_INPUTS),| $(RESULTS_DIR)/5_route.odb,$(PNR_VERSION)))
 $(eval $(call input_stamp,gds,$(GDS_INPUTS),| $(RESULTS_DIR)/6_1_fill.odb,$(PNR_VERSION)))
 
-# The ring_eco variant starts from the base variant's routed database,
-# so these stages run in the base variant alone.
-ifeq ($(FLOW_VARIANT),base)
-
 # ------------------------------------------------------------------
 # Detailed placement and clock tree
 # ------------------------------------------------------------------
@@ -68,8 +64,6 @@ route: $(RESULTS_DIR)/5_route.odb
 $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc &: $(STAMP_DIR)/route.inputs
 	rm -f $(RESULTS_DIR)/5_2_* $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.* $(RESULTS_DIR)/6_*
 	$(ORFS_BACK_END) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-
-endif
 
 # ------------------------------------------------------------------
 # Repair on the routed block
@@ -127,7 +121,6 @@ signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks FINAL_SPEF=$(SIGNOFF_SPEF) FINAL_FAST_SPEF=$(SIGNOFF_FAST_SPEF) \
 	  || status=1; \
-	if [ "$(FLOW_VARIANT)" = base ]; then $(MAKE) --no-print-directory ring-eco-signoff || status=1; fi; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
