@@ -11,7 +11,7 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
 # Placement repair
 # ------------------------------------------------------------------
 
-export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/scan_ports.tcl
+export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/post_resize.tcl
 
 # ------------------------------------------------------------------
 # Clock tree
