@@ -28,10 +28,14 @@ export BLOCK_SDC = $(FUNC_SDC)
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 
 # The library's fanout limit of 8 holds on clock nets too, so leaf
-# clusters take 8 sinks at most. Clock nets keep the default wire rule,
-# because timing repair after the tree can stop on nets that carry a
-# non-default one (ODB-0445).
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+# clusters take 8 sinks at most. Left to the libraries, the tree aimed
+# at an 84 ps leaf slew and filled leaves with 3 or 4 registers, and its
+# buffers drew 4.8 of release 1.1's 18.2 mW. A 180 ps aim at the slow
+# corner, about 120 ps at the typical one against sign-off's 150 ps,
+# and 100 um clusters fill the leaves. Clock nets keep the default wire
+# rule, because timing repair after the tree can stop on nets that
+# carry a non-default one (ODB-0445).
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_slew 0.18 \
                   -apply_ndr none $(PNR_CTS_ARGS)
 
 # Mean insertion of the core registers at the slow corner, and the

@@ -93,6 +93,12 @@ export PRE_IO_PLACEMENT_TCL   = $(FLOW_CONFIG_DIR)/io.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# The placer's own buffering stays virtual. It kept 5,495 buffers in
+# release 1.1, sized under ideal clocks on placement estimates, and the
+# placement repair and the clock tree step's repair buffer what the
+# fan-out limit and the timing need.
+export GPL_KEEP_OVERFLOW = 0
 export SKIP_REPORT_METRICS    = 1
 
 # Chains are stitched by place once the cells have one.
