@@ -80,6 +80,17 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ECO_SETUP_MARGIN_NS = 0.05
 export ECO_HOLD_MARGIN_NS  = 0.10
 
+# Power recovery on the routed block sizes down cells on paths with
+# slack. Sign-off reads about 12% more wire capacitance at the slow
+# corner than the layout tool's extraction, and the longest crossbar
+# paths carry up to 2 ns of wire delay, so recovery keeps 0.25 ns of
+# setup in hand. Slews and loads keep a quarter of their limits, the
+# margin that release 1.1's routed repair needed.
+export ECO_RECOVER_POWER_PCT    = 100
+export ECO_RECOVERY_GUARD_NS    = 0.25
+export ECO_RECOVERY_SLEW_MARGIN = 25
+export ECO_RECOVERY_CAP_MARGIN  = 25
+
 # ------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------

@@ -81,34 +81,80 @@ proc layout_state { } {
   return $state
 }
 
-extract 5_4_eco_routed
-set before [figures]
-set repairs [repairs_needed $before]
-
 # ------------------------------------------------------------------
-# Repair round
+# Cells that power recovery leaves as they are
 # ------------------------------------------------------------------
 
-set changed_nets {}
-set changed_cells {}
-if { [llength $repairs] == 0 } {
-  puts "ECO: every scene meets its margins and no limit is broken; the routed block goes on unchanged."
-} else {
-  puts "ECO: repairs of $repairs."
-  set start [layout_state]
-  remove_fillers
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
+proc is_buffer { inst } {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
 
-  if { "design" in $repairs } {
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# Buffers on the crossbar runs, found by walking from each crossbar
+# register's output forward and from its data input back through
+# buffers only. Repair sized them for slews over 1.3 ns on runs of up
+# to 2.6 mm, and slack alone would size them down again.
+proc crossbar_repeaters { } {
+  set repeaters [dict create]
+  foreach inst [$::block getInsts] {
+    if { ![string match u_xbar.* [$inst getName]] ||
+         ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set forward [list [[$inst findITerm Q] getNet]]
+    while { [llength $forward] > 0 } {
+      set net [lindex $forward 0]
+      set forward [lrange $forward 1 end]
+      if { $net eq "NULL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if { [$iterm isInputSignal] && [is_buffer $load] && ![dict exists $repeaters [$load getName]] } {
+          dict set repeaters [$load getName] $load
+          lappend forward [[$load findITerm X] getNet]
+        }
+      }
+    }
+    set net [[$inst findITerm D] getNet]
+    while { $net ne "NULL" } {
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver eq "NULL" || ![is_buffer $driver] || [dict exists $repeaters [$driver getName]] } {
+        break
+      }
+      dict set repeaters [$driver getName] $driver
+      set net [[$driver findITerm A] getNet]
+    }
   }
-  if { "setup" in $repairs } {
-    repair_timing -setup -setup_margin $setup_margin
+  return [dict values $repeaters]
+}
+
+# Hold buffers and delay cells keep the delay that hold asks of them,
+# and clock cells keep the tree's insertion and skew.
+proc recovery_kept { } {
+  set kept {}
+  foreach inst [$::block getInsts] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { [string match hold* $name] || [string match sg13g2_dlygate* $master] ||
+         [string match clkbuf* $name] || [string match *_root_delay* $name] ||
+         [string match sg13g2_slgcp* $master] } {
+      lappend kept $inst
+    }
   }
-  if { "hold" in $repairs } {
-    repair_timing -hold -hold_margin $hold_margin
-  }
+  return [concat $kept [crossbar_repeaters]]
+}
+
+# Legalizes what a round changed and routes its nets again
+proc route_changes { start } {
+  set block   $::block
+  set reports $::reports
+  set changed_nets {}
+  set changed_cells {}
 
   # Only new and resized cells are legalized; the rest stand locked.
   set locked {}
@@ -182,7 +228,80 @@ if { [llength $repairs] == 0 } {
   if { ![design_is_routed] } {
     error "ECO: nets are left unrouted."
   }
-  puts "ECO: [llength $changed_cells] cells added, resized or moved, [llength $changed_nets] nets routed again."
+
+  return [list $changed_cells $changed_nets]
+}
+
+extract 5_4_eco_routed
+set before [figures]
+set repairs [repairs_needed $before]
+
+# ------------------------------------------------------------------
+# Repair and power recovery
+# ------------------------------------------------------------------
+
+set start [layout_state]
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+if { [llength $repairs] == 0 } {
+  puts "ECO: every scene meets its margins and no limit is broken before recovery."
+} else {
+  puts "ECO: repairs of $repairs."
+}
+if { "design" in $repairs } {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+if { "setup" in $repairs } {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if { "hold" in $repairs } {
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# Cells on paths with slack are sized down for power. The guard band
+# keeps each path clear of the sign-off extraction, which reads more
+# wire capacitance than the layout tool's own. Slews and loads are then
+# repaired with a quarter of their limits in hand, and hold once more.
+set kept {}
+foreach inst [recovery_kept] {
+  if { ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+puts "ECO: power recovery keeps [llength $kept] hold, delay, clock and crossbar cells."
+repair_timing -recover_power $::env(ECO_RECOVER_POWER_PCT) -setup_margin $::env(ECO_RECOVERY_GUARD_NS)
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+repair_design -slew_margin $::env(ECO_RECOVERY_SLEW_MARGIN) -cap_margin $::env(ECO_RECOVERY_CAP_MARGIN)
+repair_timing -hold -hold_margin $hold_margin
+lassign [route_changes $start] changed_cells changed_nets
+puts "ECO: [llength $changed_cells] cells added, resized or moved, [llength $changed_nets] nets routed again."
+
+# A second round repairs what the new routes still break.
+extract 5_4_eco_recovered
+set repairs [repairs_needed [figures]]
+if { [llength $repairs] > 0 } {
+  puts "ECO: second round, repairs of $repairs."
+  set start [layout_state]
+  remove_fillers
+  global_route -start_incremental
+  if { "design" in $repairs } {
+    repair_design -slew_margin $::env(ECO_RECOVERY_SLEW_MARGIN) -cap_margin $::env(ECO_RECOVERY_CAP_MARGIN)
+  }
+  if { "setup" in $repairs } {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if { "hold" in $repairs } {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  lassign [route_changes $start] more_cells more_nets
+  puts "ECO: [llength $more_cells] cells added, resized or moved, [llength $more_nets] nets routed again."
+  set changed_cells [lsort -unique [concat $changed_cells $more_cells]]
+  set changed_nets  [lsort -unique [concat $changed_nets $more_nets]]
 }
 
 # ------------------------------------------------------------------
