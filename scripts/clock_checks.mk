@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # clock_checks.mk
-# Skew schedule and hold buffer area of the final layout
+# Skew schedule, hold buffers and cell counts of the final layout
 # ------------------------------------------------------------------
 
 ifeq ($(strip $(RESULTS_DIR)),)
@@ -25,6 +25,7 @@ STA_EXE ?= $(shell command -v sta)
 
 BAD_SCHEDULE_DIR := $(BUILD_DIR)/clock_schedule_bad
 BAD_HOLD_DIR     := $(BUILD_DIR)/hold_buffers_bad
+BAD_COUNT_DIR    := $(BUILD_DIR)/cell_counts_bad
 
 # The fast corner's figures are written first, into $(1), and the run
 # at the slow corner checks the schedule and writes it with both.
@@ -37,6 +38,8 @@ SCHEDULE_RUN = SLOW_LIB_FILES="$(SYNTH_LIBS)" DESIGN_NAME=$(DESIGN_NAME) SCHEDUL
 SCHEDULE_FIGURES = $(REPORT_DIR)/clock_schedule_fast.txt
 HOLD_RUN     = HOLD_LEFS="$(CHECK_LEFS)" HOLD_DEF=$(FINAL_DEF) \
                $(OPENROAD_EXE) -no_splash -exit scripts/hold_buffers.tcl
+COUNT_RUN    = COUNT_LEFS="$(CHECK_LEFS)" COUNT_DEF=$(FINAL_DEF) \
+               $(OPENROAD_EXE) -no_splash -exit scripts/cell_counts.tcl
 
 # ------------------------------------------------------------------
 # Skew schedule
@@ -81,15 +84,16 @@ define schedule_catch
 	@grep "^FAIL" $(BAD_SCHEDULE_DIR)/$(1).txt
 endef
 
-# A delay cell on one core leaf and the rx tree taken off its root
-# delay chain must fail the core skew and the rx mean. A bank read
-# group that the tree was not built for must fail on its arrivals.
+# A delay cell on one core leaf, another ahead of one ring register and
+# the rx tree taken off its root delay chain must fail the core skew,
+# the ring arrivals and the rx mean. A bank read group that the tree
+# was not built for must fail on its arrivals.
 .PHONY: clock-schedule-catches
 clock-schedule-catches: clock-schedule-fast $(FINAL_NETLIST) $(FINAL_SPEF)
 	@test -n "$(STA_EXE)" || { echo "No sta found for the schedule check"; exit 1; }
 	@rm -rf $(BAD_SCHEDULE_DIR)
 	@mkdir -p $(BAD_SCHEDULE_DIR)
-	$(call schedule_catch,clock_delay_added,"core_clk skew" "rx_clk mean")
+	$(call schedule_catch,clock_delay_added,"core_clk skew" "ring_clk arrivals" "rx_clk mean")
 	$(call schedule_catch,unmet_offset_group,"bank_read arrivals")
 	@echo "The schedule check caught both bad cases."
 
@@ -121,3 +125,34 @@ hold-buffers-catches: $(FINAL_DEF)
 	  || { echo "The hold buffer check failed, but not on the area"; tail -5 $(BAD_HOLD_DIR)/hold_overrun.log; exit 1; }
 	@grep "^FAIL" $(BAD_HOLD_DIR)/hold_overrun.txt
 	@echo "The hold buffer check caught the bad case."
+
+# ------------------------------------------------------------------
+# Cell counts
+# ------------------------------------------------------------------
+
+.PHONY: cell-counts
+cell-counts: $(FINAL_DEF)
+	@test -n "$(OPENROAD_EXE)" || { echo "No openroad found for the cell count"; exit 1; }
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	@rm -f $(REPORT_DIR)/cell_counts.txt
+	COUNT_REPORT=$(REPORT_DIR)/cell_counts.txt $(COUNT_RUN) > $(LOG_DIR)/cell_counts.log 2>&1 \
+	  || { cat $(REPORT_DIR)/cell_counts.txt; tail -20 $(LOG_DIR)/cell_counts.log; exit 1; }
+	@cat $(REPORT_DIR)/cell_counts.txt
+
+# A buffer ahead of every input of every scan flop but its clock, named
+# as the repair names its buffers, must fail the bound.
+.PHONY: cell-counts-catches
+cell-counts-catches: $(FINAL_DEF)
+	@test -n "$(OPENROAD_EXE)" || { echo "No openroad found for the cell count"; exit 1; }
+	@rm -rf $(BAD_COUNT_DIR)
+	@mkdir -p $(BAD_COUNT_DIR)
+	@if COUNT_CASE=tests/cases/cell_overrun.tcl COUNT_REPORT=$(BAD_COUNT_DIR)/cell_overrun.txt $(COUNT_RUN) \
+	    > $(BAD_COUNT_DIR)/cell_overrun.log 2>&1; then \
+	  echo "The cell count passed a layout with four buffers at every flop"; exit 1; \
+	fi
+	@grep -q "^Cell overrun case: [1-9][0-9]* buffers added" $(BAD_COUNT_DIR)/cell_overrun.log \
+	  || { echo "The cell overrun case added no buffer"; tail -5 $(BAD_COUNT_DIR)/cell_overrun.log; exit 1; }
+	@grep -q "^FAIL  [0-9]* placed cells besides spares, over " $(BAD_COUNT_DIR)/cell_overrun.txt 2>/dev/null \
+	  || { echo "The cell count failed, but not on the bound"; tail -5 $(BAD_COUNT_DIR)/cell_overrun.log; exit 1; }
+	@grep "^FAIL" $(BAD_COUNT_DIR)/cell_overrun.txt
+	@echo "The cell count caught the bad case."

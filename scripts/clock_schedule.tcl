@@ -17,6 +17,13 @@ set domains {
   ring  ring_clk  "built to the core insertion for hold between domains in shift"
 }
 
+# Clocks whose every register arrival, not only the mean, must lie
+# within the tolerance of the nominal insertion, because the ring
+# node's registers launch into core and rx registers that are timed for
+# hold in the shift mode. rx_clk is not held so, since its bank write
+# clocks (A_CLK) arrive up to 0.32 ns before the nominal insertion.
+set held_clocks { ring_clk }
+
 # Offset groups of core_clk: name, clock pin patterns, scheduled
 # arrival (ns) and reason. None is scheduled, because the bank reads
 # (B_CLK) met timing without being pulled early.
@@ -109,6 +116,16 @@ proc summary { times } {
   return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
+proc off_schedule { pins scheduled } {
+  set off {}
+  dict for { pin arrival } $pins {
+    if { abs($arrival - $scheduled) > $::arrival_tolerance } {
+      lappend off [format "%s %.3f" $pin $arrival]
+    }
+  }
+  return $off
+}
+
 proc group_figures { group } {
   set times [dict values [dict get $group arrivals]]
   if { [llength $times] == 0 } {
@@ -144,12 +161,16 @@ record "register clock pins" [expr { [llength $unclocked] == 0 }] \
 
 # The specification's +-120 ps is the tolerance of each routed arrival
 # of an offset group against its schedule. Holding each domain's mean
-# to it as well is this check's own use of that figure, since the
-# registers about the mean are judged by the 0.6 ns skew.
+# to it as well is this check's own use of that figure, since the core
+# registers about the mean are judged by the 0.6 ns skew and those of
+# the held clocks each by the tolerance.
 foreach { name clock reason } $domains {
   set times [dict values [dict get $groups $name arrivals]]
   if { [llength $times] == 0 } {
     record "$clock mean" 0 "no register clock pins"
+    if { $clock in $held_clocks } {
+      record "$clock arrivals" 0 "no register clock pins"
+    }
     continue
   }
   lassign [summary $times] mean low high
@@ -158,6 +179,12 @@ foreach { name clock reason } $domains {
   if { $clock eq "core_clk" } {
     record "core_clk skew" [expr { $high - $low <= $unscheduled_skew }] \
       [format "%.3f ns (%.3f to %.3f), at most %.3f" [expr { $high - $low }] $low $high $unscheduled_skew]
+  }
+  if { $clock in $held_clocks } {
+    set off [off_schedule [dict get $groups $name arrivals] $nominal_insertion]
+    record "$clock arrivals" [expr { [llength $off] == 0 }] \
+      [string trim [format "%d of %d pins beyond %.3f +- %.3f ns (%.3f to %.3f) %s" [llength $off] [llength $times] \
+                      $nominal_insertion $arrival_tolerance $low $high [lrange $off 0 3]]]
   }
 }
 
@@ -169,12 +196,7 @@ foreach { name patterns scheduled reason } $offset_groups {
     record "$name arrivals" 0 "no register clock pin matches $patterns"
     continue
   }
-  set off {}
-  dict for { pin arrival } $pins {
-    if { abs($arrival - $scheduled) > $arrival_tolerance } {
-      lappend off [format "%s %.3f" $pin $arrival]
-    }
-  }
+  set off [off_schedule $pins $scheduled]
   record "$name arrivals" [expr { [llength $off] == 0 }] \
     [format "%d of %d pins beyond %.3f +- %.3f ns %s" [llength $off] [dict size $pins] $scheduled $arrival_tolerance \
        [lrange $off 0 3]]

@@ -19,6 +19,17 @@ foreach pin [load_pins $leaf] {
 connect_pin $leaf     late_leaf_delay/A
 connect_pin late_leaf late_leaf_delay/X
 
+# A delay cell ahead of the clock pin of one ring register, which puts
+# it about 0.6 ns late while the ring mean moves by about 2 ps
+set ring_pin  [get_pins {u_ring.out_valid$_DFF_PP0_/CLK}]
+set ring_leaf [get_name [get_nets -of_objects $ring_pin]]
+make_instance late_ring_delay [get_lib_cells */sg13g2_dlygate4sd3_1]
+make_net late_ring
+disconnect_pin $ring_leaf $ring_pin
+connect_pin late_ring $ring_pin
+connect_pin $ring_leaf late_ring_delay/A
+connect_pin late_ring  late_ring_delay/X
+
 # The rx tree taken off its root delay chain, as if the chain had not
 # been built, which leaves rx_clk well ahead of the core insertion
 set net rx_clk
@@ -29,4 +40,5 @@ foreach pin [load_pins $net] {
   disconnect_pin $net $pin
   connect_pin rx_clk $pin
 }
-puts "Clock case: [llength [load_pins late_leaf]] registers behind a delay cell, rx tree fed from $net's loads at the port."
+puts "Clock case: [llength [load_pins late_leaf]] core registers and one ring register behind a delay cell,\
+      rx tree fed from $net's loads at the port."
