@@ -83,7 +83,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(DESIGN_NAME).v $(FUNC_SDC) flow/config.mk too
                     flow/floorplan.tcl flow/macro_place.tcl flow/channels.tcl flow/tracks.tcl flow/fastroute.tcl \
                     flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS     := $(RESULTS_DIR)/2_floorplan.odb $(FUNC_SDC) flow/config.mk tools/tools.mk flow/io.tcl \
-                    flow/scan_stitch.tcl
+                    flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 CHECK_INPUTS     := $(RESULTS_DIR)/3_3_place_gp.odb $(FUNC_SDC) flow/place_check.tcl tools/tools.mk
 PICTURE_INPUTS   := $(PLACED_DEF) scripts/picture.tcl
 
@@ -202,7 +202,8 @@ check-floorplan-catches: $(PLACED_DEF)
 	@grep FAIL $(REPORT_DIR)/check_floorplan_bad.txt
 	@for item in "die " "macro u_bank_2.u_sram" "pins beam_" "scan flops" "scan chain 0 .*over the bound" \
 	    "scan chain 3 .*ends on a synchronizer stage" "scan chain 6 .*where rx_clk is due" \
-	    "scan chain 7 .*where ring_clk is due" "scan chain 2 .*inverted link" "scan shift cycles"; do \
+	    "scan chain 7 .*where ring_clk is due" "scan chain 2 .*inverted link" "scan shift cycles" \
+	    "spare groups .*incomplete" "spare outputs .*1 connected"; do \
 	  grep -q "^FAIL  $$item" $(REPORT_DIR)/check_floorplan_bad.txt \
 	    || { echo "The floorplan check missed: $$item"; exit 1; }; \
 	done

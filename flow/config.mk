@@ -101,5 +101,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export SKIP_REPORT_METRICS    = 1
 
-# Chains are stitched by place once the cells have one.
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
+# Chains are stitched by place once the cells have one, and the spare
+# gates go into the least crowded room of each tile.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_CONFIG_DIR)/post_global_place.tcl

@@ -44,7 +44,7 @@ MANIFEST     := $(HANDOFF_DIR)/MANIFEST.txt
 # ------------------------------------------------------------------
 
 .PHONY: handoff
-handoff: $(MANIFEST)
+handoff: $(MANIFEST) spare-map
 	@cat $(MANIFEST)
 
 # ------------------------------------------------------------------
@@ -158,6 +158,22 @@ $(HANDOFF_SKEW): $(HANDOFF_V) $(HANDOFF_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.spef
 	SCHEDULE_FILE=$@ SCHEDULE_REPORT=$(VIEWS_WORK_DIR)/clock_schedule.txt $(SCHEDULE_RUN) \
 	  > $(VIEWS_WORK_DIR)/clock_schedule.log 2>&1 \
 	  || { rm -f $@; cat $(VIEWS_WORK_DIR)/clock_schedule.txt; tail -20 $(VIEWS_WORK_DIR)/clock_schedule.log; exit 1; }
+
+# ------------------------------------------------------------------
+# Spare-cell map
+# ------------------------------------------------------------------
+
+SPARE_MAP := $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
+
+.PHONY: spare-map
+spare-map: $(SPARE_MAP)
+
+$(SPARE_MAP): $(RESULTS_DIR)/6_final.def scripts/spare_map.tcl
+	@test -n "$(OPENROAD_EXE)" || { echo "No openroad found for the spare map"; exit 1; }
+	@mkdir -p $(@D) $(VIEWS_WORK_DIR)
+	SPARE_MAP_LEFS="$(CHECK_LEFS)" SPARE_MAP_DEF=$(RESULTS_DIR)/6_final.def SPARE_MAP_FILE=$@ \
+	  $(OPENROAD_EXE) -no_splash -exit scripts/spare_map.tcl > $(VIEWS_WORK_DIR)/spare_map.log 2>&1 \
+	  || { rm -f $@; tail -20 $(VIEWS_WORK_DIR)/spare_map.log; exit 1; }
 
 # ------------------------------------------------------------------
 # Manifest

@@ -87,6 +87,7 @@ set macro_area 0.0
 foreach inst [$block getInsts] {
   add_area [$inst getMaster]
 }
+set layout_cell_area $cell_area
 set utilization [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
 set layout_figure [format "%.1f%% (cells %.0f um2, macros %.0f um2)" [expr { 100 * $utilization }] $cell_area $macro_area]
 
@@ -532,6 +533,7 @@ proc scan_successor { net } {
 set stitched 0
 set longest  0
 set longest_chain none
+set scan_nets [dict create]
 foreach index [lsort -integer [dict keys $chain_clocks]] {
   set expected [dict get $chain_clocks $index]
   set port [$block findBTerm "scan_in\[$index\]"]
@@ -541,6 +543,9 @@ foreach index [lsort -integer [dict keys $chain_clocks]] {
   set last ""
   set chain_faults {}
   while { $net ne "NULL" && $length <= [llength $scan_flops] } {
+    foreach pair [buffered_nets $net] {
+      dict set scan_nets [lindex $pair 0] 1
+    }
     lassign [scan_successor $net] next forks inverted
     if { $forks > 1 } {
       lappend chain_faults "forks after $length flops"
@@ -614,6 +619,268 @@ set fewest [fewest_cycles $counts [dict size $chain_clocks]]
 set bound  [expr { int(ceil((1 + $balance_slack) * $fewest)) }]
 record "scan shift cycles" [expr { $longest <= $bound }] \
   "$longest per pattern (chain $longest_chain), fewest possible $fewest, bound $bound"
+
+# ------------------------------------------------------------------
+# Spare gates
+# ------------------------------------------------------------------
+
+set spare_gates {
+  nand2_0  sg13g2_nand2_1
+  nand2_1  sg13g2_nand2_1
+  nor2_0   sg13g2_nor2_1
+  nor2_1   sg13g2_nor2_1
+  inv_0    sg13g2_inv_1
+  inv_1    sg13g2_inv_1
+  mux2_0   sg13g2_mux2_1
+  a21oi_0  sg13g2_a21oi_1
+  buf4_0   sg13g2_buf_4
+}
+set spare_tie_master sg13g2_tielo
+set spare_tie_fanout 8
+set spare_share      {0.01 0.02}
+set dbu              [$block getDbUnitsPerMicron]
+set spare_tile       [expr { round(150.0 * $dbu) }]
+
+# Tiles of the core that can hold a group, each with its row segments.
+# The tiles are cut from the core's lower-left corner, and the last
+# column and row keep what is left of the core. A row belongs to the
+# tile that holds its centre line, and its whole sites are clipped to
+# the tile's columns. A tile has rows when one such segment is as wide
+# as a whole group, so a narrow last column or row is held to the same
+# rule and gets a group only if it has that room. The placement hook
+# states the same rule.
+proc spare_tile_segments { block tile group_width } {
+  set core     [$block getCoreArea]
+  set segments [dict create]
+  foreach row [$block getRows] {
+    set box    [$row getBBox]
+    set site   [[$row getSite] getWidth]
+    set centre [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    if { $centre < [$core yMin] || $centre >= [$core yMax] } {
+      continue
+    }
+    set tile_row [expr { ($centre - [$core yMin]) / $tile }]
+    set first    [expr { max(0, ([$box xMin] - [$core xMin]) / $tile) }]
+    set last     [expr { ([$box xMax] - 1 - [$core xMin]) / $tile }]
+    for { set column $first } { $column <= $last } { incr column } {
+      set x0 [expr { max([$box xMin], [$core xMin] + $column * $tile) }]
+      set x1 [expr { min([$box xMax], [$core xMax], [$core xMin] + ($column + 1) * $tile) }]
+      set x0 [expr { [$box xMin] + (($x0 - [$box xMin] + $site - 1) / $site) * $site }]
+      set x1 [expr { [$box xMin] + (($x1 - [$box xMin]) / $site) * $site }]
+      if { $x1 - $x0 >= $group_width } {
+        dict lappend segments [list $column $tile_row] [list $x0 $x1 $row]
+      }
+    }
+  }
+  return $segments
+}
+
+# Width of a group with its ties, and the masters that make it whole
+set spare_inputs 0
+set spare_width  0
+set spare_kinds  {}
+foreach { name master_name } $spare_gates {
+  set master [[ord::get_db] findMaster $master_name]
+  lappend spare_kinds $master_name
+  incr spare_width [$master getWidth]
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" } {
+      incr spare_inputs
+    }
+  }
+}
+set spare_kinds [lsort $spare_kinds]
+set spare_tie_count [expr { ($spare_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout }]
+incr spare_width [expr { $spare_tie_count * [[[ord::get_db] findMaster $spare_tie_master] getWidth] }]
+set spare_segments [spare_tile_segments $block $spare_tile $spare_width]
+
+# Spare cells by group. A spare name that is no gate or tie of a group
+# counts as a stray.
+set spare_groups [dict create]
+set spare_ties   {}
+set spare_stray  {}
+set spare_area   0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![string match spare_* $name] } {
+    continue
+  }
+  set master [$inst getMaster]
+  set spare_area [expr { $spare_area + [microns [$master getWidth]] * [microns [$master getHeight]] }]
+  if { ![regexp {^spare_(c\d+_r\d+)_(.+)$} $name -> group member] } {
+    lappend spare_stray $name
+  } elseif { [regexp {^tie_\d+$} $member] && [$master getName] eq $spare_tie_master } {
+    lappend spare_ties $inst
+  } elseif { [dict exists $spare_gates $member] } {
+    dict lappend spare_groups $group $inst
+  } else {
+    lappend spare_stray $name
+  }
+}
+set spare_cells [expr { [llength $spare_ties] + [llength $spare_stray] }]
+dict for { group gates } $spare_groups {
+  incr spare_cells [llength $gates]
+}
+
+# Every tile with rows holds one whole group, whose bounding box has
+# its centre inside the tile.
+set missing    {}
+set incomplete {}
+set outside    {}
+dict for { tile segments } $spare_segments {
+  set group [format "c%02d_r%02d" {*}$tile]
+  if { ![dict exists $spare_groups $group] } {
+    lappend missing $group
+    continue
+  }
+  set gates [dict get $spare_groups $group]
+  if { [lsort [lmap gate $gates { [$gate getMaster] getName }]] ne $spare_kinds } {
+    lappend incomplete $group
+  }
+  set x0 ""
+  set y0 ""
+  set x1 ""
+  set y1 ""
+  foreach gate $gates {
+    set box [$gate getBBox]
+    set x0 [expr { $x0 eq "" ? [$box xMin] : min($x0, [$box xMin]) }]
+    set y0 [expr { $y0 eq "" ? [$box yMin] : min($y0, [$box yMin]) }]
+    set x1 [expr { $x1 eq "" ? [$box xMax] : max($x1, [$box xMax]) }]
+    set y1 [expr { $y1 eq "" ? [$box yMax] : max($y1, [$box yMax]) }]
+  }
+  set column   [expr { (($x0 + $x1) / 2 - [$core xMin]) / $spare_tile }]
+  set tile_row [expr { (($y0 + $y1) / 2 - [$core yMin]) / $spare_tile }]
+  if { [list $column $tile_row] ne $tile } {
+    lappend outside $group
+  }
+}
+foreach group [dict keys $spare_groups] {
+  if { ![regexp {^c(\d+)_r(\d+)$} $group -> column tile_row] ||
+       ![dict exists $spare_segments [list [scan $column %d] [scan $tile_row %d]]] } {
+    lappend outside $group
+  }
+}
+set group_faults {}
+foreach { label names } [list missing $missing incomplete $incomplete "outside their tile" $outside stray $spare_stray] {
+  if { [llength $names] } {
+    lappend group_faults "[llength $names] $label: [lrange [lsort -dictionary $names] 0 4]"
+  }
+}
+record "spare groups" [expr { [dict size $spare_segments] > 0 && [llength $group_faults] == 0 }] \
+  "[dict size $spare_groups] groups in [dict size $spare_segments] tiles with rows[expr { [llength $group_faults] ? ", [join $group_faults {; }]" : "" }]"
+
+set share [expr { $layout_cell_area > 0 ? $spare_area / $layout_cell_area : 0.0 }]
+lassign $spare_share share_low share_high
+record "spare area" [expr { $share >= $share_low && $share <= $share_high }] \
+  [format "%d cells, %.0f um2, %.2f%% of %.0f um2 of standard cells, within %.0f%% to %.0f%%" \
+     $spare_cells $spare_area [expr { 100 * $share }] $layout_cell_area \
+     [expr { 100 * $share_low }] [expr { 100 * $share_high }]]
+
+# Inputs and outputs of the gates
+set untied  {}
+set driven  {}
+set inputs  0
+set outputs 0
+dict for { group gates } $spare_groups {
+  foreach gate $gates {
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isOutputSignal] } {
+        incr outputs
+        if { $net ne "NULL" } {
+          lappend driven "[$gate getName]/[[$iterm getMTerm] getName]"
+        }
+        continue
+      }
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      incr inputs
+      set tied 0
+      if { $net ne "NULL" } {
+        foreach other [$net getITerms] {
+          if { [$other isOutputSignal] && [string match spare_${group}_tie_* [[$other getInst] getName]] &&
+               [[[$other getInst] getMaster] getName] eq $spare_tie_master } {
+            set tied 1
+          }
+        }
+        if { [llength [$net getBTerms]] } {
+          set tied 0
+        }
+      }
+      if { !$tied } {
+        lappend untied "[$gate getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+set overloaded {}
+set most 0
+foreach tie $spare_ties {
+  set net [[$tie findITerm L_LO] getNet]
+  set load [expr { $net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]] }]
+  set most [expr { max($most, $load) }]
+  if { $load > $spare_tie_fanout } {
+    lappend overloaded "[$tie getName] ($load)"
+  }
+}
+record "spare ties" [expr { $inputs > 0 && [llength $untied] == 0 && [llength $overloaded] == 0 }] \
+  [format "%d inputs on %d ties, at most %d pins a tie, %d not tied in their group, %d ties over %d%s" \
+     $inputs [llength $spare_ties] $most [llength $untied] [llength $overloaded] $spare_tie_fanout \
+     [expr { [llength $untied] + [llength $overloaded] ? ": [lrange [concat $untied $overloaded] 0 4]" : "" }]]
+record "spare outputs" [expr { $outputs > 0 && [llength $driven] == 0 }] \
+  "$outputs outputs, [llength $driven] connected[expr { [llength $driven] ? ": [lrange $driven 0 4]" : "" }]"
+
+# Clock nets are traced back from every clock pin through the cells
+# that drive them, as far as a port.
+set clock_nets [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" } {
+    dict set clock_nets $net 1
+  }
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "CLK" } {
+      continue
+    }
+    set net [$iterm getNet]
+    while { $net ne "NULL" && ![dict exists $clock_nets $net] } {
+      dict set clock_nets $net 1
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if { [$candidate isOutputSignal] } { set driver [$candidate getInst] }
+      }
+      if { $driver eq "" } {
+        break
+      }
+      set input [$driver findITerm A]
+      if { $input eq "NULL" } { set input [$driver findITerm CLK] }
+      if { $input eq "NULL" } { break }
+      set net [$input getNet]
+    }
+  }
+}
+set on_scan  {}
+set on_clock {}
+foreach inst [concat {*}[dict values $spare_groups] $spare_ties] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$iterm getSigType] in { POWER GROUND } } {
+      continue
+    }
+    if { [dict exists $scan_nets $net] } {
+      lappend on_scan [$inst getName]
+    }
+    if { [dict exists $clock_nets $net] } {
+      lappend on_clock [$inst getName]
+    }
+  }
+}
+set on_scan  [lsort -unique $on_scan]
+set on_clock [lsort -unique $on_clock]
+record "spare scan and clock" [expr { $spare_cells > 0 && [llength $on_scan] + [llength $on_clock] == 0 }] \
+  "$spare_cells spare cells, [llength $on_scan] on a scan chain, [llength $on_clock] on a clock net[expr { [llength $on_scan] + [llength $on_clock] ? ": [lrange [concat $on_scan $on_clock] 0 4]" : "" }]"
 
 # ------------------------------------------------------------------
 # Summary

@@ -203,3 +203,25 @@ what   = "unread_input"
 names  = ["ping_data[23]", "ping_data[24]", "ping_data[25]", "ping_data[26]", "ping_data[27]",
           "ping_data[28]", "ping_data[29]", "ping_data[30]", "ping_data[31]"]
 reason = "bits 31:23 of a ping request are reserved and ignored, as the interface specification gives the format"
+
+[[allow]]
+what   = "constant_output"
+names  = ["spare_*"]
+reason = "spare gates for metal-only fixes, one group in each 150 um tile with rows; their inputs are tied low until a fix wires them, and their outputs are open"
+
+# ------------------------------------------------------------------
+# Goals of release 1.2
+# ------------------------------------------------------------------
+
+# Standard-cell area, spare cells included
+[[goal]]
+figure = "cell_area_um2"
+max    = 590000
+
+# Workload power, at most P - 0.1 (P - M), where P = 18.190 mW and
+# M = 1.048 mW are release 1.1's power_mw and macro_power_mw, measured
+# by the power check on 1.1's routed layout with these settings (run
+# test=workload whole, mode func, typical corner): 18.190 - 1.714
+[[goal]]
+figure = "power_mw"
+max    = 16.476

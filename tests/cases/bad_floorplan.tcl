@@ -123,6 +123,22 @@ set tail [[$buffer findITerm A] getNet]
 [$stage findITerm SCD] disconnect
 [$stage findITerm SCD] connect $tail
 
+# One spare group without its mux, and the mux output of another
+# spare group put on a net
+set spare_muxes {}
+foreach inst [$block getInsts] {
+  if { [regexp {^spare_c\d+_r\d+_mux2_0$} [$inst getName]] } {
+    lappend spare_muxes [$inst getName]
+  }
+}
+if { [llength $spare_muxes] < 2 } {
+  error "[llength $spare_muxes] spare groups with a mux, two are needed"
+}
+set spare_muxes [lsort $spare_muxes]
+odb::dbInst_destroy [$block findInst [lindex $spare_muxes 0]]
+set spare_net [odb::dbNet_create $block bad_case_spare_output]
+[[$block findInst [lindex $spare_muxes 1]] findITerm X] connect $spare_net
+
 # Die grown by one row at the north edge
 set die [$block getDieArea]
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr { [$die yMax] + 3780 }]]
