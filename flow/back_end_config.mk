@@ -30,12 +30,13 @@ export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 # The library's fanout limit of 8 holds on clock nets too, so leaf
 # clusters take 8 sinks at most. Left to the libraries, the tree aimed
 # at an 84 ps leaf slew and filled leaves with 3 or 4 registers, and its
-# buffers drew 4.8 of release 1.1's 18.2 mW. A 180 ps aim at the slow
-# corner, about 120 ps at the typical one against sign-off's 150 ps,
-# and 100 um clusters fill the leaves. Clock nets keep the default wire
+# buffers drew 4.8 of release 1.1's 18.2 mW. An aim of 180 ps at the
+# slow corner gave 111 ps at the typical one, a ratio of 0.62, and
+# routing added nothing to it. A 220 ps aim, about 136 ps at the typical
+# corner against sign-off's 150 ps, and 100 um clusters fill the leaves. Clock nets keep the default wire
 # rule, because timing repair after the tree can stop on nets that
 # carry a non-default one (ODB-0445).
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_slew 0.18 \
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_slew 0.22 \
                   -apply_ndr none $(PNR_CTS_ARGS)
 
 # Mean insertion of the core registers at the slow corner, and the
@@ -48,7 +49,9 @@ export CLOCK_INSERTION_NS = 2.7
 
 # Extracted wires read hold some tens of picoseconds worse than the
 # estimates, most at the SRAM inputs, which ask up to 1.03 ns of hold.
-export HOLD_SLACK_MARGIN  = 0.1
+# Run E4 left 0.061 ns of hold at sign-off with 0.05 here and on the
+# routed block, against 0.112 ns and 125 more hold cells with 0.1.
+export HOLD_SLACK_MARGIN  = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 
 # Extracted slews and loads read up to a few percent over the
@@ -76,9 +79,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Slack that the routed block must keep on the layout tool's own
 # extraction. The sign-off extraction read the worst fast-corner hold
 # 0.032 ns and the worst setup 0.011 ns below it on the same layout, so
-# these margins leave about 0.07 ns of hold at sign-off.
+# these margins leave about 0.02 ns of hold at sign-off at the least.
 export ECO_SETUP_MARGIN_NS = 0.05
-export ECO_HOLD_MARGIN_NS  = 0.10
+export ECO_HOLD_MARGIN_NS  = 0.05
 
 # Power recovery on the routed block sizes down cells on paths with
 # slack. Sign-off reads about 12% more wire capacitance at the slow
