@@ -44,7 +44,7 @@ MANIFEST     := $(HANDOFF_DIR)/MANIFEST.txt
 # ------------------------------------------------------------------
 
 .PHONY: handoff
-handoff: $(MANIFEST) spare-map
+handoff: $(MANIFEST)
 	@cat $(MANIFEST)
 
 # ------------------------------------------------------------------
@@ -182,7 +182,7 @@ $(SPARE_MAP): $(RESULTS_DIR)/6_final.def scripts/spare_map.tcl
 # File, the stage it comes from, and the commit. A work tree that
 # differs from the commit, untracked files included, is marked.
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_V) $(HANDOFF_LVS) \
-                 $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_SKEW)
+                 $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_SKEW) $(SPARE_MAP)
 
 ODB_SOURCE := routed database 6_final.odb
 
@@ -207,7 +207,8 @@ $(MANIFEST): $(HANDOFF_FILES)
 	for mode in $(VIEW_MODES); do \
 	  row $(DESIGN_NAME)_$$mode.sdc "constraints/$$mode.sdc on $(notdir $(HANDOFF_V)) and both extractions, flow/standalone_sdc.tcl"; \
 	done; \
-	row $(notdir $(HANDOFF_SKEW)) "scripts/clock_schedule.tcl on $(notdir $(HANDOFF_V)) and both extractions"
+	row $(notdir $(HANDOFF_SKEW)) "scripts/clock_schedule.tcl on $(notdir $(HANDOFF_V)) and both extractions"; \
+	row $(notdir $(SPARE_MAP)) "6_final.def, scripts/spare_map.tcl"
 	@printf '\nsha256\n' >> $@.new
 	@cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) >> $@.new
 	@mv $@.new $@
