@@ -122,7 +122,7 @@ reason = "register request toggle into the core bank"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.packet", "u_ring.core_request_write"]
+from   = ["u_ring.core_held_addr", "u_ring.core_held_write", "u_ring.core_held_wdata"]
 to     = ["u_core_regs.u_port.addr", "u_core_regs.u_port.write", "u_core_regs.u_port.wdata"]
 reason = "address, write flag and data held by the ring node until acknowledged, captured through a clock gate enabled from the synchronized request toggle"
 
@@ -135,7 +135,7 @@ reason = "register request toggle into the rx bank"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.packet", "u_ring.rx_request_write"]
+from   = ["u_ring.rx_held_addr", "u_ring.rx_held_write", "u_ring.rx_held_wdata"]
 to     = ["u_rx_regs.u_port.addr", "u_rx_regs.u_port.write", "u_rx_regs.u_port.wdata"]
 reason = "address, write flag and data held by the ring node until acknowledged, captured through a clock gate enabled from the synchronized request toggle"
 
@@ -221,11 +221,6 @@ what   = "unread_input"
 names  = ["ping_data[23]", "ping_data[24]", "ping_data[25]", "ping_data[26]", "ping_data[27]",
           "ping_data[28]", "ping_data[29]", "ping_data[30]", "ping_data[31]"]
 reason = "bits 31:23 of a ping request are reserved and ignored, as the interface specification gives the format"
-
-[[allow]]
-what   = "constant_output"
-names  = ["spare_*"]
-reason = "spare gates for metal-only fixes, one group in each 150 um tile with rows; their inputs are tied low until a fix wires them, and their outputs are open"
 
 # ------------------------------------------------------------------
 # Goals of release 1.2
