@@ -113,11 +113,15 @@ G1    The hand-off SDC files sourced the sign-off command's SDC   major     make
 G2    The model check widened a port's tolerance by the measured  minor     The timer term is capped at a value derived in the          make check-models-catches, a gap over the cap
       difference between the two timers, without a cap, so a                integration notes, and a port over the cap fails
       0.5 ns disagreement would pass a view 0.5 ns off
-G3    The block carries no spare cells, so no metal-only fix is   minor     None in 1.1, which is a placement ECO on 1.0. Spare gates   Open: next full layout
-      possible after tape-out                                               and flops go into the next job that places the block
-G4    Repair added 4,761 rebuffers (12% of the placed cells) to   minor     None in 1.1, which keeps 1.0's placement outside the ring   Open: next full layout
-      a block that ends at +0.80 ns setup, and the cause is not             node. The stage and paths that add them are to be found
-      recorded                                                              and the rebuffers that final timing does not need removed
+G3    The block carries no spare cells, so no metal-only fix is   minor     Closed by release 1.2: a group of spare gates in every      Runs R12 and R13 (1.2)
+      possible after tape-out                                               tile with rows, inputs tied low and outputs open (Block
+                                                                            Specification, section 13)
+G4    Repair added 4,761 rebuffers (12% of the placed cells) to   minor     Closed by release 1.2: global placement's timing-driven     Runs E1 and R12 (1.2)
+      a block that ends at +0.80 ns setup, and the cause is not             mode added them under ideal clocks and kept them. The
+      recorded                                                              placer now keeps no buffers of its own; the placement
+                                                                            repair then buffers the nets over the fan-out limit
+                                                                            itself, so most were needed (5,375 repair cells against
+                                                                            5,548; Block Specification, section 10)
 ====  ==========================================================  ========  ==========================================================  ==============================================
 
 5 Review of Change 1.1
@@ -142,9 +146,58 @@ E3    Bit 5 as the time-out flag collides with an echoed invalid  minor     Resp
       command (0x21 answered 0xE1)                                          bits 4:0 from the request
 E4    "Within 120 ps of schedule" named no schedule for           minor     Ring mean within the project's schedule check (2.7 ns, 120  make clock-schedule and sign-off shift hold on
       ring_clk, while the new held registers launch into core               ps) and ring skew within 1.0's. The new flops get a         the ECO layout, run R8; the spread is open
-      and rx registers timed for hold in the shift mode                     ring_clk subtree of their own. The mean is met (2.765 ns)   (signoff/pending)
+      and rx registers timed for hold in the shift mode                     ring_clk subtree of their own. The mean is met (2.765 ns)   (tb/pending)
                                                                             and the spread is not (46 ps against 15 ps)
 E5    Held registers loaded on the toggle's edge lose the one     minor     The held registers load one ring cycle before the toggle    Sign-off crossings and constrained checks of
       cycle lead that the packet register gives the held data               changes                                                     the ECO
       in 1.0
+====  ==========================================================  ========  ==========================================================  ==============================================
+
+6 Review of Release 1.2 Plan and Release 1.1
+============================================
+
+The plan's section on release 1.2 was given, with the requirements, the
+locked limits and the landed documents, to one review pass. Release 1.1 was
+reviewed again from its landed flow and records, without a flow run. The
+findings are given in the following table.
+
+====  ==========================================================  ========  ==========================================================  ==============================================
+ID    Failing case                                                Severity  Fix                                                         Test or run
+====  ==========================================================  ========  ==========================================================  ==============================================
+H1    The area goal sat at break-even. The derivation removed     major     Tiles of 150 um, groups of gates only (about 82 um2 before  Sign-off goal cell_area_um2: 592,195 um2 in
+      every tie cell, although the fan-out limit of 8 keeps                 their ties), ties counted at the fan-out limit and spare    run R12, open in tb/pending; the rebuffers
+      about 220 for the macros and about 175 for the spares, and            ties with their groups, power recovery counted. About       were fan-out buffering that the limit needs
+      200 um tiles with rows hold only about 66 groups, under 1%            584,800 um2 expected against the 590,000 um2 goal (Block
+      of the area without a flop: 616,506 - 10,077 - 25,913 +               Specification, section 14.1)
+      9,580 = 590,096 um2 with the planned mix
+H2    A spare flop fails full scan whichever cell is used. A      major     No spare flops, and the limit is written (Block             Scan checks and shift simulation on the 1.2
+      plain flop fails the floorplan check's scan-flop item, a              Specification, section 13, and integration notes, section   layout
+      scan flop off every chain fails the chain, trace and shift            9)
+      checks (4,630 of 4,696 flops stitched), and a tied clock
+      adds an unclocked register
+H3    The power goal could be met by changing the power settings  major     Power measured as in 1.1 (test=workload, whole run,         Sign-off power check on 1.1 (run W1) and on
+      of the project's own configuration. The slow corner alone             functional mode, typical corner), with 1.1's figures        1.2
+      gives (1.08/1.20)^2 = 0.81 of the dynamic power, more than            measured first under those settings. The goal is a formula
+      the goal asks                                                         of 1.1's power_mw and macro_power_mw (Block Specification,
+                                                                            section 14.2)
+H4    The twelve runs lived in the ECO's design description,      major     The fold moves the twelve runs into design.json, and the    Bench check with twelve runs (CI)
+      which no lock holds, so a fold that applied only the two              README says that the release commits, rebuilt, fail only
+      patches would pass the lock, design and bench checks                  the lock check
+      without the two ring_timeout runs. The release commits
+      fail the lock check once the bench is locked
+H5    Downsizing checks slack but not slew or the extraction      major     25% slew and load margins, a setup guard band at least the  Sign-off electrical and slack checks in both
+      gap. The crossbar drivers that repair once sized up for               extraction gap, hold buffers, delay cells, clock cells and  modes at both corners on 1.2
+      1.37 ns slews have slack to spare and would be shrunk                 crossbar repeaters left out, slew and load repair after
+      back, sign-off reads about 12% more wire capacitance than             it, judged on sign-off's extraction (Block Specification,
+      repair, and a hold buffer swapped for a smaller cell loses            section 14.2)
+      its delay at the fast corner (+0.076 ns)
+J1    Release 1.1's finding E4 held the ECO to a ring skew        minor     1.1 keeps its listed miss. A new layout is held to every    Skew schedule check on the 1.2 layout
+      within 1.0's, which the ECO's own incremental routing                 ring arrival within 120 ps of 2.7 ns (Block Specification,
+      disturbed on 1.0's frozen branches. So 1.1 stays listed at            section 12)
+      46 ps after four layouts, while every ring arrival lies
+      within 120 ps of 2.7 ns and shift hold is met
+J2    The ECO script of 1.1 was 1,377 lines with 38 procedures,   minor     Both left the head with 1.1's ECO flow when the time-out    None needed for 1.2; the next ECO
+      a netlist comparison written inside the layout script, and            was folded into the RTL. A later ECO is a short script of
+      a frozen except list that named about 200 repair cells by             tool commands on spare cells, with an except list by
+      instance number                                                       prefix
 ====  ==========================================================  ========  ==========================================================  ==============================================

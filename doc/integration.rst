@@ -15,10 +15,11 @@ Pushkar-TDB is one flat hard block, ``pushkar_tdb``, with LANES 2. Its die is
 3,339.36 um by 842.94 um, fixed at RTL freeze, and its core runs from
 (7.68, 7.56) to (3,331.68, 835.38) um. Its ports, registers and ring packets
 are in the Pushkar-TDB Interface Specification, and its floorplan and
-clocking in the Pushkar-TDB Block Specification, sections 6, 11 and 12. Every
-figure in these notes comes from release run R6 (runs/runs.rst) unless it
-names another run. Release 1.1 changes the ring node alone, as an ECO on the
-1.0 layout, and section 11 gives what that changes for the chip.
+clocking in the Pushkar-TDB Block Specification, sections 6, 11 and 12. The
+ring node includes the access time-out of the Pushkar-TDB Interface
+Specification, section 5.2, which release 1.1 added. Every figure in these
+notes comes from release run R6 (runs/runs.rst) unless it names another run.
+Section 11 gives what releases 1.1 and 1.2 change for the chip.
 
 2 Placement in the Chip
 =======================
@@ -180,17 +181,19 @@ Chain  Clock     Flops  Scan input       Scan output
 4      core_clk  629    ``scan_in[4]``   ``scan_out[4]``
 5      rx_clk    604    ``scan_in[5]``   ``scan_out[5]``
 6      rx_clk    603    ``scan_in[6]``   ``scan_out[6]``
-7      ring_clk  175    ``scan_in[7]``   ``scan_out[7]``
+7      ring_clk  275    ``scan_in[7]``   ``scan_out[7]``
 =====  ========  =====  ===============  ================
 
-In release 1.1 chain 7 holds 275 flops, and the other chains are unchanged.
+The chains are those of release 1.1 (run R8). Release 1.0 held 175 flops in
+chain 7 and the same in the others.
 
 A pattern is loaded in as many shift cycles as the longest chain holds, 630
 cycles or 25.2 us at 25 MHz. The core domain holds 3,148 flops, rx 1,207 and
-ring 175, so five core chains, two rx chains and one ring chain give the
+ring 275, so five core chains, two rx chains and one ring chain give the
 fewest cycles that eight single-domain chains allow. The floorplan and scan
 check fails a chain that holds more than 1% over the mean of its domain, or a
-longest chain more than 1% over that fewest count.
+longest chain more than 1% over that fewest count. The spare cells hold no
+flop and lie on no chain (section 9).
 
 8 Hand-off Views
 ================
@@ -216,6 +219,8 @@ pushkar_tdb_lvs.v                      netlist for LVS, every cell and supply
 pushkar_tdb_CORNER.spef                parasitics at the slow and fast corners
 pushkar_tdb_func.sdc, _shift.sdc       stand-alone constraints (section 8.6)
 pushkar_tdb_skew_schedule.txt          skew schedule (section 6)
+pushkar_tdb_spares.txt                 spare-cell map (section 9), from release
+                                       1.2
 =====================================  ==========================================
 
 The LEF abstract and the four Liberty views are also kept in views/, and the
@@ -438,8 +443,36 @@ following lines.
    FAIL  line 35            not an SDC command: set_input_delay 3.400000 {*}[at_mean_arrival core_clk] -max -add_delay
    FAIL  read               Error: sourced.sdc, 34 the bare session sources no file, and was asked for /opt/signoff/sdc.tcl
 
-9 Not Checked
-=============
+9 Spare Cells and Metal-only Fixes
+==================================
+
+From release 1.2 the block carries a group of spare gates in every tile of
+its core that has standard-cell rows, as the Pushkar-TDB Block
+Specification, section 13, gives. Each group holds two NAND2, two
+NOR2, two inverters, a MUX2, an A21OI and a BUF4, with three tie-low cells of
+its own. The gates hold no state.
+
+Every spare input is tied low through one of its group's tie cells, and
+every spare output is open. A fix that uses a gate cuts the inputs that it
+needs from the tie net and wires them, and the gate's output, to the nets of
+the fix. The unused inputs of that gate stay tied low. Every spare cell's
+name starts with ``spare_``, followed by its group (``spare_c07_r02``, the
+tile's column and row from the core's lower-left corner) and the gate or
+tie (``nand2_0``, ``tie_1``). The spare cells lie on no scan chain and no
+clock net.
+
+The spare-cell map, ``pushkar_tdb_spares.txt``, has one line for each
+group. The line gives the group's name, its tile, the group's bounding box in
+um, and each cell of the group with its master, the lower-left corner of its
+place in um and its orientation. A fix is planned on the map and on the
+hand-off netlist, and after it the layout is signed off again and the views
+are rebuilt.
+
+A change that needs new state, a flop or a latch, is not metal-only, since
+the groups hold no flop. It needs a new layout.
+
+10 Not Checked
+==============
 
 The following were not run or not checked for this release:
 
@@ -451,33 +484,54 @@ The following were not run or not checked for this release:
 - the DRC deck's density rules and the stricter antenna deck were not run on
   the block's GDS, and the block carries no metal fill of its own;
 - the supply feed points rest on the assumed TopMetal2 offset (section 3);
-- release 1.1's ring_clk spread of 46 ps is over the 15 ps of release 1.0
-  (section 11, signoff/pending).
+- release 1.1's ring_clk spread of 46 ps is over the 15 ps of release 1.0,
+  and stays listed as open for 1.1 (section 11.2, tb/pending);
+- no layout of release 1.2 has been made, so none of its targets is
+  measured, and no metal-only fix has been tried on spare gates.
 
-10 Release
-==========
+11 Releases
+===========
 
-Release 1.0 is commit 5f6fe67, from which run R6 was made.
+11.1 Release History
+--------------------
 
-11 Release 1.1
-==============
+The releases are given in the following table.
 
-Release 1.1 adds the ring access time-out of the Pushkar-TDB Interface
+=======  =======  ===============  ==========================================================
+Release  Commit   Sign-off run     Layout
+=======  =======  ===============  ==========================================================
+1.0      5f6fe67  R6               First full layout of the block.
+1.1      a4ccb3f  R8, and R9 from  ECO on 1.0's routed database that added the ring access
+                  a clean clone    time-out. Run R7 made its first layout, which R8 replaces.
+1.2      README   R12, and R13     New full layout from the main flow, with 1.1's function,
+                  from a clean     fewer and smaller cells, less power and spare gates.
+                  clone
+=======  =======  ===============  ==========================================================
+
+Releases 1.0 and 1.1 are built from their release commits with ``make
+signoff``. Rebuilt now, both fail the sign-off command's lock check alone,
+because the locked testbench is now 1.1's. Release 1.0's testbench differs
+from it, and release 1.1's configuration held that testbench as patched
+copies of 1.0's. Run R9 rebuilt and signed off both from a clean clone of
+a4ccb3f, before the locked testbench became 1.1's.
+
+11.2 Release 1.1
+----------------
+
+Release 1.1 added the ring access time-out of the Pushkar-TDB Interface
 Specification, section 5.2. It was made as an ECO on the routed database of
 release 1.0: the ring node's cells were replaced by the resynthesized node,
-placed in the same rows, and the rest of the layout was kept. ``make
-ring-eco`` builds it, ``make ring-eco-handoff`` writes its views into
-build/handoff_eco/, and the LEF abstract and Liberty views are kept in
-views/1.1/. The ports, pins, pin order, outline, supply straps and feed
-points are those of 1.0. The LEF abstract differs from 1.0's only in the
-antenna figures of ``scan_mode``, whose net the ECO routed again, so the chip
-needs no floorplan change.
+placed in the same rows, and the rest of the layout was kept. Its LEF
+abstract and Liberty views are those of commit a4ccb3f. The ports, pins, pin
+order, outline, supply straps and feed points are those of 1.0. The LEF
+abstract differs from 1.0's only in the antenna figures of ``scan_mode``,
+whose net the ECO routed again, so the chip needed no floorplan change.
 
-What changes for the chip is given in the following table. The figures come
-from run R8.
+What release 1.1 changed for the chip is given in the following table, with
+1.1's figures from run R8.
 
 ==========================  =====================================  =====================================
-Item                        Release 1.0                            Release 1.1
+Item                        Release 1.0                            Release 1.1 (run R8)
 ==========================  =====================================  =====================================
 Ring access to a stopped    waits without limit, and the node      answered after 64 ring_clk cycles
 far clock                   ignores every later packet             with a time-out error
@@ -490,16 +544,27 @@ Chain 7                     175 flops                              275 flops
 ring_clk insertion, slow    2.667 ns mean, 2.662 to 2.677 ns       2.765 ns mean, 2.739 to 2.785 ns
 ==========================  =====================================  =====================================
 
-The ring tree's mean insertion stays within the schedule's 120 ps, but its
+The ring tree's mean insertion stayed within the schedule's 120 ps, but its
 spread grew from 15 ps to 46 ps. The 100 new flops hang from a subtree of
 their own, which copies 1.0's path from the last root delay buffer, and
 they arrive among 1.0's own leaves, whose spread the ECO's routing widened
 to 36 ps by routing their branch nets again. Hold into the core and rx
 registers in the shift mode is met at both corners, by 76 ps at the fast
 corner from the new held registers, so the spread binds nothing at the
-ports, but it is wider than in 1.0 (signoff/pending lists it).
+ports. Release 1.1 keeps that spread listed as open.
 
-Release 1.1 is commit a4ccb3f, and run R8 made its layout from the
-commit's flow. Run R7, commit 0088e91, made the first layout of 1.1, with
-the new flops on 1.0's branches and a spread of 158 ps, and R8 replaces it.
+11.3 Release 1.2
+----------------
 
+Release 1.2 is a new layout of the same block from the main flow. It keeps
+1.1's function, ports, pins, pin order, outline, macros and their places,
+supply straps and feed points, so the chip's floorplan does not change. Its
+targets of area, power, cell count, spare cells and ring_clk arrivals are
+given in the Pushkar-TDB Block Specification, sections 10, 12, 13 and 14.
+
+The figures of the layout change with it: the clock arrivals that the
+budgets count from (section 5), the skew schedule (section 6), the reference
+registers of the stand-alone SDC files (section 8.6), the LEF antenna
+figures and the Liberty views. They are to be taken from the hand-off of
+release 1.2, whose sign-off run has not been made. The hand-off adds the
+spare-cell map (section 9).

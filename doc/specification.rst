@@ -26,7 +26,8 @@ The design works unchanged for LANES of 3 and 4.
 
 The port-level behaviour, the register map and the ring packet format are in
 the Pushkar-TDB Interface Specification. This document describes the units,
-the arithmetic, the clocking, the resets, the floorplan and the timing plan.
+the arithmetic, the clocking, the resets, the floorplan, the timing plan, the
+spare cells, the physical targets of release 1.2 and the release history.
 
 2 Block Diagram and Data Flow
 =============================
@@ -584,7 +585,8 @@ takes as many shift cycles as a core chain holds, the fewest that eight
 single-domain chains allow. No chain ends on a synchronizer stage. Clock gating uses sg13g2_slgcp_1 through a
 wrapper whose test enable is ``scan_en``. The lanes, the filter, the
 scheduler's vectors and every configuration register bank are gated.
-``scan_mode`` bypasses the reset synchronizers.
+``scan_mode`` bypasses the reset synchronizers. The spare cells hold no flop
+and lie on no chain (section 13).
 
 9 Throughput
 ============
@@ -636,12 +638,45 @@ each. The planned size is therefore about 39,000 placed cells at LANES 2
 rather than 33,600, and LANES 2 stays the count nearest 32,000. The sign-off
 ceiling is 64,000 cells, and the synthesized netlist may hold 1.5 times that.
 
-Release 1.1 changes the ring node alone. Its synthesis gives the node 1,112
-cells (747 in 1.0, each count with the synthesis buffers), of which 275 are
-flops against 175. The ECO replaces the node's 698 placed cells and the 144
-repair buffers and inverters on its own nets by the new cells, adds 22
-clock buffers, and the routed repair adds about 200 hold, fan-out and slew
-buffers. Run R8 gives the counts.
+Release 1.1 added the ring access time-out to the ring node alone. Synthesis
+gives the new node 1,112 cells (747 in 1.0, each count with the synthesis
+buffers), of which 275 are flops against 175. Release 1.1 was made as an ECO
+on the routed database of 1.0 (section 15).
+
+Release 1.2 counts placed cells as release 1.1 did, with the spare cells
+apart: every placed instance of a core cell that has a signal pin, so fill,
+decap and tap cells are left out, and every cell whose name starts with
+``spare_``, its ties included, is counted among the spare cells (section 13).
+The count must not exceed 36,000. The counts of release 1.1 and of release
+1.2's layout, run R12, are given in the following table.
+
+=========================  ============  ============  ==================================================
+Class                      1.1 (run R8)  1.2 (R12)     Cause of the change
+=========================  ============  ============  ==================================================
+Tie cells                  1,757         259           One tie for a group of at most 8 unused inputs of
+                                                       one macro, within 48 um along its pin edge (254),
+                                                       and the ties of constant flop inputs (5).
+Repair cells               5,551         5,375         In 1.1 global placement's timing-driven mode kept
+                                                       the buffers that it added under ideal clocks
+                                                       (4,703 rebuffers at the end). In 1.2 it keeps
+                                                       none, and the placement repair buffers the nets
+                                                       over the fan-out limit of 8 itself (5,043
+                                                       buffers in 1,208 nets), so most of 1.1's
+                                                       rebuffers were fan-out buffering that the block
+                                                       needs.
+Clock tree buffers         1,799         1,173         Leaf slew aim and cluster span set from the
+                                                       sign-off limit (section 12).
+Hold buffers               1,218         993           Hold margin of 0.05 ns in repair, from 0.1 ns.
+All other classes          29,135        28,086        Logic, flops, clock gates and port buffers. Power
+                                                       recovery sizes cells and adds none.
+Placed, spares apart       39,460        35,886        Sum of the rows above.
+Spare cells                none          1,200         100 groups of 12 cells (section 13).
+=========================  ============  ============  ==================================================
+
+A shared tie stands just outside the macro's halo at the middle of its
+group, so its wire to the farthest pin is under 40 um. That wire adds little
+load and stays far below the antenna ratio, even if all of it lands on one
+SRAM input.
 
 11 Floorplan
 ============
@@ -727,3 +762,211 @@ meets with +0.78 ns with the tree as built, so no group is scheduled. The rx and
 insertion delay, so that hold repair between domains stays small in the shift
 mode. The skew schedule, with each group's reason, scheduled arrival and
 routed arrival, is a hand-off view.
+
+Every ring_clk arrival, at the slow corner on the sign-off extraction, must
+lie within 120 ps of the nominal insertion of 2.7 ns, from 2.580 ns to
+2.820 ns, and the skew schedule check fails any arrival outside that band.
+The band is the schedule's own tolerance, applied to every ring arrival
+rather than to the mean alone, and it replaces release 1.1's aim of a ring
+spread within release 1.0's 15 ps. Release 1.1's ring arrivals lay from
+2.739 ns to 2.785 ns (run R8), within the band.
+
+The leaf clusters of release 1.1's tree held three to four registers on
+average, because the tree builder aimed its leaves at a slew of 84 ps, taken
+from the libraries, well below the sign-off clock slew limit of 150 ps at
+the typical corner, and its buffers drew 4.83 mW of the block's 18.19 mW
+(section 14.2). Release 1.2 aims the leaves at 220 ps at the slow corner,
+with clusters of up to 100 um. An aim of 180 ps gave a worst clock pin slew
+of 111 ps at the typical corner, a ratio of 0.62, so 220 ps leaves about
+14 ps under the limit. Run R12 built 1,173 clock tree buffers, with a worst
+clock pin slew of 129 ps at the typical corner and 3.09 mW of clock power.
+
+13 Spare Cells
+==============
+
+The block carries groups of spare gates, so that a later fix can be made in
+the metal layers alone. A group holds the cells given in the following table.
+
+=============  ================  =====  ======
+Cell           Master            Count  Inputs
+=============  ================  =====  ======
+NAND2          sg13g2_nand2_1    2      4
+NOR2           sg13g2_nor2_1     2      4
+Inverter       sg13g2_inv_1      2      2
+MUX2           sg13g2_mux2_1     1      3
+A21OI          sg13g2_a21oi_1    1      3
+Buffer         sg13g2_buf_4      1      1
+Tie-low        sg13g2_tielo      3
+=============  ================  =====  ======
+
+The nine gates are 21.60 um wide (81.6 um2), and with the three ties a group
+is 27.36 um wide and 103.4 um2. The 17 gate inputs are shared evenly among
+the group's own ties, at most six on a tie, within the fan-out limit of 8.
+Every output is left open. The cells lie on no scan chain and no clock net,
+and the flow holds them as they are placed. The sign-off command's
+structure check does not count an open output as a constant one, so the
+configuration lists nothing for them.
+
+The core is cut into tiles of 150 um by 150 um from its lower-left corner. A
+row belongs to the tile that holds its centre line, and a tile has rows when
+one of its rows has a run of whole sites inside the tile at least as wide as
+a group. Every tile with rows holds exactly one group, in one row, with the
+centre of the group inside the tile. The group takes the window of the tile
+with the least placed-cell area after global placement, the one nearest the
+tile's centre on a tie, and detailed placement moves the cells beneath it
+aside.
+
+Each name starts with ``spare_`` and the tile's column and row, counted from
+the core's lower-left corner (``spare_c07_r02_``), followed by the gate
+(``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``, ``inv_1``,
+``mux2_0``, ``a21oi_0``, ``buf4_0``) or the tie (``tie_0`` to ``tie_2``).
+The hand-off lists every group with its tile, place and cells in the
+spare-cell map.
+
+The count of groups follows from the floorplan. The core of 3,324.00 um by
+827.82 um gives 23 columns and 6 rows of tiles, with a last column 24.00 um
+wide, narrower than a group, and a last row 77.82 um high. The four middle
+rows of tiles have rows in each of their other 22 tiles. The south row lies
+under the stave banks except at the two ends and in the bank channels, and
+the north row under the north macros except at the two ends and in the
+beam channel, which leaves six tiles with rows in each. That gives 100
+groups, 900 gates and 300 ties, 10,342 um2. The spare cells must take 1% to
+2% of the standard-cell area, spares included, and the expected area of
+section 14.1 gives 1.8%. The floorplan and scan check tests the tile rule,
+the group contents, the ties, the open outputs, the share of the area and
+the absence of spare cells from the scan chains and clock nets.
+
+The groups hold no flop. A spare flop cannot meet full scan with any cell:
+a plain flop fails the check that every register is a scan flop, a scan flop
+left off the chains fails the chain, trace and shift checks, and a flop with
+its clock tied is an unclocked register. A fix that needs new state is
+therefore not metal-only and needs a new layout.
+
+14 Release 1.2 Physical Targets
+===============================
+
+Release 1.2 is a new layout of the block from the main flow, with the
+function of release 1.1 and the same outline, pins, macros and supply grid.
+Besides every target of release 1.0, it is held to the targets given in the
+following table. Run R12 meets each of them but the area, which misses by
+2,195 um2 and is listed as open.
+
+==========================  =============================  ===================================
+Target                      Limit                          Checked by
+==========================  =============================  ===================================
+Standard-cell area, spare   at most 590,000 um2            sign-off goal ``cell_area_um2``
+cells included
+Workload power              section 14.2                   sign-off goal ``power_mw``
+Placed cells, spares apart  section 10                     own script, cell count
+Spare cells                 section 13                     own script, floorplan and scan check
+ring_clk arrivals           section 12                     own script, skew schedule check
+==========================  =============================  ===================================
+
+14.1 Area
+---------
+
+The area goal is derived from release 1.1's cell area in the following
+table, with the tie and rebuffer areas at their mean in 1.1 (7.26 um2 and
+9.07 um2).
+
+=================================================  ============
+Step                                               Area (um2)
+=================================================  ============
+Release 1.1, run R8                                616,506
+Tie cells, 1,757 to about 225                      -11,122
+Rebuffers, 60% of 4,761 removed (2,857)            -25,913
+Spare groups, 100 with their ties                  +10,342
+Power recovery, about 1% of the cell area          -5,000
+Expected                                           about 584,800
+=================================================  ============
+
+The expected area left about 5,200 um2 under the goal, and it rested on the
+rebuffer removal. Run R12 reached 592,195 um2, 581,853 um2 of placed cells
+and 10,342 um2 of spare groups. The rebuffers proved to be fan-out
+buffering that the limit of 8 needs (section 10), so the repair cells fell
+by 173 and not by 2,857. The clock tree (12,906 um2 against 25,491 um2) and
+the hold margin (section 10) made up part of it, and power recovery sized
+few cells, because most of the logic is already at its smallest size. Four
+more attempts are recorded with run R12, and the goal stays open.
+
+14.2 Power
+----------
+
+Power is the sign-off command's power check over the whole workload run
+(``test=workload``) in the functional mode at the typical corner. The same
+check with the same settings on release 1.1's routed layout, run W1, gave a
+total P of 18.190 mW and a macro power M of 1.048 mW. The goal takes a tenth
+off the power outside the macros:
+
+.. code-block:: text
+
+   power_mw <= P - 0.1 (P - M) = 18.190 - 0.1 x 17.142 = 16.476 mW
+
+The settings of the power check must stay as they are. The slow corner alone
+would scale the dynamic power by (1.08 / 1.20)^2 = 0.81, more than the goal
+asks, so a goal met by changing the corner, the mode or the run would say
+nothing about the layout. Release 1.1's power by cell class, from run W1, is
+given in the following table.
+
+=======================================  ==========
+Class                                    Power (mW)
+=======================================  ==========
+Flops                                    8.69
+Clock buffers                            4.83
+Logic                                    2.57
+Macros                                   1.05
+Rebuffers                                0.76
+Other repair buffers and port buffers    0.19
+Clock gates                              0.07
+Hold buffers                             0.03
+Total                                    18.19
+=======================================  ==========
+
+The goal asks for 1.714 mW less. Run R12 gave 16.108 mW, 0.368 mW under the
+goal: the clock power fell from 4.90 to 3.09 mW with the tree of section 12,
+the combinational power from 3.55 to 3.41 mW, and the sequential power from
+8.69 to 8.56 mW.
+
+After the routed repair, power recovery sizes down the cells on paths with
+slack. It leaves the following cells as they are:
+
+- hold buffers and delay cells, which would lose the delay that hold asks of
+  them at the fast corner;
+- clock buffers, root delay cells and clock gates, which set the tree's
+  insertion and skew;
+- the crossbar's repeaters, which repair sized up for slews of up to
+  1.37 ns on runs of up to 2.6 mm, and which have slack to spare.
+
+Recovery keeps a setup guard band of 0.25 ns on the layout tool's own
+extraction. Sign-off reads about 12% more wire capacitance at the slow
+corner, and the longest crossbar paths carry up to 2 ns of wire delay, so
+the gap is up to about 0.24 ns. Slews and loads are then repaired with 25%
+of their limits in hand, the margin that release 1.1's routed repair needed,
+and hold is repaired again. The result is judged by sign-off's electrical and
+slack checks in both modes at both corners.
+
+15 Release History
+==================
+
+The releases of the block are given in the following table.
+
+=======  =======  ===============  =============================================================
+Release  Commit   Sign-off run     Content
+=======  =======  ===============  =============================================================
+1.0      5f6fe67  R6               The block as first signed off.
+1.1      a4ccb3f  R8, rebuilt      The ring access time-out (section 5.2), made as an ECO on 1.0's
+                  from a clean     routed database with a sign-off configuration of its own. The
+                  clone in R9      ring_clk arrivals spread 46 ps against 1.0's 15 ps, which stays
+                                   listed as open. Run R7 made its first layout.
+1.2      README   R12, and R13     A new layout from the main flow with 1.1's function, fewer and
+                  from a clean     smaller cells, less power and spare gates (sections 10, 13 and
+                  clone            14). The cell area is open, 2,195 um2 over its goal.
+=======  =======  ===============  =============================================================
+
+Release 1.1 replaced the ring node's cells in 1.0's layout, gave the new
+flops a ring_clk subtree of their own, and kept the rest of the layout. Its
+RTL and testbench changes were held as patches beside the released ones. The
+head has since taken the time-out into the ring node's RTL and the
+testbench, so the block as described here includes it, and the ECO flow, its
+patches, configuration and views are no longer part of the head. Releases
+1.0 and 1.1 are built from their release commits.
