@@ -6,9 +6,10 @@
 # Tolerance of each port's slack difference (ns): the table
 # interpolation, plus the time constant of the port's own net and of
 # its clock port's net, which the view lumps into a pin capacitance.
-# At an output, and on a path from an input straight to an output, the
-# difference between the layout tool's timer, which writes the views,
-# and this timer on the flat block is added as well, up to a cap.
+# At every data port, and on a path from an input straight to an
+# output, the difference between the layout tool's timer, which writes
+# the views, and this timer on the flat block is added as well, up to a
+# cap.
 set interpolation_ns 0.005
 
 # A port or path whose timers differ by more than the cap fails, since
@@ -80,6 +81,9 @@ proc timer_figures { } {
     dict set found [get_full_name $port] $arrivals
   }
   foreach port [all_inputs] {
+    if { ![sta::is_clock [sta::get_port_pin_error port $port]] && ![is_constant $port] } {
+      dict set found [get_full_name $port] [list [port_slack $port max] [port_slack $port min]]
+    }
     dict for { output delay } [straight_delays $port] {
       dict set found "[get_full_name $port] to $output" [list $delay none]
     }
@@ -477,16 +481,17 @@ foreach name [lsort -dictionary [dict keys $flat_ports]] {
     set tolerance [expr { $tolerance + [dict get $figures wire] }]
   }
   set hold_tolerance $tolerance
-  if { [dict get $figures direction] eq "output" } {
+  if { [dict get $figures direction] eq "output" || ($kind eq "data" && [dict exists $flat_timer $name]) } {
+    set direction [dict get $figures direction]
     set setup_gap [timer_gap $name 0]
     set hold_gap  [timer_gap $name 1]
     if { "none" in [list $setup_gap $hold_gap] } {
-      lappend rows [list FAIL $name output $kind "a clocked path that only one timer finds"]
+      lappend rows [list FAIL $name $direction $kind "a clocked path that only one timer finds"]
       continue
     }
     if { max($setup_gap, $hold_gap) > $timer_gap_cap_ns } {
-      lappend rows [list FAIL $name output $kind [format "the timers differ by %.4f ns, over the cap of %.3f ns" \
-                                                   [expr { max($setup_gap, $hold_gap) }] $timer_gap_cap_ns]]
+      lappend rows [list FAIL $name $direction $kind [format "the timers differ by %.4f ns, over the cap of %.3f ns" \
+                                                      [expr { max($setup_gap, $hold_gap) }] $timer_gap_cap_ns]]
       continue
     }
     set tolerance      [expr { $tolerance + $setup_gap }]
