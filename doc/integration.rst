@@ -310,9 +310,10 @@ The tolerance at a port is the sum of the following parts:
   times its capacitance, from the SPEF), because the view lumps the net into
   one pin capacitance and the driver's delay into it errs by up to that much,
   and likewise the time constant of its clock pin's net (under 1 ps here);
-- for an output, and for a straight path, the difference between the layout
-  tool's timer, which writes the views, and OpenSTA on the flat block at that
-  figure, which the check measures in both timers, up to a cap of 50 ps.
+- for every data port, and for a straight path, the difference between the
+  layout tool's timer, which writes the views, and OpenSTA on the flat block
+  at that figure, which the check measures in both timers, up to a cap of
+  50 ps. Until release 1.2 it was added at outputs alone.
 
 The timers agree within 1.1 ps at every figure but those through the core
 reset fan-out: 13.8 ps at ``ping_ready`` at the slow corner, and 31.2 ps on
@@ -342,6 +343,17 @@ shift   fast_1p32V_m40C   -24.5 ps at stave_valid          pass
 
 With the cap in place, the four views gave the same results, on the hand-off
 views of release 1.0 rebuilt from the same routed database.
+
+On the views of release 1.2 (run R12) every port and path passes in the four
+views but the setup of ``ping_valid`` at the slow corner, whose view reads
+1.185 ns against 1.133 ns in the flat block (func), and 14.733 ns against
+14.679 ns (shift). The layout tool's own timing of the flat block reads
+1.150 ns, so the view is 35 ps more optimistic than the tool that wrote it
+and 52 ps more than OpenSTA, over the port's tolerance of 31 ps. The path runs
+through the intake's OR4 and a fan-out tree that the placement repair built.
+The chip should take ``ping_valid``'s setup from the flat block, or take
+55 ps off the view's slack there. The fast views pass (27 ps against a
+tolerance of 31 ps). The open items list this.
 
 ``make check-models-catches`` removes the setup arc of ``ping_valid`` from a
 copy of the functional slow view, and the arcs from ``core_rst_n`` to

@@ -31,6 +31,16 @@ R7   0088e91  ECO, sign-off 1.1   +0.800    0.000     +0.092     0         0    
 R8   a4ccb3f  ECO, sign-off 1.1   +0.793    0.000     +0.076     0         0    616,506 (cells)  r8_ring_tree.rst
 R9   a4ccb3f  clean sign-off 1.0  +0.801    0.000     +0.122     0         0    607,670 (cells)  r8_ring_tree.rst
               and 1.1             +0.793    0.000     +0.076     0         0    616,506 (cells)
+W1   a4ccb3f  power of 1.1 (R8)   n/a       n/a       n/a        n/a       n/a  616,506 (cells)  r12_recovery.rst
+E1   (tree)   GDS, timing, power  +0.717    0.000     +0.120     0         n/a  613,556 (cells)  r12_recovery.rst
+E2   (tree)   GDS, timing, power  +0.849    0.000     +0.113     0         n/a  600,871 (cells)  r12_recovery.rst
+R10  (tree)   GDS, timing, power  +0.565    0.000     +0.124     0         n/a  n/a              r12_recovery.rst
+R11  6656e53  GDS, timing, power  +0.850    0.000     +0.112     0         n/a  596,925 (cells)  r12_recovery.rst
+E3   (tree)   clock tree          +0.629    0.000     +0.050     n/a       n/a  n/a              r12_recovery.rst
+E4   (tree)   GDS, timing, power  +0.850    0.000     +0.061     0         n/a  594,468 (cells)  r12_recovery.rst
+R12  099e82b  GDS, sign-off       +0.753    0.000     +0.065     0         0    592,195 (cells)  r12_recovery.rst
+E5   (tree)   GDS, timing, power  +1.013    0.000     +0.077     0         n/a  591,073 (cells)  r12_recovery.rst
+R13  3a3c94b  clean sign-off      +0.753    0.000     +0.065     0         0    592,195 (cells)  r12_recovery.rst
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
@@ -58,4 +68,27 @@ SIGNOFF PASS on both configurations (31 passed for 1.0; 32 passed for 1.1,
 record among them, so every recorded figure of R8 came out again), and
 every own script passed on both layouts and failed on its bad input. Its
 ECO report and figures are those of R8, so R9 has no record of its own.
+
+W1 is the sign-off command's power check alone, run in a checkout of
+a4ccb3f on run R8's routed layout, whose input files had the hashes that
+R8's report records.
+
+E1 to E5 and R10 and R11 are trials toward release 1.2. Each ran the flow to
+GDS in a work tree of its own, and the sign-off command's slack,
+electrical, clocks and power checks alone on the result, with the cell
+areas from scripts/cell_counts.tcl, so they have no DRC count. E1 ran on
+898d71d with the placer's setting that c1aa8f4 commits, and E2 with its
+tree setting as well. E3, E4 and E5 ran on 6656e53 and later commits with
+the settings that their record gives, and E3 and E5 were stopped
+and not taken, E3 after the clock tree, whose figures are the layout tool's there. R10 ran on 898d71d with the power
+recovery that d869da4 commits and 1.1's other settings, and no cell count
+was taken of it. The cell areas from E1 on
+include the spare groups where a layout has them.
+
+R12 is release 1.2's layout and its first sign-off, in the work tree on
+commit 099e82b. The sign-off command failed the structure and crossings
+checks on two faults of the configuration, which 9480854 mended, and every
+other check passed or was open as listed. R13 is ``make signoff`` from a
+clean clone of 3a3c94b into an empty build folder. It built the same
+layout, byte for byte in its DEF, and its figures are those of R12.
 
