@@ -886,7 +886,7 @@ and 10,342 um2 of spare groups. The rebuffers proved to be fan-out
 buffering that the limit of 8 needs (section 10), so the repair cells fell
 by 173 and not by 2,857. The clock tree (12,906 um2 against 25,491 um2) and
 the hold margin (section 10) made up part of it, and power recovery sized
-few cells, because most of the logic is already at its smallest size. Four
+few cells, because most of the logic is already at its smallest size. Five
 more attempts are recorded with run R12, and the goal stays open.
 
 14.2 Power

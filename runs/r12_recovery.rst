@@ -128,8 +128,11 @@ setup. But the moved leaves gave the tree's top buffer 14 loads against
 the limit of 8, which sign-off's electrical check failed, and a second
 version that kept to the limit moved the table leaves onto the root delay
 chain, whose added load delayed the whole core tree by up to 1 ns at the
-tables. E5 was stopped and not taken. The area goal stays open at R12's
-592,195 um2.
+tables. E5 was stopped and not taken. E6 then took the 10% slew and load margins
+off the placement and global-route repairs, since the routed repair judges
+slews on the extraction with 25% in hand: the placement repair buffered
+1,225 nets instead of 1,208, and the layout came to 593,004 um2, 809 um2
+over R12. It was not taken. The area goal stays open at R12's 592,195 um2.
 
 6 Sign-off of R12
 =================

@@ -40,6 +40,7 @@ E3   (tree)   clock tree          +0.629    0.000     +0.050     n/a       n/a  
 E4   (tree)   GDS, timing, power  +0.850    0.000     +0.061     0         n/a  594,468 (cells)  r12_recovery.rst
 R12  099e82b  GDS, sign-off       +0.753    0.000     +0.065     0         0    592,195 (cells)  r12_recovery.rst
 E5   (tree)   GDS, timing, power  +1.013    0.000     +0.077     0         n/a  591,073 (cells)  r12_recovery.rst
+E6   (tree)   GDS, cell count     n/a       n/a       n/a        0         n/a  593,004 (cells)  r12_recovery.rst
 R13  3a3c94b  clean sign-off      +0.753    0.000     +0.065     0         0    592,195 (cells)  r12_recovery.rst
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
@@ -78,9 +79,9 @@ GDS in a work tree of its own, and the sign-off command's slack,
 electrical, clocks and power checks alone on the result, with the cell
 areas from scripts/cell_counts.tcl, so they have no DRC count. E1 ran on
 898d71d with the placer's setting that c1aa8f4 commits, and E2 with its
-tree setting as well. E3, E4 and E5 ran on 6656e53 and later commits with
+tree setting as well. E3 to E6 ran on 6656e53 and later commits with
 the settings that their record gives, and E3 and E5 were stopped
-and not taken, E3 after the clock tree, whose figures are the layout tool's there. R10 ran on 898d71d with the power
+and not taken, E3 after the clock tree, whose figures are the layout tool's there; E6 was judged by its cell count alone and not taken. R10 ran on 898d71d with the power
 recovery that d869da4 commits and 1.1's other settings, and no cell count
 was taken of it. The cell areas from E1 on
 include the spare groups where a layout has them.
