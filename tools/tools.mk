@@ -37,6 +37,10 @@ SYNTH_REF_CMD = $(GATESYN_EXE) ref --top $(DESIGN_NAME) \
 # The layout tool takes the stock flow's commands and scripts.
 PNR_CMD = $(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit
 
+# Sizing and effort of the layout tool's own, sourced ahead of the
+# placement, clock tree and global-route repairs
+export PNR_SETTINGS_TCL = $(abspath $(TOOLS_DIR))/layout_settings.tcl
+
 # ------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------
