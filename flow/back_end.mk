@@ -14,7 +14,7 @@ ORFS_BACK_END = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Input stamps
 # ------------------------------------------------------------------
 
-BACK_END_SETTINGS := flow/config.mk flow/back_end_config.mk tools/tools.mk
+BACK_END_SETTINGS := flow/config.mk flow/back_end_config.mk tools/tools.mk $(PNR_SETTINGS_TCL)
 
 CTS_INPUTS   := $(RESULTS_DIR)/3_3_place_gp.odb $(FUNC_SDC) $(SHIFT_SDC) $(BACK_END_SETTINGS) \
                 flow/post_resize.tcl flow/scan_ports.tcl flow/tie_share.tcl flow/cts.tcl flow/modes.tcl

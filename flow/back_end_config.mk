@@ -13,6 +13,11 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
 
 export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/post_resize.tcl
 
+# The tools' own sizing and effort settings, where they have any, go in
+# ahead of the placement repair. The clock tree and global-route hooks
+# source them again, since the effort is not kept in the database.
+export PRE_RESIZE_TCL = $(PNR_SETTINGS_TCL)
+
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------

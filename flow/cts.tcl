@@ -126,6 +126,9 @@ foreach port [concat [all_inputs] [all_outputs]] {
 set_dont_touch $port_nets
 puts "Port nets held as buffered: [llength $port_nets]"
 
+if { [info exists ::env(PNR_SETTINGS_TCL)] && $::env(PNR_SETTINGS_TCL) ne "" } {
+  source $::env(PNR_SETTINGS_TCL)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -4,3 +4,7 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_CONFIG_DIR)/modes.tcl
+
+if { [info exists ::env(PNR_SETTINGS_TCL)] && $::env(PNR_SETTINGS_TCL) ne "" } {
+  source $::env(PNR_SETTINGS_TCL)
+}
