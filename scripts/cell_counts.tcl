@@ -10,6 +10,7 @@ set cell_limit 36000
 # first, since their groups hold tie cells as well. Synthesis names
 # its cells by hierarchy (u_, g_) or by number alone at the top level.
 set synthesis {^(u_|g_|_[0-9]+_$)}
+set port_buffers {^(input|output)[0-9]+$|^scan_(in|out)_buffer_[0-9]+$|^scan_mode_(buffer|repeater)[0-9]+$}
 set classes [list \
   {spare cells}         {^spare_}                                               {} \
   {tie cells}           {}                                                      {^sg13g2_tie(lo|hi)$} \
@@ -17,7 +18,7 @@ set classes [list \
   {clock tree buffers}  {^clkbuf_|_root_delay[0-9]+$}                           {} \
   {hold buffers}        {^hold[0-9]+$}                                          {} \
   {repair cells}        {^(rebuffer|fanout|load_slew|max_cap|remap)[0-9]+$}     {} \
-  {port buffers}        {^(input|output)[0-9]+$|^scan_(in|out)_buffer_[0-9]+$}  {} \
+  {port buffers}        $port_buffers                                           {} \
   flops                 $synthesis                                              {^sg13g2_s?df} \
   {clock gates}         $synthesis                                              {^sg13g2_s?lgcp_} \
   {function logic}      $synthesis                                              {} \
