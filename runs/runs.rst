@@ -42,6 +42,11 @@ R12  099e82b  GDS, sign-off       +0.753    0.000     +0.065     0         0    
 E5   (tree)   GDS, timing, power  +1.013    0.000     +0.077     0         n/a  591,073 (cells)  r12_recovery.rst
 E6   (tree)   GDS, cell count     n/a       n/a       n/a        0         n/a  593,004 (cells)  r12_recovery.rst
 R13  3a3c94b  clean sign-off      +0.753    0.000     +0.065     0         0    592,195 (cells)  r12_recovery.rst
+E7   (tree)   GDS, cell count     n/a       n/a       n/a        0         n/a  591,777 (cells)  r15_area_views.rst
+E8   (tree)   GDS, view check     n/a       n/a       n/a        0         n/a  588,668 (cells)  r15_area_views.rst
+R14  bd7012c  GDS, layout checks  +0.903    0.000     +0.067     0         0    588,668 (cells)  r15_area_views.rst
+E9   (tree)   GDS, view check     n/a       n/a       n/a        0         n/a  587,978 (cells)  r15_area_views.rst
+R15  289874f  clean sign-off      +0.868    0.000     +0.074     0         0    587,978 (cells)  r15_area_views.rst
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
@@ -93,3 +98,13 @@ other check passed or was open as listed. R13 is ``make signoff`` from a
 clean clone of 3a3c94b into an empty build folder. It built the same
 layout, byte for byte in its DEF, and its figures are those of R12.
 
+E7 to E9 are trials toward closing release 1.2. Each ran the flow to GDS in
+a work tree of its own: E8 on b0daaae with the layout tool's settings that
+d2a945c and bd7012c commit, E7 likewise with the sizing setting alone, and
+E9 on bd7012c with the scan_mode repeaters that 333a6e8 commits. Their cell areas come from
+scripts/cell_counts.tcl, and E8 and E9 were judged by the check of the
+Liberty views as well. R14 is the main work tree on bd7012c, which rebuilt
+E8's DEF byte for byte, and the sign-off command's checks that the layout
+decides ran on it alone. R15 is ``make signoff`` from a clean clone of
+289874f into an empty build folder. It built E9's layout, byte for byte in
+its DEF, and printed SIGNOFF PASS.
