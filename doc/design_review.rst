@@ -120,8 +120,8 @@ G4    Repair added 4,761 rebuffers (12% of the placed cells) to   minor     Clos
       a block that ends at +0.80 ns setup, and the cause is not             mode added them under ideal clocks and kept them. The
       recorded                                                              placer now keeps no buffers of its own; the placement
                                                                             repair then buffers the nets over the fan-out limit
-                                                                            itself, so most were needed (5,375 repair cells against
-                                                                            5,548; Block Specification, section 10)
+                                                                            itself, so most were needed (5,375 repair cells in R12
+                                                                            against 5,548; Block Specification, section 10)
 ====  ==========================================================  ========  ==========================================================  ==============================================
 
 5 Review of Change 1.1
@@ -164,11 +164,11 @@ findings are given in the following table.
 ====  ==========================================================  ========  ==========================================================  ==============================================
 ID    Failing case                                                Severity  Fix                                                         Test or run
 ====  ==========================================================  ========  ==========================================================  ==============================================
-H1    The area goal sat at break-even. The derivation removed     major     Tiles of 150 um, groups of gates only (about 82 um2 before  Sign-off goal cell_area_um2: 592,195 um2 in
-      every tie cell, although the fan-out limit of 8 keeps                 their ties), ties counted at the fan-out limit and spare    run R12, open in tb/pending; the rebuffers
-      about 220 for the macros and about 175 for the spares, and            ties with their groups, power recovery counted. About       were fan-out buffering that the limit needs
-      200 um tiles with rows hold only about 66 groups, under 1%            584,800 um2 expected against the 590,000 um2 goal (Block
-      of the area without a flop: 616,506 - 10,077 - 25,913 +               Specification, section 14.1)
+H1    The area goal sat at break-even. The derivation removed     major     Tiles of 150 um, groups of gates only (about 82 um2 before  Sign-off goal cell_area_um2: 587,978 um2 in
+      every tie cell, although the fan-out limit of 8 keeps                 their ties), ties counted at the fan-out limit and spare    run R15, met. The rebuffers were fan-out
+      about 220 for the macros and about 175 for the spares, and            ties with their groups, power recovery counted. About       buffering that the limit needs, and the goal
+      200 um tiles with rows hold only about 66 groups, under 1%            584,800 um2 expected against the 590,000 um2 goal (Block    was met once the repairs gave spare setup
+      of the area without a flop: 616,506 - 10,077 - 25,913 +               Specification, section 14.1)                                slack to area (runs E8 and R15)
       9,580 = 590,096 um2 with the planned mix
 H2    A spare flop fails full scan whichever cell is used. A      major     No spare flops, and the limit is written (Block             Scan checks and shift simulation on the 1.2
       plain flop fails the floorplan check's scan-flop item, a              Specification, section 13, and integration notes, section   layout

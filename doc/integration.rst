@@ -315,15 +315,18 @@ The tolerance at a port is the sum of the following parts:
   at that figure, which the check measures in both timers, up to a cap of
   50 ps. Until release 1.2 it was added at outputs alone.
 
-The timers agree within 1.1 ps at every figure but those through the core
-reset fan-out: 13.8 ps at ``ping_ready`` at the slow corner, and 31.2 ps on
-the path from ``core_rst_n`` to ``ping_ready`` in the shift mode. Both timers
-read the same netlist, SPEF and libraries, so they can differ only in how
-they compute delays on RC nets, which is largest on the long nets of the reset
-fan-out. The cap of 50 ps is 1.6 times the largest difference measured, which
-leaves room for the spread of a later layout, and 1.5% of the smallest port
-budget (``beam_ready``, 3.4 ns), so that this term can never hide a view error
-larger than that share of any budget. A port or straight path whose timers
+On release 1.0's layout (run R6) the timers agreed within 1.1 ps at every
+figure but those through the core reset fan-out: 13.8 ps at ``ping_ready`` at
+the slow corner, and 31.2 ps on the path from ``core_rst_n`` to
+``ping_ready`` in the shift mode. On release 1.2's layout (run R15) they
+agree within 12.5 ps at every port, and within 18.8 ps on that path. Both
+timers read the same netlist, SPEF and libraries, so they can differ only in
+how they compute delays on RC nets, which is largest on the long nets of the
+reset fan-out, and in the slews that they take from inputs held constant,
+as given below. The cap of 50 ps is 1.6 times the largest difference
+measured, which leaves room for the spread of a later layout, and 1.5% of
+the smallest port budget (``beam_ready``, 3.4 ns), so that this term can
+never hide a view error larger than that share of any budget. A port or straight path whose timers
 differ by more than the cap fails, whatever its slack difference. The stave
 inputs have the longest port nets (``stave_valid`` about 130 fF), so their
 setup slack in the views is up to 35 ps worse and their hold slack up to
@@ -344,16 +347,24 @@ shift   fast_1p32V_m40C   -24.5 ps at stave_valid          pass
 With the cap in place, the four views gave the same results, on the hand-off
 views of release 1.0 rebuilt from the same routed database.
 
-On the views of release 1.2 (run R12) every port and path passes in the four
-views but the setup of ``ping_valid`` at the slow corner, whose view reads
-1.185 ns against 1.133 ns in the flat block (func), and 14.733 ns against
-14.679 ns (shift). The layout tool's own timing of the flat block reads
-1.150 ns, so the view is 35 ps more optimistic than the tool that wrote it
-and 52 ps more than OpenSTA, over the port's tolerance of 31 ps. The path runs
-through the intake's OR4 and a fan-out tree that the placement repair built.
-The chip should take ``ping_valid``'s setup from the flat block, or take
-55 ps off the view's slack there. The fast views pass (27 ps against a
-tolerance of 31 ps). The open items list this.
+On release 1.2's first layout (run R12) the views gave ``ping_valid`` 52 ps
+more setup slack at the slow corner than the flat block. Its worst path runs
+through an o21ai gate whose other input is ``scan_mode``, which was then
+unbuffered across the strip with a slew of 1.32 ns. OpenSTA gives a pin the
+worst slew of all the arcs into it, a constant input's among them, and the
+layout tool, which writes the views, leaves constant inputs out. The flow
+now buffers ``scan_mode`` at its port and repeats it towards its far loads.
+On the views of run R15 every port and path passes in all four views, as
+the following table gives.
+
+======  ================  ===============================  =======
+Mode    Corner            Largest difference               Result
+======  ================  ===============================  =======
+func    slow_1p08V_125C   -17.1 ps at stave_first          pass
+func    fast_1p32V_m40C   -11.1 ps at stave_first          pass
+shift   slow_1p08V_125C   -17.1 ps at stave_first          pass
+shift   fast_1p32V_m40C   -11.1 ps at stave_first          pass
+======  ================  ===============================  =======
 
 ``make check-models-catches`` removes the setup arc of ``ping_valid`` from a
 copy of the functional slow view, and the arcs from ``core_rst_n`` to
@@ -515,9 +526,9 @@ Release  Commit   Sign-off run     Layout
 1.0      5f6fe67  R6               First full layout of the block.
 1.1      a4ccb3f  R8, and R9 from  ECO on 1.0's routed database that added the ring access
                   a clean clone    time-out. Run R7 made its first layout, which R8 replaces.
-1.2      README   R12, and R13     New full layout from the main flow, with 1.1's function,
-                  from a clean     fewer and smaller cells, less power and spare gates.
-                  clone
+1.2      README   R15, from a      New full layout from the main flow, with 1.1's function,
+                  clean clone      fewer and smaller cells, less power and spare gates. Run
+                                   R12 made its first layout, which R15 replaces.
 =======  =======  ===============  ==========================================================
 
 Releases 1.0 and 1.1 are built from their release commits with ``make

@@ -648,28 +648,31 @@ apart: every placed instance of a core cell that has a signal pin, so fill,
 decap and tap cells are left out, and every cell whose name starts with
 ``spare_``, its ties included, is counted among the spare cells (section 13).
 The count must not exceed 36,000. The counts of release 1.1 and of release
-1.2's layout, run R12, are given in the following table.
+1.2's layout, run R15, are given in the following table.
 
 =========================  ============  ============  ==================================================
-Class                      1.1 (run R8)  1.2 (R12)     Cause of the change
+Class                      1.1 (run R8)  1.2 (R15)     Cause of the change
 =========================  ============  ============  ==================================================
 Tie cells                  1,757         259           One tie for a group of at most 8 unused inputs of
                                                        one macro, within 48 um along its pin edge (254),
                                                        and the ties of constant flop inputs (5).
-Repair cells               5,551         5,375         In 1.1 global placement's timing-driven mode kept
+Repair cells               5,551         10,795        In 1.1 global placement's timing-driven mode kept
                                                        the buffers that it added under ideal clocks
                                                        (4,703 rebuffers at the end). In 1.2 it keeps
                                                        none, and the placement repair buffers the nets
-                                                       over the fan-out limit of 8 itself (5,043
-                                                       buffers in 1,208 nets), so most of 1.1's
-                                                       rebuffers were fan-out buffering that the block
-                                                       needs.
-Clock tree buffers         1,799         1,173         Leaf slew aim and cluster span set from the
+                                                       over the fan-out limit of 8 itself, so most of
+                                                       1.1's rebuffers were fan-out buffering that the
+                                                       block needs (5,050 buffers in 1.2). The repairs
+                                                       also rebuild cones of logic for area (section
+                                                       14.1), and the 5,745 rebuilt cells carry the
+                                                       repair's names.
+Clock tree buffers         1,799         1,175         Leaf slew aim and cluster span set from the
                                                        sign-off limit (section 12).
-Hold buffers               1,218         993           Hold margin of 0.05 ns in repair, from 0.1 ns.
-All other classes          29,135        28,086        Logic, flops, clock gates and port buffers. Power
-                                                       recovery sizes cells and adds none.
-Placed, spares apart       39,460        35,886        Sum of the rows above.
+Hold buffers               1,218         1,046         Hold margin of 0.05 ns in repair, from 0.1 ns.
+All other classes          29,135        22,638        Logic as synthesized, flops, clock gates and port
+                                                       buffers, scan_mode's repeaters among the last.
+                                                       Power recovery sizes cells and adds none.
+Placed, spares apart       39,460        35,913        Sum of the rows above.
 Spare cells                none          1,200         100 groups of 12 cells (section 13).
 =========================  ============  ============  ==================================================
 
@@ -780,6 +783,8 @@ with clusters of up to 100 um. An aim of 180 ps gave a worst clock pin slew
 of 111 ps at the typical corner, a ratio of 0.62, so 220 ps leaves about
 14 ps under the limit. Run R12 built 1,173 clock tree buffers, with a worst
 clock pin slew of 129 ps at the typical corner and 3.09 mW of clock power.
+Run R15 built 1,175, 690 um2 smaller in all, with a worst clock pin slew of
+141 ps and 3.00 mW.
 
 13 Spare Cells
 ==============
@@ -848,8 +853,7 @@ therefore not metal-only and needs a new layout.
 Release 1.2 is a new layout of the block from the main flow, with the
 function of release 1.1 and the same outline, pins, macros and supply grid.
 Besides every target of release 1.0, it is held to the targets given in the
-following table. Run R12 meets each of them but the area, which misses by
-2,195 um2 and is listed as open.
+following table. Run R15 meets each of them.
 
 ==========================  =============================  ===================================
 Target                      Limit                          Checked by
@@ -886,8 +890,14 @@ and 10,342 um2 of spare groups. The rebuffers proved to be fan-out
 buffering that the limit of 8 needs (section 10), so the repair cells fell
 by 173 and not by 2,857. The clock tree (12,906 um2 against 25,491 um2) and
 the hold margin (section 10) made up part of it, and power recovery sized
-few cells, because most of the logic is already at its smallest size. Five
-more attempts are recorded with run R12, and the goal stays open.
+few cells, because most of the logic is already at its smallest size.
+
+Setup still ended near 0.75 ns, 9% of the period. The repairs of the
+placement, the clock tree and the global routes now give the setup slack
+beyond their margin to area, at an effort that rebuilds cones of logic and
+places them again. Run R15 reached 587,978 um2, 577,636 um2 of placed cells
+and 10,342 um2 of spare groups: the logic lost 4,222 um2 and the clock
+buffers 690 um2, and the buffers and hold cells gained 540 um2.
 
 14.2 Power
 ----------
@@ -922,10 +932,10 @@ Hold buffers                             0.03
 Total                                    18.19
 =======================================  ==========
 
-The goal asks for 1.714 mW less. Run R12 gave 16.108 mW, 0.368 mW under the
-goal: the clock power fell from 4.90 to 3.09 mW with the tree of section 12,
-the combinational power from 3.55 to 3.41 mW, and the sequential power from
-8.69 to 8.56 mW.
+The goal asks for 1.714 mW less. Run R15 gave 15.861 mW, 0.615 mW under the
+goal: the clock power fell from 4.90 to 3.00 mW with the tree of section 12,
+the combinational power from 3.55 to 3.19 mW, and the sequential power from
+8.69 to 8.63 mW.
 
 After the routed repair, power recovery sizes down the cells on paths with
 slack. It leaves the following cells as they are:
@@ -958,9 +968,9 @@ Release  Commit   Sign-off run     Content
                   from a clean     routed database with a sign-off configuration of its own. The
                   clone in R9      ring_clk arrivals spread 46 ps against 1.0's 15 ps, which stays
                                    listed as open. Run R7 made its first layout.
-1.2      README   R12, and R13     A new layout from the main flow with 1.1's function, fewer and
-                  from a clean     smaller cells, less power and spare gates (sections 10, 13 and
-                  clone            14). The cell area is open, 2,195 um2 over its goal.
+1.2      README   R15, from a      A new layout from the main flow with 1.1's function, fewer and
+                  clean clone      smaller cells, less power and spare gates (sections 10, 13 and
+                                   14). Run R12 made its first layout, which R15 replaces.
 =======  =======  ===============  =============================================================
 
 Release 1.1 replaced the ring node's cells in 1.0's layout, gave the new
