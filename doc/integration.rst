@@ -52,9 +52,9 @@ cross. The block's static IR drop was judged with its feed points at these
 crossings, with the first VSS strap assumed 13.6 um above the block's south
 edge. A chip grid with another offset moves the feed points, so the list in
 the sign-off configuration must be written again from the chip's grid
-(``make power-sources-update``). The block's drop was 0.11% (run R6), and its
-share of the 3% limit must be agreed with the chip's grid, since the drops of
-the two levels add.
+(``make power-sources-update``). The block's drop was 0.11% in release 1.0
+(run R6) and 0.057% in release 1.2 (run R15), and its share of the 3% limit
+must be agreed with the chip's grid, since the drops of the two levels add.
 
 4 Clocks, Resets and Modes
 ==========================
@@ -117,8 +117,8 @@ scan_out                           out    the chain's  40% of its     16.0 ns
 =================================  =====  ===========  =============  ========
 
 The mean clock arrivals that the budgets count from are given in the
-following table, on the extracted layout with an sg13g2_buf_4 on each clock
-pin. The register that each budget names as its reference lies nearest the
+following table, on the extracted layout of release 1.2 (run R15) with an
+sg13g2_buf_4 on each clock pin. The register that each budget names as its reference lies nearest the
 mean of its clock. The chip's tree must reach the block's clock pins early by
 these figures against its own registers, or the budgets move by the
 difference.
@@ -126,9 +126,9 @@ difference.
 ==========  ====================  ====================
 Clock       Slow (1.08 V, 125 C)  Fast (1.32 V, -40 C)
 ==========  ====================  ====================
-core_clk    2.644 ns              1.135 ns
-rx_clk      2.623 ns              1.114 ns
-ring_clk    2.667 ns              1.106 ns
+core_clk    2.643 ns              1.081 ns
+rx_clk      2.689 ns              1.089 ns
+ring_clk    2.758 ns              1.147 ns
 ==========  ====================  ====================
 
 6 Skew Schedule
@@ -137,27 +137,27 @@ ring_clk    2.667 ns              1.106 ns
 No offset group is scheduled. On the routed layout the bank reads meet setup
 without an early B_CLK, so every register of a clock is due at the nominal
 insertion of 2.7 ns at the slow corner. The schedule is given in the
-following table, with the routed arrivals at every register and SRAM clock
-pin of each group, midway between the early and late times of the 5% OCV
-derates. The hand-off file ``pushkar_tdb_skew_schedule.txt`` holds the same
+following table, with the routed arrivals of release 1.2 (run R15) at every
+register and SRAM clock pin of each group, midway between the early and late
+times of the 5% OCV derates. The hand-off file ``pushkar_tdb_skew_schedule.txt`` holds the same
 figures, written by scripts/clock_schedule.tcl, which also checks them at
 the slow corner.
 
 =====  ========  =====  ===========================  =========  =====================  =====================
 Group  Clock     Pins   Reason                       Scheduled  Slow mean, min, max    Fast mean, min, max
 =====  ========  =====  ===========================  =========  =====================  =====================
-core   core_clk  3,157  registers without an         2.700 ns   2.644, 2.363, 2.707    1.135, 1.026, 1.161
+core   core_clk  3,157  registers without an         2.700 ns   2.642, 2.373, 2.741    1.080, 0.963, 1.119
                         offset, at the nominal
                         insertion
-rx     rx_clk    1,211  built to the core insertion  2.700 ns   2.623, 2.353, 2.661    1.114, 0.979, 1.135
+rx     rx_clk    1,211  built to the core insertion  2.700 ns   2.688, 2.420, 2.812    1.089, 0.984, 1.115
                         for hold between domains in
                         shift
-ring   ring_clk  175    built to the core insertion  2.700 ns   2.667, 2.662, 2.677    1.106, 1.102, 1.115
+ring   ring_clk  275    built to the core insertion  2.700 ns   2.758, 2.740, 2.770    1.147, 1.140, 1.152
                         for hold between domains in
                         shift
 =====  ========  =====  ===========================  =========  =====================  =====================
 
-The specification bounds the unscheduled core skew to 0.6 ns (0.344 ns
+The specification bounds the unscheduled core skew to 0.6 ns (0.368 ns
 here, counting the SRAM clock pins) and each routed arrival of an offset
 group to within 120 ps of its schedule. The check holds each group's mean
 to that 120 ps as well, which is this project's own reading of the figure.
@@ -509,8 +509,10 @@ The following were not run or not checked for this release:
 - the supply feed points rest on the assumed TopMetal2 offset (section 3);
 - release 1.1's ring_clk spread of 46 ps is over the 15 ps of release 1.0,
   and stays listed as open for 1.1 (section 11.2, tb/pending);
-- no layout of release 1.2 has been made, so none of its targets is
-  measured, and no metal-only fix has been tried on spare gates.
+- no metal-only fix has been tried on the spare gates of release 1.2;
+- the sign-off command's comparison of the final netlist with the RTL
+  leaves 267 of its 16,212 compare points, bits of the lanes' multiplier
+  products, to 20,000 random cycles rather than a proof (run R15).
 
 11 Releases
 ===========
@@ -589,5 +591,6 @@ The figures of the layout change with it: the clock arrivals that the
 budgets count from (section 5), the skew schedule (section 6), the reference
 registers of the stand-alone SDC files (section 8.6), the LEF antenna
 figures and the Liberty views. They are to be taken from the hand-off of
-release 1.2, whose sign-off run has not been made. The hand-off adds the
-spare-cell map (section 9).
+release 1.2, which run R15 signed off. ``scan_mode`` now has a buffer at its
+port, so its pin presents one buffer input instead of five gate inputs on a
+net across the strip. The hand-off adds the spare-cell map (section 9).
