@@ -12,11 +12,13 @@ Runs W1 to R12: Area and Power Recovery, Release 1.2
 ========
 
 Release 1.2 is a new layout of the block from the main flow, with release
-1.1's function folded into the RTL (commit 898d71d). Run R12 is its layout.
-It meets the placed-cell bound, the power goal, the spare-cell targets and
-every target of release 1.0, and misses the area goal by 2,195 um2, which
-tb/pending lists with its cause. The sign-off figures of R12 are given in
-section 6.
+1.1's function folded into the RTL (commit 898d71d). Run R12 is its first
+layout. It meets the placed-cell bound, the power goal, the spare-cell
+targets and every target of release 1.0, and misses the area goal by
+2,195 um2, which tb/pending listed with its cause. The sign-off figures of
+R12 are given in section 6. Runs E7 to E9 later closed the area goal and the
+Liberty views, and run R15 replaces R12 as release 1.2's layout
+(r15_area_views.rst).
 
 The figures of release 1.1 (run R8) and release 1.2 (run R12) are given in
 the following table. Cells are counted by scripts/cell_counts.tcl on the
