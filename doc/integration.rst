@@ -504,8 +504,11 @@ The following were not run or not checked for this release:
 - the views are not delivered or checked at the typical corner;
 - the stand-alone SDC files were read only in OpenSTA, and not in the chip's
   other tools;
-- the DRC deck's density rules and the stricter antenna deck were not run on
-  the block's GDS, and the block carries no metal fill of its own;
+- the block carries no metal fill of its own, so the kit's density rules,
+  run once by hand on release 1.2's GDS (run R15), fail every minimum
+  density on Activ, Metal1 to Metal5 and the top metals, and the chip's fill
+  must bring them up. No maximum density failed. The stricter antenna deck
+  of the sign-off command's notes found nothing there;
 - the supply feed points rest on the assumed TopMetal2 offset (section 3);
 - release 1.1's ring_clk spread of 46 ps is over the 15 ps of release 1.0,
   and stays listed as open for 1.1 (section 11.2, tb/pending);

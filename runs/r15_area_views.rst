@@ -241,8 +241,23 @@ and the DRC check leaves out the deck's extra rules, which R15 ran.
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS pushkar_tdb: 31 passed; not applicable: frozen, levels, faults
 
+Two of the kit's decks that sign-off does not run were run once by hand on
+R15's GDS, outside ``make``. The stricter antenna deck of the sign-off
+command's closing notes, a copy of the kit's antenna deck that counts no
+diode, ran in 9 minutes and found nothing; the layout has no antenna diode,
+so it times the same nets as the kit's own deck. The kit's density rules
+(``run_drc.py --density_only``) failed every minimum-density rule, global
+and in 800 um windows, on Activ, Metal1 to Metal5 and both top metals, and
+no maximum-density rule. The block carries no fill, which the chip's fill
+step must add, and TopMetal2 is the chip's own layer.
+
+.. code-block:: text
+
+   Violated rules are : {'AFil.g', 'TM2.c', 'M3Fil.h', 'M5.j', 'TM1.c', 'M4.j', 'M2Fil.h',
+                         'M5Fil.h', 'M1Fil.h', 'M1.j', 'M3.j', 'M4Fil.h', 'M2.j'}
+
 The clock pin slew rose from 129 ps to 141 ps at the typical corner,
 against the limit of 150 ps, as the clock buffers came out 690 um2 smaller
 at almost the same count (1,175 against 1,173). The rtl check's proof left 267 of 16,212 compare points, bits
-of the lanes' multiplier products, to 20,000 random cycles. Not run: the
-DRC deck's density rules and the stricter antenna deck.
+of the lanes' multiplier products, to 20,000 random cycles. No metal-only
+fix has been tried on the spare gates.
