@@ -48,6 +48,10 @@ export PNR_SETTINGS_TCL = $(abspath $(TOOLS_DIR))/layout_settings.tcl
 EQUIV_TEMPLATE ?= $(TOOLS_DIR)/eqcheck/job.yaml
 EQUIV_CMD       = $(EQCHECK_EXE) --config $(1)
 
+# Exit status of a proved difference; 0 is a proof of equality, and any
+# other status is no answer.
+EQUIV_DIFFERENT = 1
+
 # ------------------------------------------------------------------
 # Versions
 # ------------------------------------------------------------------
