@@ -160,17 +160,59 @@ comma    := ,
 empty    :=
 space    := $(empty) $(empty)
 
+# $(1) folder of the job, $(2) netlist to compare with the reference
+EQUIV_JOB = rm -rf $(1) && mkdir -p $(1)/in && cp $(2) $(1)/in/netlist.v \
+            && cp -r $(SYNTH_DIR)/stages $(1)/in/stages \
+            && cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(1)/in/ \
+            && sed 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(SYNTH_LIBS))|' $(EQUIV_TEMPLATE) > $(1)/job.yaml
+
 .PHONY: equivalence
 equivalence: $(EQUIV_V)
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	cp $(EQUIV_V) $(EQUIV_DIR)/in/placed.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIV_DIR)/in/
-	sed 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(SYNTH_LIBS))|' $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
+	$(call EQUIV_JOB,$(EQUIV_DIR),$(EQUIV_V))
 	cd $(EQUIV_DIR) && $(call EQUIV_CMD,job.yaml) > $(LOG_DIR)/equivalence.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/equivalence.log; exit 1; }
 	@tail -5 $(LOG_DIR)/equivalence.log
+
+# ------------------------------------------------------------------
+# Equivalence of the routed netlist and the RTL
+# ------------------------------------------------------------------
+
+# The sign-off command's own comparison of the routed netlist with the
+# RTL leaves some bits of the lanes' products to random cycles, so the
+# routed netlist is proved against the RTL with the placed netlist's job.
+FINAL_EQUIV_DIR = $(realpath $(BUILD_DIR))/equivalence_final
+FINAL_EQUIV_V   = $(BUILD_DIR)/$(DESIGN_NAME)_routed_no_scan_out.v
+
+$(FINAL_EQUIV_V): $(RESULTS_DIR)/6_final.odb flow/equivalence_netlist.tcl
+	@mkdir -p $(LOG_DIR)
+	HANDOFF_ODB=$(RESULTS_DIR)/6_final.odb EQUIV_NETLIST_FILE=$@ \
+	  $(PNR_CMD) flow/equivalence_netlist.tcl > $(LOG_DIR)/equivalence_netlist.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LOG_DIR)/equivalence_netlist.log; exit 1; }
+
+.PHONY: equivalence-final
+equivalence-final: $(FINAL_EQUIV_V)
+	$(call EQUIV_JOB,$(FINAL_EQUIV_DIR),$(FINAL_EQUIV_V))
+	cd $(FINAL_EQUIV_DIR) && $(call EQUIV_CMD,job.yaml) > $(LOG_DIR)/equivalence_final.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/equivalence_final.log; exit 1; }
+	@tail -1 $(LOG_DIR)/equivalence_final.log
+
+# A copy of the routed netlist with one nand2 of the scheduler made a nor2
+# must be found different. No answer within the job's budget fails too.
+BAD_EQUIV_DIR = $(realpath $(BUILD_DIR))/equivalence_final_bad
+BAD_EQUIV_V   = $(BUILD_DIR)/$(DESIGN_NAME)_routed_swapped_gate.v
+
+.PHONY: equivalence-final-catches
+equivalence-final-catches: $(FINAL_EQUIV_V)
+	tclsh tests/cases/swap_gate.tcl $(FINAL_EQUIV_V) $(BAD_EQUIV_V) u_scheduler. sg13g2_nand2_1 sg13g2_nor2_1
+	$(call EQUIV_JOB,$(BAD_EQUIV_DIR),$(BAD_EQUIV_V))
+	@cd $(BAD_EQUIV_DIR) && $(call EQUIV_CMD,job.yaml) > $(LOG_DIR)/equivalence_final_bad.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne $(EQUIV_DIFFERENT) ]; then \
+	    echo "The equivalence check ended with $$status on the changed gate, not with a difference"; \
+	    tail -5 $(LOG_DIR)/equivalence_final_bad.log; exit 1; \
+	  fi
+	@tail -1 $(LOG_DIR)/equivalence_final_bad.log
+	@echo "The equivalence check caught the changed gate."
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets

@@ -109,7 +109,8 @@ OWN_CHECKS   := scan-shift scan-shift-catches clock-schedule clock-schedule-catc
                 hold-buffers hold-buffers-catches four-state four-state-catches lanes-check \
                 check-floorplan check-floorplan-catches power-sources power-sources-catches \
                 check-models check-models-catches abstract-catches \
-                check-handoff-sdc check-handoff-sdc-catches cell-counts cell-counts-catches
+                check-handoff-sdc check-handoff-sdc-catches cell-counts cell-counts-catches \
+                equivalence-final equivalence-final-catches
 
 # The hand-off views are built first, since the command compares the
 # committed ones with them. SIGNOFF_FLAGS may add --record, after a
