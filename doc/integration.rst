@@ -515,7 +515,9 @@ The following were not run or not checked for this release:
 - no metal-only fix has been tried on the spare gates of release 1.2;
 - the sign-off command's comparison of the final netlist with the RTL
   leaves 267 of its 16,212 compare points, bits of the lanes' multiplier
-  products, to 20,000 random cycles rather than a proof (run R15).
+  products, to 20,000 random cycles rather than a proof (run R15). The
+  project's own proof of the routed netlist against the RTL covers them,
+  in functional operation (``scan_en`` held at 0).
 
 11 Releases
 ===========
@@ -531,9 +533,10 @@ Release  Commit   Sign-off run     Layout
 1.0      5f6fe67  R6               First full layout of the block.
 1.1      a4ccb3f  R8, and R9 from  ECO on 1.0's routed database that added the ring access
                   a clean clone    time-out. Run R7 made its first layout, which R8 replaces.
-1.2      README   R15, from a      New full layout from the main flow, with 1.1's function,
-                  clean clone      fewer and smaller cells, less power and spare gates. Run
+1.2      README   R15 and R16,     New full layout from the main flow, with 1.1's function,
+                  from clean       fewer and smaller cells, less power and spare gates. Run
                                    R12 made its first layout, which R15 replaces.
+                  clones
 =======  =======  ===============  ==========================================================
 
 Releases 1.0 and 1.1 are built from their release commits with ``make

@@ -968,9 +968,10 @@ Release  Commit   Sign-off run     Content
                   from a clean     routed database with a sign-off configuration of its own. The
                   clone in R9      ring_clk arrivals spread 46 ps against 1.0's 15 ps, which stays
                                    listed as open. Run R7 made its first layout.
-1.2      README   R15, from a      A new layout from the main flow with 1.1's function, fewer and
-                  clean clone      smaller cells, less power and spare gates (sections 10, 13 and
+1.2      README   R15 and R16,     A new layout from the main flow with 1.1's function, fewer and
+                  from clean       smaller cells, less power and spare gates (sections 10, 13 and
                                    14). Run R12 made its first layout, which R15 replaces.
+                  clones
 =======  =======  ===============  =============================================================
 
 Release 1.1 replaced the ring node's cells in 1.0's layout, gave the new

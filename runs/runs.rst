@@ -47,6 +47,7 @@ E8   (tree)   GDS, view check     n/a       n/a       n/a        0         n/a  
 R14  bd7012c  GDS, layout checks  +0.903    0.000     +0.067     0         0    588,668 (cells)  r15_area_views.rst
 E9   (tree)   GDS, view check     n/a       n/a       n/a        0         n/a  587,978 (cells)  r15_area_views.rst
 R15  289874f  clean sign-off      +0.868    0.000     +0.074     0         0    587,978 (cells)  r15_area_views.rst
+R16  8871cf6  clean sign-off      +0.868    0.000     +0.074     0         0    587,978 (cells)  r15_area_views.rst
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
@@ -108,3 +109,6 @@ E8's DEF byte for byte, and the sign-off command's checks that the layout
 decides ran on it alone. R15 is ``make signoff`` from a clean clone of
 289874f into an empty build folder. It built E9's layout, byte for byte in
 its DEF, and printed SIGNOFF PASS.
+R16 is ``make signoff`` from a clean clone of 8871cf6, which adds the own
+proof of the routed netlist. It built the same layout and figures as R15,
+and printed SIGNOFF PASS with every own script passing.
