@@ -1,0 +1,191 @@
+# ------------------------------------------------------------------
+# pushkar_tdb.common.toml
+# Sign-off settings shared by releases 1.2 and 1.3
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+# Stave banks
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Steering tables and filter state
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Beam FIFO
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------
+
+# Drivers and loads of every port, and the scan ports' budgets, as the
+# specification gives them. scan_out is unused in the functional mode and
+# keeps there the share of its chain's period that it has in shift.
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["scan_out*"]
+modes      = ["func"]
+output_pct = [0.0, 40.0]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched during layout; the RTL ties scan_out low"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+# Reset release
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each pin is released into its domain through a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "rx_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so each pin drives its domain's resets directly, bounded by one shift period"
+
+# rx to core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_writer.snapshot_gray"]
+to     = ["u_sequencer.g_gray_sync*.u_sync.stage[0]"]
+stages = 3
+reason = "snapshot count in Gray code, one bit changing at each snapshot"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_writer.window_full"]
+to     = ["u_sequencer.u_window_sync.stage[0]"]
+stages = 3
+reason = "window-full level, set one rx cycle ahead of the count"
+
+# core to rx
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sequencer.frame_running"]
+to     = ["u_writer.u_frame_sync.stage[0]"]
+stages = 2
+reason = "frame-running level that holds the writer after an rx reset"
+
+# ring to core and rx
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.core_request_toggle"]
+to     = ["u_core_regs.u_port.u_request_sync.stage[0]"]
+stages = 3
+reason = "register request toggle into the core bank"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.core_held_addr", "u_ring.core_held_write", "u_ring.core_held_wdata"]
+to     = ["u_core_regs.u_port.addr", "u_core_regs.u_port.write", "u_core_regs.u_port.wdata"]
+reason = "address, write flag and data held by the ring node until acknowledged, captured through a clock gate enabled from the synchronized request toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.rx_request_toggle"]
+to     = ["u_rx_regs.u_port.u_request_sync.stage[0]"]
+stages = 3
+reason = "register request toggle into the rx bank"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.rx_held_addr", "u_ring.rx_held_write", "u_ring.rx_held_wdata"]
+to     = ["u_rx_regs.u_port.addr", "u_rx_regs.u_port.write", "u_rx_regs.u_port.wdata"]
+reason = "address, write flag and data held by the ring node until acknowledged, captured through a clock gate enabled from the synchronized request toggle"
+
+# core and rx back to ring
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_regs.u_port.ack_toggle"]
+to     = ["u_ring.u_core_ack_sync.stage[0]"]
+stages = 3
+reason = "acknowledge toggle from the core bank"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.u_port.ack_error", "u_core_regs.u_port.ack_rdata"]
+reason = "status and read data held by the core bank until the next access, taken by the ring node on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_regs.u_port.ack_toggle"]
+to     = ["u_ring.u_rx_ack_sync.stage[0]"]
+stages = 3
+reason = "acknowledge toggle from the rx bank"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx_regs.u_port.ack_error", "u_rx_regs.u_port.ack_rdata"]
+reason = "status and read data held by the rx bank until the next access, taken by the ring node on the synchronized acknowledge"
+
+# In-reset levels, taken from the last stage of each reset synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.stage[1]", "u_rx_reset.stage[1]", "u_ring_reset.stage[1]"]
+to     = ["u_ring.u_core_running_sync.stage[0]", "u_ring.u_rx_running_sync.stage[0]",
+          "u_sequencer.u_running_sync.stage[0]",
+          "u_core_regs.u_port.u_ring_running_sync.stage[0]", "u_rx_regs.u_port.u_ring_running_sync.stage[0]"]
+stages = 2
+reason = "each domain's in-reset level, seen by the other domains one stage ahead of its toggles and counts"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
+# ------------------------------------------------------------------
+# Goals of release 1.2, which release 1.3 keeps
+# ------------------------------------------------------------------
+
+# Standard-cell area, spare cells included
+[[goal]]
+figure = "cell_area_um2"
+max    = 590000
+
+# Workload power, at most P - 0.1 (P - M), where P = 18.190 mW and
+# M = 1.048 mW are release 1.1's power_mw and macro_power_mw, measured
+# by the power check on 1.1's routed layout with these settings (run
+# test=workload whole, mode func, typical corner): 18.190 - 1.714
+[[goal]]
+figure = "power_mw"
+max    = 16.476
