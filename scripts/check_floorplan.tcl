@@ -776,19 +776,119 @@ record "spare area" [expr { $share >= $share_low && $share <= $share_high }] \
      $spare_cells $spare_area [expr { 100 * $share }] $layout_cell_area \
      [expr { 100 * $share_low }] [expr { 100 * $share_high }]]
 
-# Inputs and outputs of the gates
-set untied  {}
-set driven  {}
-set inputs  0
-set outputs 0
+# Spare gates used by an ECO, from the table that its script writes
+# (gate, type, spare, x and y in um). Without a table no spare may be
+# used. A missing table or a line that doesn't read fails the check.
+set spare_types {
+  nand2  sg13g2_nand2_1
+  nor2   sg13g2_nor2_1
+  inv    sg13g2_inv_1
+  mux2   sg13g2_mux2_1
+  a21oi  sg13g2_a21oi_1
+  buf4   sg13g2_buf_4
+}
+set used_table   [expr { [info exists ::env(CHECK_USED_SPARES)] ? $::env(CHECK_USED_SPARES) : "" }]
+set listed       [dict create]
+set table_faults {}
+if { $used_table ne "" } {
+  if { [catch { open $used_table } table] } {
+    lappend table_faults "no table $used_table"
+  } else {
+    set patch_gates {}
+    set number 0
+    foreach line [split [read $table] \n] {
+      incr number
+      if { [regexp {^\s*(#|$)} $line] } {
+        continue
+      }
+      set fields [regexp -all -inline {\S+} $line]
+      lassign $fields gate type spare x y
+      if { [llength $fields] != 5 || ![dict exists $spare_types $type] ||
+           ![string is double -strict $x] || ![string is double -strict $y] } {
+        lappend table_faults "line $number unread ([string trim $line])"
+      } elseif { [dict exists $listed $spare] || $gate in $patch_gates } {
+        lappend table_faults "line $number repeats $gate or $spare"
+      } else {
+        dict set listed $spare [list $gate $type $x $y]
+        lappend patch_gates $gate
+      }
+    }
+    close $table
+    if { [dict size $listed] == 0 && [llength $table_faults] == 0 } {
+      lappend table_faults "no gates in $used_table"
+    }
+  }
+}
+
+# How a spare input is held: on a tie of its own group, on a net that
+# logic or a port drives, or neither (open, or on any other tie)
+proc spare_input { iterm group } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return neither
+  }
+  set own_tie 0
+  set ties    0
+  set drivers 0
+  foreach other [$net getITerms] {
+    if { ![$other isOutputSignal] } {
+      continue
+    }
+    set inst [$other getInst]
+    if { [string match sg13g2_tie* [[$inst getMaster] getName]] } {
+      incr ties
+      if { [string match spare_${group}_tie_* [$inst getName]] && [[$inst getMaster] getName] eq $::spare_tie_master } {
+        set own_tie 1
+      }
+    } else {
+      incr drivers
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] in { INPUT INOUT } } {
+      incr drivers
+    }
+  }
+  if { $own_tie && $ties == 1 && $drivers == 0 && [llength [$net getBTerms]] == 0 } {
+    return tied
+  }
+  if { $ties == 0 && $drivers > 0 } {
+    return logic
+  }
+  return neither
+}
+
+# Inputs and outputs of the gates. A listed gate may have its output
+# connected and inputs on logic, every other gate neither.
+set untied    {}
+set driven    {}
+set inputs    0
+set outputs   0
+set patched   0
+set on_nets   0
+set loaded    [dict create]
+set used      [dict create]
+set wired     [dict create]
+set members   [dict create]
 dict for { group gates } $spare_groups {
   foreach gate $gates {
+    set name [$gate getName]
+    set allowed [dict exists $listed $name]
+    dict set members $name $gate
     foreach iterm [$gate getITerms] {
       set net [$iterm getNet]
+      set pin "$name/[[$iterm getMTerm] getName]"
       if { [$iterm isOutputSignal] } {
         incr outputs
         if { $net ne "NULL" } {
-          lappend driven "[$gate getName]/[[$iterm getMTerm] getName]"
+          incr on_nets
+          dict set used $name 1
+          if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+            dict set loaded $name 1
+          }
+          if { !$allowed } {
+            lappend driven $pin
+          }
         }
         continue
       }
@@ -796,20 +896,15 @@ dict for { group gates } $spare_groups {
         continue
       }
       incr inputs
-      set tied 0
-      if { $net ne "NULL" } {
-        foreach other [$net getITerms] {
-          if { [$other isOutputSignal] && [string match spare_${group}_tie_* [[$other getInst] getName]] &&
-               [[[$other getInst] getMaster] getName] eq $spare_tie_master } {
-            set tied 1
-          }
-        }
-        if { [llength [$net getBTerms]] } {
-          set tied 0
-        }
+      set held [spare_input $iterm $group]
+      if { $held eq "logic" } {
+        dict set used $name 1
       }
-      if { !$tied } {
-        lappend untied "[$gate getName]/[[$iterm getMTerm] getName]"
+      if { $held eq "logic" && $allowed } {
+        incr patched
+        dict incr wired $name
+      } elseif { $held ne "tied" } {
+        lappend untied $pin
       }
     }
   }
@@ -824,12 +919,61 @@ foreach tie $spare_ties {
     lappend overloaded "[$tie getName] ($load)"
   }
 }
+if { $used_table eq "" } {
+  set tie_figure "$inputs inputs on [llength $spare_ties] ties"
+} else {
+  set tie_figure "$inputs inputs, $patched of listed gates on logic, [llength $spare_ties] ties"
+}
 record "spare ties" [expr { $inputs > 0 && [llength $untied] == 0 && [llength $overloaded] == 0 }] \
-  [format "%d inputs on %d ties, at most %d pins a tie, %d not tied in their group, %d ties over %d%s" \
-     $inputs [llength $spare_ties] $most [llength $untied] [llength $overloaded] $spare_tie_fanout \
+  [format "%s, at most %d pins a tie, %d not tied in their group, %d ties over %d%s" \
+     $tie_figure $most [llength $untied] [llength $overloaded] $spare_tie_fanout \
      [expr { [llength $untied] + [llength $overloaded] ? ": [lrange [concat $untied $overloaded] 0 4]" : "" }]]
-record "spare outputs" [expr { $outputs > 0 && [llength $driven] == 0 }] \
-  "$outputs outputs, [llength $driven] connected[expr { [llength $driven] ? ": [lrange $driven 0 4]" : "" }]"
+if { $used_table eq "" } {
+  record "spare outputs" [expr { $outputs > 0 && [llength $driven] == 0 }] \
+    "$outputs outputs, [llength $driven] connected[expr { [llength $driven] ? ": [lrange $driven 0 4]" : "" }]"
+} else {
+  record "spare outputs" [expr { $outputs > 0 && [llength $driven] == 0 }] \
+    "$outputs outputs, [llength $driven] connected and not listed, $on_nets connected in all[expr { [llength $driven] ? ": [lrange $driven 0 4]" : "" }]"
+}
+
+# Each listed spare must be a gate of a group, of the listed type and
+# at the listed place, with its output driving a load and at least one
+# input on logic. Each used gate must be listed.
+if { $used_table ne "" } {
+  set use_faults $table_faults
+  dict for { spare entry } $listed {
+    lassign $entry gate type x y
+    if { ![dict exists $members $spare] } {
+      lappend use_faults "$gate: no spare gate $spare"
+      continue
+    }
+    set inst [dict get $members $spare]
+    set master [[$inst getMaster] getName]
+    if { $master ne [dict get $spare_types $type] } {
+      lappend use_faults "$gate: $spare is $master, not a $type"
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    if { abs([microns $inst_x] - $x) > 0.01 || abs([microns $inst_y] - $y) > 0.01 } {
+      lappend use_faults [format "%s: %s at %.2f %.2f, listed at %s %s" $gate $spare [microns $inst_x] [microns $inst_y] $x $y]
+    }
+    if { ![dict exists $loaded $spare] } {
+      lappend use_faults "$gate: $spare drives nothing"
+    } elseif { ![dict exists $wired $spare] } {
+      lappend use_faults "$gate: $spare has no input on logic"
+    }
+  }
+  set unlisted {}
+  foreach name [dict keys $used] {
+    if { ![dict exists $listed $name] } {
+      lappend unlisted $name
+    }
+  }
+  if { [llength $unlisted] } {
+    lappend use_faults "[llength $unlisted] not listed: [lrange [lsort -dictionary $unlisted] 0 4]"
+  }
+  record "spare use" [expr { [llength $use_faults] == 0 }] \
+    "[dict size $listed] listed in [file tail $used_table], [dict size $used] used[expr { [llength $use_faults] ? "; [join [lrange $use_faults 0 5] {; }]" : "" }]"
+}
 
 # Clock nets are traced back from every clock pin through the cells
 # that drive them, as far as a port.
