@@ -54,6 +54,11 @@ $(RESULTS_DIR)/5_1_grt.odb $(RESULTS_DIR)/5_1_grt.sdc &: $(STAMP_DIR)/grt.inputs
 	rm -f $(RESULTS_DIR)/5_* $(RESULTS_DIR)/6_*
 	$(ORFS_BACK_END) do-5_1_grt
 
+# A metal-only ECO variant starts from a final database and makes the
+# fill stage's database with its own rule, so the route and repair
+# stages stand only in the full flow.
+ifneq ($(FLOW_VARIANT),$(ECO_VARIANT))
+
 # ------------------------------------------------------------------
 # Detailed routing, antenna repair and fill cells
 # ------------------------------------------------------------------
@@ -81,6 +86,8 @@ $(RESULTS_DIR)/6_1_fill.odb $(RESULTS_DIR)/6_1_fill.sdc &: $(STAMP_DIR)/eco.inpu
 	@test -f $(RESULTS_DIR)/6_1_fill.odb -a -f $(RESULTS_DIR)/6_1_fill.sdc \
 	  || { echo "The repair of the routed block wrote no database"; exit 1; }
 	@cat $(BUILD_DIR)/orfs/reports/ihp-sg13g2/$(DESIGN_NAME)/base/eco.txt
+
+endif
 
 # ------------------------------------------------------------------
 # Final database, DEF, netlist and GDS
@@ -115,8 +122,8 @@ OWN_CHECKS   := scan-shift scan-shift-catches clock-schedule clock-schedule-catc
 # The hand-off views are built first, since the command compares the
 # committed ones with them. SIGNOFF_FLAGS may add --record, after a
 # change that moves the recorded figures.
-.PHONY: signoff own-checks
-signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
+.PHONY: signoff-level own-checks
+signoff-level: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
 	$(MAKE) --no-print-directory handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
