@@ -424,3 +424,4 @@ include scripts/clock_checks.mk
 include scripts/scan_checks.mk
 include flow/handoff.mk
 include flow/reserved_eco.mk
+include scripts/mutant_proofs.mk

@@ -84,6 +84,7 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) SIGNOFF_CONF
              FINAL_EQUIV_V=$(BUILD_DIR)/$(DESIGN_NAME)_eco_routed_no_scan_out.v \
              BAD_EQUIV_DIR=$(realpath $(BUILD_DIR))/equivalence_final_bad_eco \
              BAD_EQUIV_V=$(BUILD_DIR)/$(DESIGN_NAME)_eco_routed_swapped_gate.v \
+             MUTANT_PROOF_DIR=$(BUILD_DIR)/mutant_proofs_eco \
              SIGNOFF_SPEF=build/signoff/$(DESIGN_NAME)_eco/parasitics/slow_1p08V_125C.spef \
              SIGNOFF_FAST_SPEF=build/signoff/$(DESIGN_NAME)_eco/parasitics/fast_1p32V_m40C.spef \
              RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)"

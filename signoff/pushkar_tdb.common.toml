@@ -167,6 +167,32 @@ stages = 2
 reason = "each domain's in-reset level, seen by the other domains one stage ahead of its toggles and counts"
 
 # ------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------
+
+# Far-side handshake latency (specification section 5.3): a far clock
+# held around an access and given six edges, too few to take it, or
+# nine, enough for any
+[[extra_bench]]
+top      = "pushkar_tdb_far_edges_tb"
+files    = ["tests/mutants_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# Two lane sequencer mutants that the mutant check leaves open change no
+# port. make mutant-proofs proves each from reset on a miter of the
+# mutated RTL against the RTL (tests/proofs/build_miter.tcl, mutant.sby).
+# Mutant 25 of run R16 (tests/cases/frame_len_no_swath.sed): frame_len
+# with no swath enabled is read only with frame_start, which always comes
+# with a swath enabled. Proved on the sequencer and beam output
+# (tests/proofs/sequencer_output_cut.sv).
+# Mutant 99 of run R16 (tests/cases/swath_now_after_frame.sed): swath_now
+# after a frame's last swath is reloaded at the next admission, before any
+# table read or valid lane stave uses it. Proved on the sequencer, the
+# steering tables and the lanes (tests/proofs/sequencer_lane_cut.sv).
+# make mutant-proofs-catches sees both miters fail on mutant 33, which the
+# bench catches (tests/cases/event_without_rx.sed).
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 

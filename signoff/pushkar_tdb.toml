@@ -13,24 +13,6 @@ def   = "build/flow/orfs/results/ihp-sg13g2/pushkar_tdb/base/6_final.def"
 gds   = "build/flow/orfs/results/ihp-sg13g2/pushkar_tdb/base/6_final.gds"
 
 # ------------------------------------------------------------------
-# Benches
-# ------------------------------------------------------------------
-
-# Far-side handshake latency (specification section 5.3): a far clock
-# held around an access and given six edges, too few to take it, or
-# nine, enough for any
-[[extra_bench]]
-top      = "pushkar_tdb_far_edges_tb"
-files    = ["tests/mutants_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
-# Two lane sequencer mutants that the mutant check leaves open change no
-# port. frame_len with no swath enabled is read only with frame_start,
-# which always comes with a swath enabled. swath_now after a frame's last
-# swath is reloaded at the next admission, before any table read or valid
-# lane stave uses it.
-
-# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 

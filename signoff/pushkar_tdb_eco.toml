@@ -51,18 +51,6 @@ figure = "nets_rerouted"
 max    = 150
 
 # ------------------------------------------------------------------
-# Benches
-# ------------------------------------------------------------------
-
-# Far-side handshake latency (specification section 5.3): a far clock
-# held around an access and given six edges, too few to take it, or
-# nine, enough for any
-[[extra_bench]]
-top      = "pushkar_tdb_far_edges_tb"
-files    = ["tests/mutants_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
-# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 
