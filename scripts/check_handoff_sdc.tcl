@@ -5,8 +5,9 @@
 
 # Largest slack difference at a port (ns). Both runs use one timer,
 # netlist, extraction and libraries, so only the reference register of
-# a budget can differ, by 0.6 ps at most on this layout.
-set tolerance_ns 0.001
+# a budget can differ. The difference of the two registers' arrivals,
+# measured in each run, is added to this rounding allowance.
+set rounding_ns 0.0001
 
 # Commands and object queries that a stand-alone file may hold
 set sdc_commands {
@@ -68,6 +69,12 @@ proc port_figures { } {
   return $found
 }
 
+# Early and late clock arrival (ns) at a register's clock pin
+proc pin_arrivals { pin } {
+  set pin [get_pins $pin]
+  list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+}
+
 proc read_design { } {
   foreach lib $::env(CHECK_LIBS) {
     read_liberty $lib
@@ -94,8 +101,20 @@ if { $role eq "flat" } {
   report_worst_slack -max
   report_worst_slack -min
 
+  # The register that the procedures take for each clock in this corner
+  set references [dict create]
+  foreach clock [all_clocks] {
+    set words [at_mean_arrival [get_name $clock]]
+    set at [lsearch -exact $words -reference_pin]
+    if { $at < 0 } {
+      error "[get_name $clock] has no reference register"
+    }
+    set pin [get_full_name [lindex $words $at+1]]
+    dict set references [get_name $clock] [list $pin {*}[pin_arrivals $pin]]
+  }
+
   set output [open $::env(CHECK_FLAT) w]
-  puts $output [port_figures]
+  puts $output [dict create ports [port_figures] references $references]
   close $output
   exit 0
 }
@@ -110,8 +129,9 @@ proc record { name passed detail } {
 }
 
 set input [open $::env(CHECK_FLAT) r]
-set flat  [read $input]
+set flat_run [read $input]
 close $input
+set flat [dict get $flat_run ports]
 
 # The session must not reach the mean arrival procedures, so no file may
 # be sourced from here on.
@@ -177,6 +197,8 @@ record "procedures" [expr { [llength $procedures] == 0 }] \
 # Port slack
 # ------------------------------------------------------------------
 
+set tolerance_ns $rounding_ns
+
 # Verdict and text of one figure
 proc compare { flat standalone } {
   if { $flat eq "none" && $standalone eq "none" } {
@@ -198,6 +220,31 @@ if { $read_error eq "" } {
   report_worst_slack -max
   report_worst_slack -min
   set standalone [port_figures]
+
+  # Reference registers. The file names one for each clock, the procedures
+  # take the one nearest this corner's mean, and the tolerance is the
+  # largest difference of their early or late arrivals.
+  set file_references [dict create]
+  foreach line $lines {
+    if { [regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin] } {
+      dict set file_references $clock [lsort -unique [concat [expr { [dict exists $file_references $clock] ? [dict get $file_references $clock] : {} }] [list $pin]]]
+    }
+  }
+  set texts {}
+  set reference_ok 1
+  dict for { clock entry } [dict get $flat_run references] {
+    lassign $entry flat_pin flat_early flat_late
+    if { ![dict exists $file_references $clock] || [llength [dict get $file_references $clock]] != 1 } {
+      set reference_ok 0
+      lappend texts "$clock: [expr { [dict exists $file_references $clock] ? [llength [dict get $file_references $clock]] : 0 }] reference registers in the file"
+      continue
+    }
+    lassign [pin_arrivals [lindex [dict get $file_references $clock] 0]] early late
+    set shift [expr { max(abs($early - $flat_early), abs($late - $flat_late)) }]
+    set tolerance_ns [expr { max($tolerance_ns, $rounding_ns + $shift) }]
+    lappend texts [format "%s %.4f ns" $clock $shift]
+  }
+  record "references" $reference_ok "arrival differences [join $texts {, }]"
 
   foreach name [lsort -dictionary [dict keys $flat]] {
     set figures [dict get $flat $name]
