@@ -48,6 +48,10 @@ R14  bd7012c  GDS, layout checks  +0.903    0.000     +0.067     0         0    
 E9   (tree)   GDS, view check     n/a       n/a       n/a        0         n/a  587,978 (cells)  r15_area_views.rst
 R15  289874f  clean sign-off      +0.868    0.000     +0.074     0         0    587,978 (cells)  r15_area_views.rst
 R16  8871cf6  clean sign-off      +0.868    0.000     +0.074     0         0    587,978 (cells)  r15_area_views.rst
+R17  37ba43c  clean sign-off 1.2  +0.868    0.000     +0.074     0         0    587,978 (cells)  r18_reserved_eco.rst
+E10  (tree)   ECO, sign-off 1.3   +0.532    0.000     +0.074     0         0    587,978 (cells)  r18_reserved_eco.rst
+E11  (tree)   ECO, view check     -0.055    n/a       +0.213     0         0    587,978 (cells)  r18_reserved_eco.rst
+R18  40447ad  ECO, sign-off 1.3   +0.285    0.000     +0.074     0         0    587,978 (cells)  r18_reserved_eco.rst
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
@@ -112,3 +116,16 @@ its DEF, and printed SIGNOFF PASS.
 R16 is ``make signoff`` from a clean clone of 8871cf6, which adds the own
 proof of the routed netlist. It built the same layout and figures as R15,
 and printed SIGNOFF PASS with every own script passing.
+
+R17 is ``make signoff`` of 37ba43c in the main work tree into an empty
+build folder. Its sign-off command printed SIGNOFF PASS and its DEF equals
+R16's, but its own scripts ran while the same build folder was being
+rebuilt by hand, and some failed for that reason, so it is not taken. E10
+to R18 are the ECO of release 1.3 on 1.2's final database in the main work
+tree, each with its own patch table and choice of spares: E10 as the
+sign-off command and own scripts judged it, E11 by the layout tool's own
+extraction and the check of the Liberty views alone, and R18 as ``make
+eco-signoff``. They place nothing, so their overflow is that of 1.2 and
+their DRC is the sign-off command's for E10 and R18 and the router's for
+E11.
+
