@@ -201,3 +201,42 @@ J2    The ECO script of 1.1 was 1,377 lines with 38 procedures,   minor     Both
       a frozen except list that named about 200 repair cells by             tool commands on spare cells, with an except list by
       instance number                                                       prefix
 ====  ==========================================================  ========  ==========================================================  ==============================================
+
+7 Review of Release 1.2 and the Release 1.3 Plan
+================================================
+
+Release 1.2 was reviewed from its landed README, run records, sign-off
+configuration, pending list, spare-cell script, integration notes and
+layout picture, without a flow run. The plan of release 1.3, the reserved
+request bits as a metal-only ECO, was given with the requirements and the
+whole plan to one review pass that hunted failures in carrying out and
+signing off the change. Each finding was checked against the sign-off
+command's notes and the landed specification and RTL. The findings are
+given in the following table.
+
+====  ==========================================================  ========  ==========================================================  ==============================================
+ID    Failing case                                                Severity  Fix                                                         Test or run
+====  ==========================================================  ========  ==========================================================  ==============================================
+K1    The mutant check leaves two lane sequencer mutants, and     minor     A test that kills each, or a formal proof on a miter of     make mutant-proofs: both proved from reset by
+      the comment beside the extra bench argues that neither                the mutated RTL against the original from reset that no     k-induction on the sequencer with all readers of
+      changes a port, but no test or proof shows it                         block port differs, cited beside its reason                 the changed signal; make mutant-proofs-catches:
+                                                                                                                                        both miters fail on mutant 33, which the bench
+                                                                                                                                        catches
+K2    The clock tree was aimed at 220 ps leaves for power, and    minor     None for 1.3, whose clock tree is frozen. A later full      Sign-off electrical check of 1.3 (run R18):
+      the worst clock pin slew is 141 ps at the typical corner              layout must restore the margin                              141 ps, unchanged
+      against the limit of 150 ps
+K3    The ECO runs a patched bench while the lock holds 1.1's,    minor     The lock compares each locked file with the copy at the     Lock check on both configurations (runs R18
+      so the lock check was expected to fail on the copy or,                same path, so tb/ stays 1.1's and the patched copy in the   and R19); the patch's six hunks are the request
+      with the patched bench locked, on 1.2. The residual fault             build folder is not compared. The patch may change only     builder (two), the model's intake (one), the
+      is that the patched bench lies outside the lock                       the request builder, the model's intake and the run list,   run dispatch (two) and the added test (one)
+                                                                            and removes no check
+K4    The plan's scheduler rules named no drop for a length-0     minor     The plan states the rule: the test step drops N = 0 (Block  The directed cases in test=scheduler and
+      request, so forcing the length to 0 might book an empty               Specification, section 4.3), and 1.2's RTL already does     test=ping_reserved: a reserved request whose
+      pulse after stage III retries instead of dropping it                                                                              preferred sector is busy is dropped at once;
+                                                                                                                                        fails on 1.2's RTL
+K5    Every spare input is tied low, so no single spare forms an  minor     The table is written in the spare cells' own functions: a   The spare table (runs/reserved_eco_spares.txt)
+      OR2, and a patch table written as an OR tree and AND gates            NOR2 and NAND2 tree for the OR, a MUX2 with an input left   and the new paths' slack on sign-off's
+      stops at its first OR2                                                tied low for each AND with an inverted input, a NAND2 and   extraction in run R18
+                                                                            inverter pair for each cleared bit
+====  ==========================================================  ========  ==========================================================  ==============================================
+

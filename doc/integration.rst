@@ -424,15 +424,20 @@ no ``SDC_DIR`` in its environment, and refuses every ``source``. The check
 fails on a line of the file that is not a plain SDC command with object
 queries, on a failed read, on the procedure present in the session, on a port
 missing from either run, and on a port whose worst setup or hold slack, or
-case value, differs by more than 1 ps. A clock port stands for every path
-that its clock launches. The tolerance is near zero because both runs use
-one timer, netlist, extraction and library set. The only figure that can
-differ is the reference register: one sign-off session holds one corner, and
-there the procedure takes the register nearest that corner's mean, while the
-file names the register nearest both means. Each of the two lies within
-0.3 ps of the mean on this layout, so their arrivals differ by at most
-0.6 ps, and the values written with six decimals add no more than a
-femtosecond.
+case value, differs by more than its tolerance. A clock port stands for
+every path that its clock launches. Both runs use one timer, netlist,
+extraction and library set, so the only figure that can differ is the
+reference register: one sign-off session holds one corner, and there the
+procedure takes the register nearest that corner's mean, while the file
+names the register nearest both means. The check reads the early and late
+arrivals of both registers in their runs, and the tolerance is the largest
+difference among them plus 0.1 ps for the values written with six
+decimals. On releases 1.2 and 1.3 the two differ by 0.8 ps for core_clk at
+the slow corner and 1.0 ps at the fast one. The check first held a fixed
+tolerance of 1 ps, derived from 0.3 ps between each register and the mean
+on release 1.0. That passed 1.2, but 1.3's fast corner differed by 1.0 ps
+at 83 ports, a fraction of a picosecond over (run R18), so the check now
+measures the difference instead of assuming it.
 
 The results on the hand-off views of release 1.0, rebuilt from the same
 routed database, are given in the following table. Each report,
@@ -494,6 +499,10 @@ are rebuilt.
 A change that needs new state, a flop or a latch, is not metal-only, since
 the groups hold no flop. It needs a new layout.
 
+Release 1.3 uses 30 of the spare gates (section 11.4). The map of 1.3 gives
+each cell a last field, the patch gate that uses it or ``-`` for a free
+cell, and the table of used gates is ``runs/reserved_eco_spares.txt``.
+
 10 Not Checked
 ==============
 
@@ -512,7 +521,6 @@ The following were not run or not checked for this release:
 - the supply feed points rest on the assumed TopMetal2 offset (section 3);
 - release 1.1's ring_clk spread of 46 ps is over the 15 ps of release 1.0,
   and stays listed as open for 1.1 (section 11.2, tb/pending);
-- no metal-only fix has been tried on the spare gates of release 1.2;
 - the sign-off command's comparison of the final netlist with the RTL
   leaves 267 of its 16,212 compare points, bits of the lanes' multiplier
   products, to 20,000 random cycles rather than a proof (run R15). The
@@ -533,10 +541,13 @@ Release  Commit   Sign-off run     Layout
 1.0      5f6fe67  R6               First full layout of the block.
 1.1      a4ccb3f  R8, and R9 from  ECO on 1.0's routed database that added the ring access
                   a clean clone    time-out. Run R7 made its first layout, which R8 replaces.
-1.2      README   R15 and R16,     New full layout from the main flow, with 1.1's function,
+1.2      8871cf6  R15 and R16,     New full layout from the main flow, with 1.1's function,
                   from clean       fewer and smaller cells, less power and spare gates. Run
                                    R12 made its first layout, which R15 replaces.
                   clones
+1.3      a27847c  R18, and R19     Metal-only ECO on 1.2's final database that drops requests
+                  from a clean     with reserved bits set, wired from 30 spare gates.
+                  clone
 =======  =======  ===============  ==========================================================
 
 Releases 1.0 and 1.1 are built from their release commits with ``make
@@ -600,3 +611,42 @@ figures and the Liberty views. They are to be taken from the hand-off of
 release 1.2, which run R15 signed off. ``scan_mode`` now has a buffer at its
 port, so its pin presents one buffer input instead of five gate inputs on a
 net across the strip. The hand-off adds the spare-cell map (section 9).
+
+11.4 Release 1.3
+----------------
+
+Release 1.3 drops a ping request with any of its reserved bits (31:23)
+set, as a request of length 0, and counts it in PINGS_DROPPED (Pushkar-TDB
+Interface Specification, section 4). It was made as a metal-only ECO on the
+final database of release 1.2, wired from 30 of its spare gates. Every cell
+of 1.2 stays, in its place and size, with the same fill, so only the metal
+and via layers change, and the clock tree, ports, pins, pin order, outline,
+supply straps and feed points are those of 1.2.
+
+The reserved pins now reach logic, each through a buffer near the east
+edge, so the chip must drive ``ping_data[31:23]``, low for a plain pulse.
+A floating pin can now drop requests. The Liberty views of 1.3 time these
+pins, with setup and hold arcs to ``core_clk`` like the other request bits,
+and the worst of them leaves +0.286 ns of setup at the slow corner (run
+R18). What release 1.3 changed for the chip is given in the following
+table.
+
+==========================  =====================================  =====================================
+Item                        Release 1.2                            Release 1.3 (run R18)
+==========================  =====================================  =====================================
+Request bits 31:23          ignored, pins unconnected              any bit set drops the request
+Pins 31:23 in the LEF       no antenna figures                     antenna figures of the buffer inputs
+                                                                   and wires behind each pin
+Liberty views               no arcs at pins 31:23                  setup and hold arcs at pins 31:23
+Stand-alone SDC files,      as built from 1.2                      equal to 1.2's, byte for byte
+skew schedule
+Spare-cell map              every cell free                        30 gates marked with the patch gate
+Block setup slack, func,    +0.868 ns                              +0.285 ns, from ``ping_data[23]``
+slow
+==========================  =====================================  =====================================
+
+The LEF abstract is otherwise 1.2's, so the chip's floorplan does not
+change. The views, the netlist, the SPEF and the GDS of 1.3 are to be taken
+from its own hand-off (``make eco-handoff``), and the LEF abstract and
+Liberty views as built are committed in ``views/1.3``.
+

@@ -100,8 +100,14 @@ Bits     Field       Meaning
                      ignored
 16:11    start       first slot of the pulse, 0 to 63
 22:17    length      pulse length in slots, 1 to 63; 0 is dropped
-31:23    reserved    ignored
+31:23    reserved    0 for a pulse that the block forms; from release
+                     1.3 a request with any of these bits set is
+                     dropped, and up to release 1.2 they are ignored
 =======  ==========  ====================================================
+
+From release 1.3 a request with any reserved bit set is accepted like any
+other, dropped at the test step exactly as a request of length 0, and counted
+in PINGS_DROPPED. It books no slot and never reaches stage III.
 
 The outcome of a request is given by the stages of the Pushkar-TDB Block
 Specification, section 4, cycle by cycle. ``sector_fire[k]`` is high for the

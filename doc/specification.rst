@@ -290,7 +290,9 @@ ping stream, and the scheduling register, in which it is tested. In every cycle:
    not a tick and the intake register is full, the request moves from the
    intake register into the scheduling register, in stage I.
 4. A request offered on the ping stream while ``ping_ready`` is high is loaded
-   into the intake register.
+   into the intake register. From release 1.3 its length field is loaded as 0
+   when any of its reserved bits (31:23) is set, so that the test step drops
+   it as an empty pulse.
 
 ``ping_ready`` is high in a cycle exactly when the intake register is empty
 and the scheduling register is not in stage III. Requests are therefore
@@ -641,7 +643,7 @@ ceiling is 64,000 cells, and the synthesized netlist may hold 1.5 times that.
 Release 1.1 added the ring access time-out to the ring node alone. Synthesis
 gives the new node 1,112 cells (747 in 1.0, each count with the synthesis
 buffers), of which 275 are flops against 175. Release 1.1 was made as an ECO
-on the routed database of 1.0 (section 15).
+on the routed database of 1.0 (section 16).
 
 Release 1.2 counts placed cells as release 1.1 did, with the spare cells
 apart: every placed instance of a core cell that has a signal pin, so fill,
@@ -955,7 +957,48 @@ of their limits in hand, the margin that release 1.1's routed repair needed,
 and hold is repaired again. The result is judged by sign-off's electrical and
 slack checks in both modes at both corners.
 
-15 Release History
+15 Release 1.3, Reserved Request Bits
+=====================================
+
+Release 1.3 drops a request with any of its reserved bits set (section 4.2).
+It is made as a metal-only ECO on the final database of release 1.2, wired
+from spare gates, so that no cell is added, removed, resized or moved and
+only the metal and via layers change. The RTL and testbench changes are
+patches in ``eco/``, which make applies to copies, so that ``rtl/``,
+``tb/`` and the main flow stay those of release 1.2 and rebuild its
+database unchanged.
+
+The logic is a nine-input OR of the reserved bits and the clearing of the
+six length bits ahead of the intake's load multiplexer. Every spare input
+is tied low, so no single spare forms an OR2 or an AND2. The patch uses the
+gates given in the following table, in the functions that their tied inputs
+leave.
+
+=============  =====  ===========================================================
+Gate           Count  Use
+=============  =====  ===========================================================
+BUF4           9      port buffer of each reserved pin, driving the run to the
+                      intake
+NOR2           5      none of two bits set, at the first level of the OR, and none
+                      of eight at the third
+NAND2          8      any of four bits set, at the second level of the OR, and
+                      the six cut gates
+MUX2           2      none of the nine set, from the third level and bit 25, with
+                      input A1 left tied low; each drives three cut gates
+Inverter       6      the six cleared length bits
+=============  =====  ===========================================================
+
+A cleared length bit replaces the request bit at the one load of the net
+behind that bit's input buffer, which lies on the data side of the intake's
+load enable. A gate after the load multiplexer would clear a held length
+while no request is accepted. The patch puts up to seven gate levels, the
+port buffer included, between a reserved pin and the intake's multiplexer.
+Its targets are the frozen figures of the
+sign-off configuration (no cell added, removed, resized or moved, at most
+150 nets routed again) and every target of release 1.2, which run R18
+meets.
+
+16 Release History
 ==================
 
 The releases of the block are given in the following table.
@@ -968,10 +1011,13 @@ Release  Commit   Sign-off run     Content
                   from a clean     routed database with a sign-off configuration of its own. The
                   clone in R9      ring_clk arrivals spread 46 ps against 1.0's 15 ps, which stays
                                    listed as open. Run R7 made its first layout.
-1.2      README   R15 and R16,     A new layout from the main flow with 1.1's function, fewer and
+1.2      8871cf6  R15 and R16,     A new layout from the main flow with 1.1's function, fewer and
                   from clean       smaller cells, less power and spare gates (sections 10, 13 and
                                    14). Run R12 made its first layout, which R15 replaces.
                   clones
+1.3      a27847c  R18, and R19     The reserved request bits (section 15), as a metal-only ECO on
+                  from a clean     1.2's final database. Runs E10 and E11 were trials of its
+                  clone            choice of spares.
 =======  =======  ===============  =============================================================
 
 Release 1.1 replaced the ring node's cells in 1.0's layout, gave the new

@@ -20,7 +20,21 @@ eco-signoff`` in the main work tree, printed SIGNOFF PASS on the ECO's
 configuration (31 passed; levels and faults have nothing to judge, and
 the record was written), and every own script passed and failed on its bad
 input once the check of the stand-alone constraints measured its tolerance
-(section 6).
+(section 6). Run R19, ``make signoff`` from a clean clone of a27847c into
+an empty build folder, rebuilt 1.2's DEF byte for byte (R16's) and printed
+SIGNOFF PASS on 1.2's configuration, then made the ECO, whose DEF equals
+R18's byte for byte, and printed SIGNOFF PASS on the ECO's (32 passed,
+record among them). Every own script of both passed and failed on its bad
+input, the mutant proofs among them. ``signoff run --release`` on the ECO's
+configuration of the same build printed SIGNOFF PASS (32 passed).
+
+::
+
+   SIGNOFF PASS pushkar_tdb: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS pushkar_tdb_eco: 32 passed; not applicable: levels, faults
+   frame_len_no_swath: proved
+   swath_now_after_frame: proved
+   The floorplan check caught the unlisted spare gate.
 
 The figures of 1.2 (run R15) and 1.3 (run R18) are given in the following
 table, from the sign-off command unless a script is named.
@@ -65,6 +79,22 @@ is cleared by a NAND2 and inverter pair. The cleared bits replace the
 request bits at the one load of each of the nets behind the input buffers of
 ``ping_data[22:17]``, which is a gate of the intake's load multiplexer, on
 its data side. The script finds those loads by query.
+
+The gates of the patch table of R18 are given in the following table, by
+level from the pins.
+
+=====  ===============================  =======  ==========================================
+Level  Gates                            Type     Function
+=====  ===============================  =======  ==========================================
+1      reserved_23 to reserved_31       BUF4     port buffer of each reserved pin
+2      none_0 to none_3                 NOR2     none of 23, 24; of 26, 27; of 28, 29; of
+                                                 30, 31
+3      any_0, any_1                     NAND2    any of 23, 24, 26, 27; of 28 to 31
+4      clear                            NOR2     none but 25 set
+5      keep_0, keep_1                   MUX2     none set (A0 clear, S bit 25, A1 tied)
+6      cut_17 to cut_22                 NAND2    not (request bit and keep)
+7      length_17 to length_22           INV      cleared length bit, to the intake
+=====  ===============================  =======  ==========================================
 
 The plan did not count the port buffers. The nine reserved pins had no
 buffer in 1.2, since they drove nothing, and the sign-off command's
@@ -177,6 +207,22 @@ The views of 1.3 are rebuilt from the ECO's database and committed in
 - the Liberty views gain setup and hold arcs at ``ping_data[31:23]``;
 - the spare-cell map gives each cell the patch gate that uses it.
 
+The check of the stand-alone constraints then failed at the fast corner in
+both modes, at 83 and 87 ports, each 1.0 ps off against a fixed tolerance
+of 1 ps:
+
+::
+
+   func fast_1p32V_m40C: Largest difference -0.0010 ns at beam_data[8], tolerance 0.0010 ns 156 checks, 83 failed
+
+The files are 1.2's byte for byte, so the difference is the one that the
+check allows for, between the reference register that the file names and
+the one that the procedure takes in a one-corner session. The tolerance
+assumed 0.3 ps between each register and the mean, a figure of release 1.0.
+The check now reads both registers' arrivals and takes their difference,
+which is 1.0 ps for core_clk at the fast corner on 1.2's layout and on
+1.3's, and both pass with it; the bad cases still fail.
+
 7 Bench
 =======
 
@@ -195,7 +241,21 @@ twelve of 1.2 stay. They also run alone as ``test=ping_reserved``. On
 now carry fewer reserved bits, the random stimulus of several runs differs
 from 1.2's after the first reserved request.
 
-8 Not Checked
+8 Surviving Mutants
+===================
+
+The sign-off command's mutant check leaves the same two lane sequencer
+mutants on the ECO's configuration as on 1.2's. ``make mutant-proofs``
+builds a miter of each mutated copy of ``rtl/lane_sequencer.sv`` against
+the original, on the smallest part of the block that holds every reader of
+the changed signal (the sequencer and beam output for mutant 25, the
+sequencer, steering tables and lanes for mutant 99), with the SRAMs and
+multipliers cut out as shared free values. Both were proved by k-induction
+on z3 in under 30 s. ``make mutant-proofs-catches`` runs the same miters on
+mutant 33, which the bench catches, and both give a counterexample from
+reset at step 6. The proofs hold at the RTL's LANES of 2.
+
+9 Not Checked
 =============
 
 The stricter antenna deck and the kit's density rules were not run on the

@@ -52,6 +52,8 @@ R17  37ba43c  clean sign-off 1.2  +0.868    0.000     +0.074     0         0    
 E10  (tree)   ECO, sign-off 1.3   +0.532    0.000     +0.074     0         0    587,978 (cells)  r18_reserved_eco.rst
 E11  (tree)   ECO, view check     -0.055    n/a       +0.213     0         0    587,978 (cells)  r18_reserved_eco.rst
 R18  40447ad  ECO, sign-off 1.3   +0.285    0.000     +0.074     0         0    587,978 (cells)  r18_reserved_eco.rst
+R19  a27847c  clean sign-off 1.2  +0.868    0.000     +0.074     0         0    587,978 (cells)  r18_reserved_eco.rst
+              and 1.3             +0.285    0.000     +0.074     0         0    587,978 (cells)
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
@@ -128,4 +130,7 @@ extraction and the check of the Liberty views alone, and R18 as ``make
 eco-signoff``. They place nothing, so their overflow is that of 1.2 and
 their DRC is the sign-off command's for E10 and R18 and the router's for
 E11.
+R19 is ``make signoff`` from a clean clone of a27847c into an empty build
+folder, which built and signed off release 1.2 and then release 1.3, with
+the DEFs of R16 and R18.
 
