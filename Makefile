@@ -425,3 +425,4 @@ include scripts/scan_checks.mk
 include flow/handoff.mk
 include flow/reserved_eco.mk
 include scripts/mutant_proofs.mk
+include scripts/bench_period.mk

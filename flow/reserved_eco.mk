@@ -187,7 +187,7 @@ eco-picture: $(ECO_RESULTS)/6_final.def $(ECO_SPARES) scripts/picture_spares.tcl
 # ------------------------------------------------------------------
 
 # The lock check runs here too, since the configuration must include the
-# locked limits and tb/ must still equal the locked bench.
+# locked limits.
 .PHONY: eco-function
 eco-function: $(ECO_SRC_DIR)/applied
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff/eco_function

@@ -1,0 +1,15 @@
+# ------------------------------------------------------------------
+# pushkar_tdb_period.toml
+# Bench runs at another core clock period
+# ------------------------------------------------------------------
+
+# make bench-period writes the design file, a copy of design.json or of
+# eco/design.json with the core clock's period and target changed, so
+# that the bench check applies that period to every run. Only the design
+# and bench checks are run with this configuration.
+include = ["signoff/pushkar_tdb.limits.toml", "signoff/pushkar_tdb.sources.toml",
+           "signoff/pushkar_tdb.common.toml"]
+design  = "$design"
+
+[vars]
+design = "build/core_period/base/8.510/design.json"
