@@ -366,6 +366,7 @@ ci:
 	$(MAKE) power-sources
 	$(MAKE) power-sources-catches
 	$(MAKE) eco-function
+	$(MAKE) bench-period-eco-7.692
 
 # ------------------------------------------------------------------
 # Supply sources of the sign-off configuration

@@ -1,6 +1,6 @@
 --- a/tb/pushkar_tdb_model.sv
 +++ b/tb/pushkar_tdb_model.sv
-@@ -959,7 +959,7 @@
+@@ -962,7 +962,7 @@
          preferred    = int'(intake[2:0]);
          alternatives = intake[10:3];
          start        = int'(intake[16:11]);
@@ -11,7 +11,7 @@
  
 --- a/tb/pushkar_tdb_tb.sv
 +++ b/tb/pushkar_tdb_tb.sv
-@@ -286,12 +286,15 @@
+@@ -288,12 +288,15 @@
      word[10:3]  = alternatives;
      word[16:11] = 6'(start);
      word[22:17] = 6'(length);
@@ -29,7 +29,7 @@
      roll = random_range(0, 99);
      if (roll < 3)
        length = 0;
-@@ -299,7 +302,10 @@
+@@ -301,7 +304,10 @@
        length = random_range(20, 63);
      else
        length = random_range(1, ping_max_length);
@@ -41,7 +41,7 @@
    endfunction
  
    // ------------------------------------------------------------------------
-@@ -2755,6 +2761,195 @@
+@@ -2795,6 +2801,195 @@
    endtask
  
    // ------------------------------------------------------------------------
@@ -237,7 +237,7 @@
    // Main
    // ------------------------------------------------------------------------
  
-@@ -2835,7 +3030,10 @@
+@@ -2875,7 +3070,10 @@
                     test_name, core_period, lanes, seed));
      case (test_name)
        "workload":    run_workload();
@@ -249,7 +249,7 @@
        "resets":      run_resets();
        "rx_resets":   run_rx_resets();
        "ring_resets": run_ring_resets();
-@@ -2843,6 +3041,7 @@
+@@ -2883,6 +3081,7 @@
        "swaths":      run_swaths();
        "ring":        run_ring();
        "ring_timeout": run_ring_timeout();
