@@ -240,3 +240,35 @@ K5    Every spare input is tied low, so no single spare forms an  minor     The 
                                                                             inverter pair for each cleared bit
 ====  ==========================================================  ========  ==========================================================  ==============================================
 
+
+8 Review of Release 1.3 and the Release 1.4 Plan
+================================================
+
+Release 1.3 was reviewed from its landed README, ECO record, patch table,
+RTL and bench patches, spare table, sign-off configurations and the picture
+of the east end, without a flow run. The plan of release 1.4, a speed grade
+with the core clock at 130 MHz (7.692 ns), was given with the requirements,
+the whole plan and the locked limits to one review pass, and the testbench
+was run at 7.692 ns on a copy of the project, with and without 1.3's
+patches. The findings on release 1.3 and on the testbench are given in the
+following table. Those on the speed grade's constraints, clock tree and
+layout are taken up with that layout.
+
+====  ==========================================================  ========  ==========================================================  ==============================================
+ID    Failing case                                                Severity  Fix                                                         Test or run
+====  ==========================================================  ========  ==========================================================  ==============================================
+M1    The stricter antenna deck and the kit's density rules ran   minor     Both run once on the next layout's GDS, and the result is   Not run on 1.3. The speed-grade layout's
+      on 1.2's GDS only, and 1.3 routed 64 nets again                       recorded                                                    record
+M2    The spare types' masters are written three times and the    minor     One list of spare types and one tile rule serve the spare   The floorplan check with its bad cases on the
+      spare tile rule twice                                                 placement, the floorplan check and any metal-only ECO       speed-grade layout. Open until then
+                                                                            script kept at the head
+M3    The nine reserved pins' buffers are spare BUF4s beside the  minor     None for 1.3, whose cells are frozen. A new layout buffers  The electrical check and the Liberty views of
+      intake, about 0.6 mm from the pins, so each pin presents              every pin beside the pin                                    the speed-grade layout
+      that wire to the chip, and the worst setup path of 1.3
+      (+0.285 ns) starts at ping_data[23]
+N6    At 7.692 ns the bench fails test=scheduler and              major     Stimulus that must land in a window of another clock is     The twelve runs at 8.51 and 7.692 ns, tb/ on
+      test=scheduler,seed=2, with or without 1.3's patches                  timed from the clock periods, so the bench runs at any      rtl/ and the patched bench on the patched RTL
+      (SLOT_LEN window not inside one slot), because its                    core period from 7.0 to 9.0 ns, with no check removed,      (run B2), and make bench-period-sweep from 7.0
+      SLOT_LEN write starts 100 core cycles before a tick, a                widened or made to depend on the period                     to 9.0 ns. CI runs the patched bench at 7.692
+      lead that suits 8.51 ns only                                                                                                      ns
+====  ==========================================================  ========  ==========================================================  ==============================================

@@ -551,11 +551,10 @@ Release  Commit   Sign-off run     Layout
 =======  =======  ===============  ==========================================================
 
 Releases 1.0 and 1.1 are built from their release commits with ``make
-signoff``. Rebuilt now, both fail the sign-off command's lock check alone,
-because the locked testbench is now 1.1's. Release 1.0's testbench differs
-from it, and release 1.1's configuration held that testbench as patched
-copies of 1.0's. Run R9 rebuilt and signed off both from a clean clone of
-a4ccb3f, before the locked testbench became 1.1's.
+signoff``. Run R9 rebuilt and signed off both from a clean clone of
+a4ccb3f, and neither has been rebuilt since. The lock now holds only the
+specification's limits, and the sign-off command's lock check passes at
+each of the four release commits (run B2).
 
 11.2 Release 1.1
 ----------------

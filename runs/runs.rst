@@ -54,6 +54,12 @@ E11  (tree)   ECO, view check     -0.055    n/a       +0.213     0         0    
 R18  40447ad  ECO, sign-off 1.3   +0.285    0.000     +0.074     0         0    587,978 (cells)  r18_reserved_eco.rst
 R19  a27847c  clean sign-off 1.2  +0.868    0.000     +0.074     0         0    587,978 (cells)  r18_reserved_eco.rst
               and 1.3             +0.285    0.000     +0.074     0         0    587,978 (cells)
+R20  a7738c6  clean sign-off 1.2  +0.868    0.000     +0.074     0         0    587,978 (cells)  b2_bench_period.rst
+              and 1.3             +0.285    0.000     +0.074     0         0    587,978 (cells)
+B1   a7738c6  bench, 7.0 to 9.0   n/a       n/a       n/a        n/a       n/a  n/a              b2_bench_period.rst
+B2   2cc883a  bench, 7.0 to 9.0   n/a       n/a       n/a        n/a       n/a  n/a              b2_bench_period.rst
+R21  2cc883a  clean sign-off 1.2  +0.868    0.000     +0.074     0         0    587,978 (cells)  b2_bench_period.rst
+              and 1.3             +0.285    0.000     +0.074     0         0    587,978 (cells)
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
@@ -134,3 +140,11 @@ R19 is ``make signoff`` from a clean clone of a27847c into an empty build
 folder, which built and signed off release 1.2 and then release 1.3, with
 the DEFs of R16 and R18.
 
+R20 is ``make signoff`` from a clean clone of a7738c6 into an empty build
+folder, the head before the testbench change. Its two DEFs equal R19's byte for byte,
+and both configurations printed SIGNOFF PASS. B1 and B2 ran only the
+sign-off command's design and bench checks, with the core clock's period
+changed in a copy of the design file, before and after the testbench was
+made to run at any core period from 7.0 to 9.0 ns. R21 is ``make signoff``
+from a clean clone of 2cc883a, which carries that testbench. Its DEFs equal
+R19's byte for byte, and both configurations printed SIGNOFF PASS.
