@@ -22,6 +22,8 @@ tightened after a run showed it too loose. Run R21, ``make signoff`` from a
 clean clone of 2cc883a into an empty build folder, printed SIGNOFF PASS on
 both releases' configurations with DEFs equal to R19's byte for byte, and
 every own script passed and failed on its bad input (rc 0, 108 min).
+``signoff run --release`` on the ECO's configuration of that build then
+printed SIGNOFF PASS (32 passed).
 
 ::
 
@@ -105,10 +107,10 @@ ahead of each ring reset trial (the trial before leaves a known value),
 no ring-cycle trial where the finer handshake steps run, and an expiry sweep
 that ends at its first time-out with a step of a ring cycle less the far
 clock's period. The sweep still fails unless one acknowledge in wait cycle
-64 wins over the time-out. Wall time on this shared machine varied by up to
-half between repeats of one run, so the table below compares instruction
-counts of each run, from the simulator's binary under an instruction
-counter, in units of 10^9.
+64 wins over the time-out. Wall time on this machine, with other runs
+beside, varied by up to half between repeats of one run, so the table
+below compares instruction counts of each run, from the simulator's binary
+under an instruction counter, in units of 10^9.
 
 ======================  ============  ============  ============  ============
 Run                     Before, 8.51  Before, 7.692  After, 8.51   After, 7.692
