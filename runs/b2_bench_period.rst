@@ -112,23 +112,23 @@ beside, varied by up to half between repeats of one run, so the table
 below compares instruction counts of each run, from the simulator's binary
 under an instruction counter, in units of 10^9.
 
-======================  ============  ============  ============  ============
+======================  ============  =============  ============  ============
 Run                     Before, 8.51  Before, 7.692  After, 8.51   After, 7.692
-======================  ============  ============  ============  ============
-workload                5.22          5.41          5.22          5.41
-scheduler               1.72          1.71 (fails)  1.89          1.88
-resets                  5.32          5.62          4.89          5.18
-rx_resets               14.94         16.01         13.73         15.68
-ring_resets             19.03         21.27         15.75         17.60
-backpressure            5.07          5.25          4.70          4.85
-swaths                  5.59          6.05          5.38          5.81
-ring                    4.26          4.62          4.26          4.62
-scheduler,seed=2        1.72          1.71 (fails)  1.89          1.88
-backpressure,seed=3     5.07          5.25          4.70          4.85
-ring_timeout            6.55          7.12          4.65          4.98
-ring_timeout,seed=2     6.57          7.14          4.66          5.07
-Sum                     81.07         87.17         71.72         77.80
-======================  ============  ============  ============  ============
+======================  ============  =============  ============  ============
+workload                5.22          5.41           5.22          5.41
+scheduler               1.72          1.71 (fails)   1.89          1.88
+resets                  5.32          5.62           4.89          5.18
+rx_resets               14.94         16.01          13.73         15.68
+ring_resets             19.03         21.27          15.75         17.60
+backpressure            5.07          5.25           4.70          4.85
+swaths                  5.59          6.05           5.38          5.81
+ring                    4.26          4.62           4.26          4.62
+scheduler,seed=2        1.72          1.71 (fails)   1.89          1.88
+backpressure,seed=3     5.07          5.25           4.70          4.85
+ring_timeout            6.55          7.12           4.65          4.98
+ring_timeout,seed=2     6.57          7.14           4.66          5.07
+Sum                     81.07         87.17          71.72         77.80
+======================  ============  =============  ============  ============
 
 The twelve runs at 7.692 ns now take 4% fewer instructions than they did
 at 8.51 ns before the change. In run B2 their wall times added up to 13.5 s
