@@ -24,13 +24,3 @@ built     = "build/handoff/pushkar_tdb.lef"
 [[rebuilt]]
 committed = "views/pushkar_tdb_*.lib"
 built     = "build/handoff/pushkar_tdb_*.lib"
-
-# ------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["ping_data[23]", "ping_data[24]", "ping_data[25]", "ping_data[26]", "ping_data[27]",
-          "ping_data[28]", "ping_data[29]", "ping_data[30]", "ping_data[31]"]
-reason = "bits 31:23 of a ping request are reserved and ignored, as the interface specification gives the format"
