@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 7.692,
+      "target_ns": 7.692
     },
     {
       "port": "rx_clk",

@@ -7,7 +7,9 @@
 # Clocks
 # ------------------------------------------------------------------
 
-create_clock -name core_clk -period   8.510 [get_ports core_clk]
+set core_period 7.692
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name rx_clk   -period  78.125 [get_ports rx_clk]
 create_clock -name ring_clk -period 100.000 [get_ports ring_clk]
 
@@ -98,7 +100,7 @@ set_input_delay  {*}$outside -min  0.0 $ping_in
 set_output_delay {*}$outside -max  4.6 $ping_out
 set_output_delay {*}$outside -min  0.0 $ping_out
 
-set_output_delay {*}$outside -max 3.404 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_output_delay {*}$outside -max 3.077 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_output_delay {*}$outside -min   0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 
 # ------------------------------------------------------------------
@@ -107,7 +109,7 @@ set_output_delay {*}$outside -min   0.0 [get_ports {scan_out[0] scan_out[1] scan
 
 # The reset pins are asynchronous to every clock. Assertion clears a domain at once and release is
 # retimed by its reset synchronizer, so each pin is held to one core period and has no hold check.
-set_max_delay 8.510 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n ring_rst_n}]
 # Release is retimed by the synchronizer, so removal at its first stage needs no margin.
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n ring_rst_n}]
 
@@ -117,14 +119,14 @@ set_false_path -hold -from [get_ports {core_rst_n rx_rst_n ring_rst_n}]
 
 # core to rx and ring: synchronized levels and toggles, with the read data that an acknowledge
 # qualifies. One core period keeps every bit of a held word ahead of its qualifier.
-set_max_delay 8.510 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {rx_clk ring_clk}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {rx_clk ring_clk}]
 # The clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {rx_clk ring_clk}]
 
 # rx and ring to core: the Gray snapshot count, window-full and in-reset levels, and the ring's
 # request toggle with its held address and data. One core period keeps the Gray bits within a
 # core cycle of each other at the synchronizer.
-set_max_delay 8.510 -ignore_clock_latency -from [get_clocks {rx_clk ring_clk}] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {rx_clk ring_clk}] -to [get_clocks core_clk]
 # The clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks {rx_clk ring_clk}] -to [get_clocks core_clk]
 
