@@ -9,6 +9,14 @@ set offset_range      0.800
 set arrival_tolerance 0.120
 set unscheduled_skew  0.600
 
+# Mean insertion of release 1.3, which the chip balanced against (ns)
+set reference_means {
+  core_clk  2.642  1.080
+  rx_clk    2.688  1.089
+  ring_clk  2.758  1.147
+}
+set reference_tolerance 0.050
+
 # Registers without an offset in each domain, all due at the nominal
 # insertion
 set domains {
@@ -225,6 +233,27 @@ dict for { name group } $groups {
 record "fast corner figures" [expr { [llength $missing] == 0 }] \
   [expr { [llength $missing] ? "none or another pin count for $missing" : "every group at the fast corner" }]
 
+# Each clock's mean insertion at both corners against release 1.3. As
+# in the skew bound, an offset group stays out of its clock's mean.
+set insertions {}
+foreach { clock slow_reference fast_reference } $reference_means {
+  set name [dict get $domain_of $clock]
+  set slow_mean [lindex [group_figures [dict get $groups $name]] 0]
+  set fast_mean -
+  if { [dict exists $fast $name] } {
+    set fast_mean [lindex [dict get $fast $name] 1]
+  }
+  foreach corner { slow fast } mean [list $slow_mean $fast_mean] reference [list $slow_reference $fast_reference] {
+    if { ![string is double -strict $mean] } {
+      record "$clock insertion $corner" 0 "no mean at the $corner corner"
+      continue
+    }
+    record "$clock insertion $corner" [expr { abs($mean - $reference) <= $reference_tolerance }] \
+      [format "%.3f ns, release 1.3 %.3f +- %.3f" $mean $reference $reference_tolerance]
+  }
+  lappend insertions $clock $slow_mean $slow_reference $fast_mean $fast_reference
+}
+
 set schedule [open $::env(SCHEDULE_FILE) w]
 puts $schedule "Skew schedule of $::env(DESIGN_NAME): clock arrivals on the extracted layout (ns), checked at the slow corner."
 puts $schedule "Written by scripts/clock_schedule.tcl from [file tail $::env(SCHEDULE_NETLIST)], [file tail $::env(SCHEDULE_SPEF)]"
@@ -238,6 +267,25 @@ dict for { name group } $groups {
   puts $schedule [format $row $name [dict get $group clock] [dict size [dict get $group arrivals]] \
                     [format %.3f [dict get $group scheduled]] {*}[group_figures $group] {*}$figures \
                     [dict get $group reason]]
+}
+
+# Mean insertion against release 1.3
+puts $schedule ""
+puts $schedule [format "Mean insertion of each clock against release 1.3, held within %.3f ns of it." $reference_tolerance]
+puts $schedule ""
+set row "%-9s %6s %6s %7s  %6s %6s %7s"
+puts $schedule [format $row "" slow "" "" fast "" ""]
+puts $schedule [format $row clock mean 1.3 change mean 1.3 change]
+foreach { clock slow_mean slow_reference fast_mean fast_reference } $insertions {
+  set cells {}
+  foreach mean [list $slow_mean $fast_mean] reference [list $slow_reference $fast_reference] {
+    if { [string is double -strict $mean] } {
+      lappend cells [format %.3f $mean] [format %.3f $reference] [format %+.3f [expr { $mean - $reference }]]
+    } else {
+      lappend cells - [format %.3f $reference] -
+    }
+  }
+  puts $schedule [format $row $clock {*}$cells]
 }
 close $schedule
 

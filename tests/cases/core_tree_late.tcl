@@ -1,0 +1,23 @@
+# ------------------------------------------------------------------
+# core_tree_late.tcl
+# Whole core clock tree later than release 1.3's
+# ------------------------------------------------------------------
+
+# Four inverters between the core_clk port and its tree, which move
+# every core arrival by about 150 ps at the slow corner and 70 ps at the
+# fast corner. The skew is unchanged and the mean stays inside the
+# schedule's 120 ps, so only the insertion against release 1.3 fails.
+set loads [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]
+set net core_clk
+foreach index { 0 1 2 3 } {
+  make_instance late_root_inverter$index [get_lib_cells */sg13g2_inv_1]
+  make_net late_root$index
+  connect_pin $net late_root_inverter$index/A
+  connect_pin late_root$index late_root_inverter$index/Y
+  set net late_root$index
+}
+foreach pin $loads {
+  disconnect_pin core_clk $pin
+  connect_pin $net $pin
+}
+puts "Clock case: core_clk tree fed through four inverters from the port."
