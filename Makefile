@@ -427,3 +427,4 @@ include flow/handoff.mk
 include flow/reserved_eco.mk
 include scripts/mutant_proofs.mk
 include scripts/bench_period.mk
+include scripts/abstract_checks.mk
