@@ -3,7 +3,8 @@
 # Placed cells by class against the size bound
 # ------------------------------------------------------------------
 
-set cell_limit 36000
+# Release 1.4's bound, spares apart
+set cell_limit 37000
 
 # Classes in the order they are tried, each by instance name, master
 # name or both, where an empty pattern matches any. Spare cells come
