@@ -36,17 +36,32 @@ export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 # clusters take 8 sinks at most. Left to the libraries, the tree aimed
 # at an 84 ps leaf slew and filled leaves with 3 or 4 registers, and its
 # buffers drew 4.8 of release 1.1's 18.2 mW. An aim of 180 ps at the
-# slow corner gave 111 ps at the typical one, a ratio of 0.62, and
-# routing added nothing to it. A 220 ps aim, about 136 ps at the typical
-# corner against sign-off's 150 ps, and 100 um clusters fill the leaves. Clock nets keep the default wire
-# rule, because timing repair after the tree can stop on nets that
-# carry a non-default one (ODB-0445).
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_slew 0.22 \
+# slow corner gave 111 ps at the typical one, and 220 ps gave 141 ps,
+# 9 ps under sign-off's 150 ps. An aim of 190 ps, about 122 ps at the
+# typical corner, keeps the worst clock pin under 130 ps, and 100 um
+# clusters fill the leaves. Clock nets keep the default wire rule,
+# because timing repair after the tree can stop on nets that carry a
+# non-default one (ODB-0445).
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_slew 0.19 \
                   -apply_ndr none $(PNR_CTS_ARGS)
 
-# Mean insertion of the core registers at the slow corner, and the
-# insertion that the rx and ring trees are built out to
-export CLOCK_INSERTION_NS = 2.7
+# Mean insertion of each clock's registers at the slow corner on the
+# layout tool's estimates, which the root delay chains aim at. The chip
+# balances its clocks to release 1.3's sign-off means (core 2.642, rx
+# 2.688, ring 2.758 ns). On the first 7.692 ns layout sign-off read the
+# means 0.033 ns later (core), 0.007 ns earlier (rx) and 0.008 ns later
+# (ring) than these estimates, so each aim is 1.3's mean less that
+# offset.
+export CORE_INSERTION_NS = 2.609
+export RX_INSERTION_NS   = 2.695
+export RING_INSERTION_NS = 2.750
+
+# Scheduled arrival of the bank read clocks (B_CLK) at the slow corner.
+# At 7.692 ns the bank reads kept +0.050 ns on release 1.3's routed
+# layout and +0.061 ns at the first placement with ideal clocks, against
+# a margin of 0.2 ns, so the group runs 0.4 ns ahead of the nominal
+# insertion.
+export BANK_READ_CLOCK_NS = 2.3
 
 # ------------------------------------------------------------------
 # Timing repair

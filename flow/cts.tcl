@@ -9,33 +9,47 @@ proc slow_insertion { clock } {
   return [mean_clock_arrival $clock slow]
 }
 
-# Buffers go in at the clock port, ahead of the built tree, until the
-# mean insertion lies within half a buffer of the target. Every sink
-# of the clock moves alike, so the tree's own skew stays as built.
-proc pad_clock_root { clock target cell } {
-  set port_net [get_name [get_nets -of_objects [get_ports $clock]]]
-  set before   [slow_insertion $clock]
+# Cells go in at the clock port, ahead of the built tree: one fine
+# buffer to learn its step, delay cells while a whole coarse step still
+# fits under the target, then fine buffers until the mean insertion lies
+# within half a fine step of it. Every sink of the clock moves alike, so
+# the tree's own skew stays as built.
+proc pad_clock_root { clock target coarse_cell fine_cell } {
+  set port_net  [get_name [get_nets -of_objects [get_ports $clock]]]
+  set before    [slow_insertion $clock]
   set insertion $before
-  set count 0
-  set step 0.0
-  while { $count < 64 } {
-    if { $count > 0 } {
-      set step [expr { ($insertion - $before) / $count }]
-      if { $insertion + $step / 2 > $target } {
-        break
-      }
-    } elseif { $insertion >= $target } {
-      break
-    }
+  set coarse    0
+  set fine      0
+
+  proc add_root_cell { clock port_net cell } {
     insert_buffer -net $port_net -buffer_cell $cell \
       -buffer_name ${clock}_root_delay -net_name ${clock}_root
-    incr count
     detailed_placement
     estimate_parasitics -placement
-    set insertion [slow_insertion $clock]
+    return [slow_insertion $clock]
   }
-  puts [format "Clock root %-9s %2d x %s, insertion %.3f -> %.3f ns (target %.3f)" \
-          $clock $count $cell $before $insertion $target]
+
+  if { $insertion < $target } {
+    set insertion [add_root_cell $clock $port_net $fine_cell]
+    incr fine
+  }
+  set fine_step [expr { $insertion - $before }]
+
+  set start $insertion
+  while { $coarse < 64 && $insertion + $fine_step / 2 < $target } {
+    if { $coarse > 0 && $insertion + ($insertion - $start) / $coarse > $target + $fine_step / 2 } {
+      break
+    }
+    set insertion [add_root_cell $clock $port_net $coarse_cell]
+    incr coarse
+  }
+
+  while { $fine < 64 && $insertion + $fine_step / 2 < $target } {
+    set insertion [add_root_cell $clock $port_net $fine_cell]
+    incr fine
+  }
+  puts [format "Clock root %-9s %d x %s, %d x %s, insertion %.3f -> %.3f ns (target %.3f)" \
+          $clock $coarse $coarse_cell $fine $fine_cell $before $insertion $target]
 }
 
 # Arrival of the rising clock edge at each scan flop of a clock, midway
@@ -95,15 +109,148 @@ report_insertion $::env(REPORTS_DIR)/cts_insertion_tree.rpt
 # Insertion delay
 # ------------------------------------------------------------------
 
-# The core tree is delayed at its root to the planned insertion. The
-# rx and ring trees follow the core's mean, because in scan shift the
-# three clocks are driven in phase and every path between them is
-# timed for hold.
-set root_cell sg13g2_buf_2
-pad_clock_root core_clk $::env(CLOCK_INSERTION_NS) $root_cell
-set core_insertion [slow_insertion core_clk]
-pad_clock_root rx_clk   $core_insertion $root_cell
-pad_clock_root ring_clk $core_insertion $root_cell
+# Each tree is delayed at its root to the mean insertion of release
+# 1.3, to which the chip balances its clocks. The three means lie within
+# 0.12 ns of each other, because in scan shift the three clocks are
+# driven in phase and every path between them is timed for hold. Delay
+# cells take most of the chain, since their delay falls further from
+# the slow corner to the fast one than a buffer's, which keeps the fast
+# means near 1.3's too.
+set delay_cell sg13g2_dlygate4sd1_1
+set root_cell  sg13g2_buf_2
+pad_clock_root core_clk $::env(CORE_INSERTION_NS) $delay_cell $root_cell
+# ------------------------------------------------------------------
+# Bank read offset group
+# ------------------------------------------------------------------
+
+# Nets of a clock's root delay chain, from the port to the tree's root
+proc root_chain_nets { clock } {
+  set net  [get_nets -of_objects [get_ports $clock]]
+  set nets [list $net]
+  while { 1 } {
+    set next {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set inst [get_full_name [get_cells -of_objects $pin]]
+      if { [string match ${clock}_root_delay* $inst] } {
+        set next [get_nets -of_objects [get_pins $inst/X]]
+      }
+    }
+    if { $next eq "" } {
+      return $nets
+    }
+    lappend nets $next
+    set net $next
+  }
+}
+
+proc mean_pin_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+# The 512-word bank reads take most of the period at the slow corner,
+# so the four B_CLK pins run ahead of the nominal insertion on a branch
+# of their own: a tap buffer on the core root delay chain and a leaf
+# buffer beside each bank. Hung on the tree's leaves or on the root
+# chain itself, earlier SRAM clocks overloaded a top buffer or delayed
+# the whole tree. The tap starts at the chain's end and steps back
+# towards the port until the group's mean arrival is no later than its
+# schedule plus half a step.
+set block          [ord::get_db_block]
+set group_target   $::env(BANK_READ_CLOCK_NS)
+set group_pins     [get_pins {u_bank_*.u_sram/B_CLK}]
+set chain_nets     [root_chain_nets core_clk]
+set tap_master     [[ord::get_db] findMaster sg13g2_buf_16]
+set leaf_master    [[ord::get_db] findMaster sg13g2_buf_8]
+set tap_net        [odb::dbNet_create $block bank_read_clk]
+set tap            [odb::dbInst_create $block $tap_master bank_read_clk_tap]
+$tap_net setSigType CLOCK
+[$tap findITerm X] connect $tap_net
+
+foreach pin $group_pins {
+  set macro  [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set iterm  [$macro findITerm B_CLK]
+  set index  [string index [$macro getName] 7]
+  set leaf   [odb::dbInst_create $block $leaf_master bank_read_clk_leaf_$index]
+  set net    [odb::dbNet_create $block bank_read_clk_$index]
+  $net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $net
+  [$leaf findITerm X] connect $net
+  [$leaf findITerm A] connect $tap_net
+  set pin_box [$iterm getBBox]
+  set macro_box [$macro getBBox]
+  $leaf setLocation [$pin_box xMin] [expr { [$macro_box yMax] + 10 * [$block getDbUnitsPerMicron] }]
+  $leaf setPlacementStatus PLACED
+}
+
+set tap_input [$tap findITerm A]
+
+proc place_tap { tap chain_net } {
+  set output [$chain_net getFirstOutput]
+  if { $output ne "NULL" } {
+    $tap setLocation {*}[[$output getInst] getLocation]
+  }
+  $tap setPlacementStatus PLACED
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# From the chain's end back towards the port, until the mean is no
+# later than the schedule plus half the last step
+set tap_index [llength $chain_nets]
+set previous  {}
+while { $tap_index > 0 } {
+  incr tap_index -1
+  set chain_net [$block findNet [get_full_name [lindex $chain_nets $tap_index]]]
+  $tap_input disconnect
+  $tap_input connect $chain_net
+  place_tap $tap $chain_net
+  set group_mean [mean_pin_arrival $group_pins]
+  puts [format "Bank read group tapped at chain net %d of %d: mean %.3f ns (schedule %.3f)" \
+          $tap_index [llength $chain_nets] $group_mean $group_target]
+  set half_step [expr { $previous eq "" ? 0.0 : ($previous - $group_mean) / 2 }]
+  if { $group_mean <= $group_target + $half_step } {
+    break
+  }
+  set previous $group_mean
+}
+
+# Tapped at the chain's end and still early, the branch takes delay
+# buffers ahead of its tap, as the root chain does.
+set pads 0
+set before $group_mean
+while { $pads < 32 } {
+  if { $pads > 0 } {
+    set step [expr { ($group_mean - $before) / $pads }]
+    if { $group_mean + $step / 2 > $group_target } {
+      break
+    }
+  } elseif { $group_mean >= $group_target } {
+    break
+  }
+  insert_buffer -load_pins [get_pins bank_read_clk_tap/A] -buffer_cell $root_cell \
+    -buffer_name bank_read_clk_delay -net_name bank_read_clk_pad
+  incr pads
+  detailed_placement
+  estimate_parasitics -placement
+  set group_mean [mean_pin_arrival $group_pins]
+}
+puts [format "Bank read group: %d delay buffers ahead of the tap, mean %.3f ns (schedule %.3f)" \
+        $pads $group_mean $group_target]
+foreach pin $group_pins {
+  puts [format "  %-26s %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+global_connect
+
+# The tap loads the chain, so the core mean is read again.
+puts [format "Core mean insertion after the tap: %.3f ns" [slow_insertion core_clk]]
+
+pad_clock_root rx_clk   $::env(RX_INSERTION_NS)   $delay_cell $root_cell
+pad_clock_root ring_clk $::env(RING_INSERTION_NS) $delay_cell $root_cell
 
 # The budgets move with the new means.
 source $::env(BLOCK_SDC)

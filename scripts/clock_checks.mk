@@ -87,8 +87,8 @@ endef
 # A delay cell on one core leaf, another ahead of one ring register and
 # the rx tree taken off its root delay chain must fail the core skew,
 # the ring arrivals, the rx mean and the rx insertion at both corners.
-# A bank read group that the tree was not built for must fail on its
-# arrivals. The core tree delayed by about 150 ps must fail only the
+# The bank read group scheduled 0.3 ns before its branch must fail on
+# its arrivals. The core tree delayed by about 150 ps must fail only the
 # core insertion against release 1.3, at both corners.
 .PHONY: clock-schedule-catches
 clock-schedule-catches: clock-schedule-fast $(FINAL_NETLIST) $(FINAL_SPEF)

@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------
 # unmet_offset_group.tcl
-# Offset group that the routed tree was not built for
+# Offset group scheduled apart from its built branch
 # ------------------------------------------------------------------
 
-# The bank read clocks scheduled 0.6 ns early, as they would be for
-# more read room, on a layout whose tree still clocks them near the
-# nominal insertion
-lappend offset_groups bank_read {u_bank_*.u_sram/B_CLK} 2.100 "read access room at the slow corner"
+# The bank read group scheduled 0.3 ns earlier than the branch that the
+# tree built for it, as a schedule copied from another layout would be
+set index [expr { [lsearch -exact $offset_groups bank_read] + 2 }]
+lset offset_groups $index [format %.3f [expr { [lindex $offset_groups $index] - 0.3 }]]
