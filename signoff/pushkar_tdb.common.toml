@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # pushkar_tdb.common.toml
-# Sign-off settings shared by releases 1.2 and 1.3
+# Sign-off settings shared by the block's configurations
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------
@@ -200,18 +200,63 @@ plusargs = ["+seed=1", "+seed=2"]
 workload = "test=workload"
 
 # ------------------------------------------------------------------
-# Goals of release 1.2, which release 1.3 keeps
+# Goals of release 1.4
 # ------------------------------------------------------------------
 
-# Standard-cell area, spare cells included
+# Core clock of the 130 MHz grade in the functional mode
+[[goal]]
+figure = "period_core_clk_ns"
+max    = 7.692
+
+# Worst clock pin slew at the typical corner, 20 ps inside the limit
+[[goal]]
+figure = "clock_slew_ps"
+max    = 130
+
+# Standard-cell area, spare cells included: release 1.3's 587,978 um2
+# and about 3% for the shorter period's sizing and repeaters
 [[goal]]
 figure = "cell_area_um2"
-max    = 590000
+max    = 605000
 
-# Workload power, at most P - 0.1 (P - M), where P = 18.190 mW and
-# M = 1.048 mW are release 1.1's power_mw and macro_power_mw, measured
-# by the power check on 1.1's routed layout with these settings (run
-# test=workload whole, mode func, typical corner): 18.190 - 1.714
+# Workload power at 130 MHz: release 1.3's 15.908 mW, plus the clock
+# tree and register clock pins (about 5 mW) scaled by 130/117.5, about
+# 0.53 mW, about 0.5 mW of upsizing and about 0.10 mW for the lower
+# clock slew aim, is about 17.04 mW. The stave rate and the work per
+# sample do not change.
 [[goal]]
 figure = "power_mw"
-max    = 16.476
+max    = 17.2
+
+# Mean clock insertion at the port registers, within 50 ps of release
+# 1.3's, to which the chip balances its clock (core 2.642 and 1.080 ns,
+# rx 2.688 and 1.089 ns, ring 2.758 and 1.147 ns at slow and fast)
+[[goal]]
+figure = "clock_arrival_core_clk_func_slow_1p08V_125C_ns"
+min    = 2.592
+max    = 2.692
+
+[[goal]]
+figure = "clock_arrival_core_clk_func_fast_1p32V_m40C_ns"
+min    = 1.030
+max    = 1.130
+
+[[goal]]
+figure = "clock_arrival_rx_clk_func_slow_1p08V_125C_ns"
+min    = 2.638
+max    = 2.738
+
+[[goal]]
+figure = "clock_arrival_rx_clk_func_fast_1p32V_m40C_ns"
+min    = 1.039
+max    = 1.139
+
+[[goal]]
+figure = "clock_arrival_ring_clk_func_slow_1p08V_125C_ns"
+min    = 2.708
+max    = 2.808
+
+[[goal]]
+figure = "clock_arrival_ring_clk_func_fast_1p32V_m40C_ns"
+min    = 1.097
+max    = 1.197
