@@ -162,10 +162,9 @@ space    := $(empty) $(empty)
 
 # $(1) folder of the job, $(2) netlist to compare with the reference,
 # which synthesis wrote with the netlist that the layout started from
-EQUIV_REF_DIR ?= $(SYNTH_DIR)
 EQUIV_JOB = rm -rf $(1) && mkdir -p $(1)/in && cp $(2) $(1)/in/netlist.v \
-            && cp -r $(EQUIV_REF_DIR)/stages $(1)/in/stages \
-            && cp $(EQUIV_REF_DIR)/reference.v $(EQUIV_REF_DIR)/reference.v.boxes $(1)/in/ \
+            && cp -r $(SYNTH_DIR)/stages $(1)/in/stages \
+            && cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(1)/in/ \
             && sed 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(SYNTH_LIBS))|' $(EQUIV_TEMPLATE) > $(1)/job.yaml
 
 .PHONY: equivalence
@@ -221,20 +220,12 @@ equivalence-final-catches: $(FINAL_EQUIV_V)
 # ------------------------------------------------------------------
 
 CHECK_LEFS   := $(SYNTH_LEFS) $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
-# A layout changed by an ECO names the placed layout that it started
-# from, whose utilization it is held to.
-CHECK_START_DEF ?=
-# A layout that uses spare gates names the table of those it uses.
-CHECK_USED_SPARES ?=
-CHECK_RUN     = CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_START_DEF=$(CHECK_START_DEF) \
-                CHECK_USED_SPARES=$(CHECK_USED_SPARES) $(OPENROAD_EXE) -no_splash -exit scripts/check_floorplan.tcl
-
-# The placed layout, or the final one of an ECO that placed nothing
-LAYOUT_DEF ?= $(PLACED_DEF)
+CHECK_RUN     = CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/config.mk \
+                $(OPENROAD_EXE) -no_splash -exit scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan
-check-floorplan: $(LAYOUT_DEF)
-	CHECK_DEF=$(LAYOUT_DEF) CHECK_REPORT=$(REPORT_DIR)/check_floorplan.txt $(CHECK_RUN) \
+check-floorplan: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) CHECK_REPORT=$(REPORT_DIR)/check_floorplan.txt $(CHECK_RUN) \
 	  > $(LOG_DIR)/check_floorplan.log 2>&1 || { cat $(REPORT_DIR)/check_floorplan.txt; exit 1; }
 	@cat $(REPORT_DIR)/check_floorplan.txt
 
@@ -243,8 +234,8 @@ check-floorplan: $(LAYOUT_DEF)
 # chains and ends chain 3 on a synchronizer stage, and the check must
 # fail on each.
 .PHONY: check-floorplan-catches
-check-floorplan-catches: $(LAYOUT_DEF)
-	@if CHECK_DEF=$(LAYOUT_DEF) CHECK_EDITS=tests/cases/bad_floorplan.tcl \
+check-floorplan-catches: $(PLACED_DEF)
+	@if CHECK_DEF=$(PLACED_DEF) CHECK_EDITS=tests/cases/bad_floorplan.tcl \
 	    CHECK_REPORT=$(REPORT_DIR)/check_floorplan_bad.txt $(CHECK_RUN) > $(LOG_DIR)/check_floorplan_bad.log 2>&1; then \
 	  echo "The floorplan check passed a layout with a grown die, a turned bank, a stray pin, a plain flop and faulty chains"; exit 1; \
 	fi
@@ -365,8 +356,6 @@ ci:
 	$(MAKE) four-state-catches
 	$(MAKE) power-sources
 	$(MAKE) power-sources-catches
-	$(MAKE) eco-function
-	$(MAKE) bench-period-eco-7.692
 
 # ------------------------------------------------------------------
 # Supply sources of the sign-off configuration
@@ -376,8 +365,8 @@ ci:
 # writes it again and fails when the committed copy differs.
 COMMITTED_SOURCES ?= signoff/pushkar_tdb.sources.toml
 .PHONY: power-sources
-power-sources: $(LAYOUT_DEF)
-	tclsh scripts/power_sources.tcl $(LAYOUT_DEF) $(BUILD_DIR)/pushkar_tdb.sources.toml
+power-sources: $(PLACED_DEF)
+	tclsh scripts/power_sources.tcl $(PLACED_DEF) $(BUILD_DIR)/pushkar_tdb.sources.toml
 	@sed 1,6d $(BUILD_DIR)/pushkar_tdb.sources.toml > $(BUILD_DIR)/sources.new
 	@sed 1,6d $(COMMITTED_SOURCES) > $(BUILD_DIR)/sources.old
 	@cmp -s $(BUILD_DIR)/sources.new $(BUILD_DIR)/sources.old \
@@ -385,7 +374,7 @@ power-sources: $(LAYOUT_DEF)
 
 # A list with one feed point moved must fail the comparison.
 .PHONY: power-sources-catches
-power-sources-catches: $(LAYOUT_DEF)
+power-sources-catches: $(PLACED_DEF)
 	sed '0,/TopMetal1/s/\(TopMetal1", *\)[0-9.]*/\10.000/' signoff/pushkar_tdb.sources.toml > $(BUILD_DIR)/sources_moved.toml
 	@! cmp -s $(BUILD_DIR)/sources_moved.toml signoff/pushkar_tdb.sources.toml || { echo "The bad list was not made"; exit 1; }
 	@if $(MAKE) --no-print-directory power-sources COMMITTED_SOURCES=$(BUILD_DIR)/sources_moved.toml > $(BUILD_DIR)/sources_moved.log 2>&1; then \
@@ -418,13 +407,17 @@ place-check-catches: $(REPORT_DIR)/place_check.pass
 	  || { echo "The placement check failed, but not on the unmatched query"; tail -5 $(BAD_PLACE_DIR)/place_check.log; exit 1; }
 	@echo "The placement check caught the unmatched query."
 
-ECO_VARIANT := reserved_eco
+# ------------------------------------------------------------------
+# Sign-off of the block
+# ------------------------------------------------------------------
+
+.PHONY: signoff
+signoff: signoff-level
 
 include flow/back_end.mk
 include scripts/clock_checks.mk
 include scripts/scan_checks.mk
 include flow/handoff.mk
-include flow/reserved_eco.mk
 include scripts/mutant_proofs.mk
 include scripts/bench_period.mk
 include scripts/abstract_checks.mk

@@ -54,11 +54,6 @@ $(RESULTS_DIR)/5_1_grt.odb $(RESULTS_DIR)/5_1_grt.sdc &: $(STAMP_DIR)/grt.inputs
 	rm -f $(RESULTS_DIR)/5_* $(RESULTS_DIR)/6_*
 	$(ORFS_BACK_END) do-5_1_grt
 
-# A metal-only ECO variant starts from a final database and makes the
-# fill stage's database with its own rule, so the route and repair
-# stages stand only in the full flow.
-ifneq ($(FLOW_VARIANT),$(ECO_VARIANT))
-
 # ------------------------------------------------------------------
 # Detailed routing, antenna repair and fill cells
 # ------------------------------------------------------------------
@@ -86,8 +81,6 @@ $(RESULTS_DIR)/6_1_fill.odb $(RESULTS_DIR)/6_1_fill.sdc &: $(STAMP_DIR)/eco.inpu
 	@test -f $(RESULTS_DIR)/6_1_fill.odb -a -f $(RESULTS_DIR)/6_1_fill.sdc \
 	  || { echo "The repair of the routed block wrote no database"; exit 1; }
 	@cat $(BUILD_DIR)/orfs/reports/ihp-sg13g2/$(DESIGN_NAME)/base/eco.txt
-
-endif
 
 # ------------------------------------------------------------------
 # Final database, DEF, netlist and GDS

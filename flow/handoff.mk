@@ -168,13 +168,10 @@ SPARE_MAP := $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
 .PHONY: spare-map
 spare-map: $(SPARE_MAP)
 
-# A layout that uses spare gates marks them from its spare table.
-SPARE_MAP_USED ?=
-
-$(SPARE_MAP): $(RESULTS_DIR)/6_final.def scripts/spare_map.tcl $(SPARE_MAP_USED)
+$(SPARE_MAP): $(RESULTS_DIR)/6_final.def scripts/spare_map.tcl
 	@test -n "$(OPENROAD_EXE)" || { echo "No openroad found for the spare map"; exit 1; }
 	@mkdir -p $(@D) $(VIEWS_WORK_DIR)
-	SPARE_MAP_LEFS="$(CHECK_LEFS)" SPARE_MAP_DEF=$(RESULTS_DIR)/6_final.def SPARE_MAP_FILE=$@ SPARE_MAP_USED=$(SPARE_MAP_USED) \
+	SPARE_MAP_LEFS="$(CHECK_LEFS)" SPARE_MAP_DEF=$(RESULTS_DIR)/6_final.def SPARE_MAP_FILE=$@ \
 	  $(OPENROAD_EXE) -no_splash -exit scripts/spare_map.tcl > $(VIEWS_WORK_DIR)/spare_map.log 2>&1 \
 	  || { rm -f $@; tail -20 $(VIEWS_WORK_DIR)/spare_map.log; exit 1; }
 

@@ -24,44 +24,37 @@ define PERIOD_DESIGN
 	  || { echo "$(1) does not hold the core clock's period and target at 8.51 ns"; rm -f $@; exit 1; }
 endef
 
-.PRECIOUS: $(PERIOD_DIR)/base/%/design.json $(PERIOD_DIR)/eco/%/design.json
+.PRECIOUS: $(PERIOD_DIR)/base/%/design.json
 
 $(PERIOD_DIR)/base/%/design.json: design.json
-	$(call PERIOD_DESIGN,$<,$*)
-
-$(PERIOD_DIR)/eco/%/design.json: eco/design.json
 	$(call PERIOD_DESIGN,$<,$*)
 
 # ------------------------------------------------------------------
 # One period
 # ------------------------------------------------------------------
 
-# tb/ on rtl/, or the patched bench on the patched RTL, such as
-# bench-period-eco-7.692
+# tb/ on rtl/, such as bench-period-base-7.692
 bench-period-base-%: $(PERIOD_DIR)/base/%/design.json
 	signoff run $(PERIOD_CONFIG) -D design=$< --only design,bench -j 4 --out build/signoff/bench_base_$*
 
-bench-period-eco-%: $(PERIOD_DIR)/eco/%/design.json $(ECO_SRC_DIR)/applied
-	signoff run $(PERIOD_CONFIG) -D design=$< --only design,bench -j 4 --out build/signoff/bench_eco_$*
-
 # ------------------------------------------------------------------
-# Sweep of the patched bench
+# Sweep
 # ------------------------------------------------------------------
 
 # Every period is run, and the target fails afterwards if any run or
 # check failed, or if a period's log shows no passed bench check.
 .PHONY: bench-period-sweep
-bench-period-sweep: $(addprefix $(PERIOD_DIR)/eco/,$(addsuffix /design.json,$(PERIOD_SWEEP))) $(ECO_SRC_DIR)/applied
+bench-period-sweep: $(addprefix $(PERIOD_DIR)/base/,$(addsuffix /design.json,$(PERIOD_SWEEP)))
 	@rm -f $(PERIOD_SUMMARY)
 	@status=0; \
 	for period in $(PERIOD_SWEEP); do \
-	  out=build/signoff/bench_eco_$$period; \
-	  signoff run $(PERIOD_CONFIG) -D design=$(PERIOD_DIR)/eco/$$period/design.json --only design,bench \
-	    -j 4 --out $$out > $(PERIOD_DIR)/eco/$$period/signoff.log 2>&1 || status=1; \
-	  grep -qE '^PASS +bench ' $(PERIOD_DIR)/eco/$$period/signoff.log || status=1; \
-	  verdict=$$(tail -1 $(PERIOD_DIR)/eco/$$period/signoff.log | cut -d' ' -f1-2); \
-	  bench=$$(grep -E '^(PASS|FAIL) +bench ' $(PERIOD_DIR)/eco/$$period/signoff.log || echo "no bench check"); \
+	  out=build/signoff/bench_base_$$period; \
+	  signoff run $(PERIOD_CONFIG) -D design=$(PERIOD_DIR)/base/$$period/design.json --only design,bench \
+	    -j 4 --out $$out > $(PERIOD_DIR)/base/$$period/signoff.log 2>&1 || status=1; \
+	  grep -qE '^PASS +bench ' $(PERIOD_DIR)/base/$$period/signoff.log || status=1; \
+	  verdict=$$(tail -1 $(PERIOD_DIR)/base/$$period/signoff.log | cut -d' ' -f1-2); \
+	  bench=$$(grep -E '^(PASS|FAIL) +bench ' $(PERIOD_DIR)/base/$$period/signoff.log || echo "no bench check"); \
 	  printf '%s ns  %-16s %s\n' $$period "$$verdict" "$$bench" | tee -a $(PERIOD_SUMMARY); \
-	  grep -E '^ +fail ' $(PERIOD_DIR)/eco/$$period/signoff.log | tee -a $(PERIOD_SUMMARY) || true; \
+	  grep -E '^ +fail ' $(PERIOD_DIR)/base/$$period/signoff.log | tee -a $(PERIOD_SUMMARY) || true; \
 	done; \
 	exit $$status

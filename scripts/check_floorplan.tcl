@@ -74,57 +74,20 @@ set aspect      [expr { $core_width / $core_height }]
 record "core aspect" [expr { abs($aspect - $target_aspect) <= $aspect_slack * $target_aspect }] \
   [format "%.2f x %.2f um, %.3f to 1" $core_width $core_height $aspect]
 
-proc add_area { master } {
-  set area [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
-  if { [$master getType] eq "BLOCK" } {
-    set ::macro_area [expr { $::macro_area + $area }]
-  } elseif { ![$master isFiller] && [$master getType] ni { CORE_WELLTAP CORE_SPACER } } {
-    set ::cell_area [expr { $::cell_area + $area }]
-  }
-}
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
-  add_area [$inst getMaster]
+  set master [$inst getMaster]
+  set area [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
+  if { [$master getType] eq "BLOCK" } {
+    set macro_area [expr { $macro_area + $area }]
+  } elseif { ![$master isFiller] && [$master getType] ni { CORE_WELLTAP CORE_SPACER } } {
+    set cell_area [expr { $cell_area + $area }]
+  }
 }
-set layout_cell_area $cell_area
 set utilization [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
-set layout_figure [format "%.1f%% (cells %.0f um2, macros %.0f um2)" [expr { 100 * $utilization }] $cell_area $macro_area]
-
-# A layout changed by an ECO is held to the utilization of the placed
-# layout that it started from, since its floorplan and placement are
-# that layout's; its own figure is only reported.
-if { [info exists ::env(CHECK_START_DEF)] && $::env(CHECK_START_DEF) ne "" } {
-  set cell_area  0.0
-  set macro_area 0.0
-  set components 0
-  set def [open $::env(CHECK_START_DEF)]
-  set inside 0
-  while { [gets $def line] >= 0 } {
-    if { [regexp {^COMPONENTS\s+(\d+)} $line -> declared] } {
-      set inside 1
-    } elseif { [regexp {^END COMPONENTS} $line] } {
-      break
-    } elseif { $inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name] } {
-      set master [[ord::get_db] findMaster $name]
-      if { $master eq "NULL" } {
-        error "start layout: no master $name in the libraries"
-      }
-      add_area $master
-      incr components
-    }
-  }
-  close $def
-  if { !$inside || $components != $declared } {
-    error "start layout: read $components of [expr { $inside ? $declared : 0 }] components"
-  }
-  set utilization [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
-  record "utilization" [expr { abs($utilization - $target_utilization) <= $utilization_slack }] \
-    [format "start layout %.1f%% (cells %.0f um2, macros %.0f um2); this layout %s" \
-       [expr { 100 * $utilization }] $cell_area $macro_area $layout_figure]
-} else {
-  record "utilization" [expr { abs($utilization - $target_utilization) <= $utilization_slack }] $layout_figure
-}
+record "utilization" [expr { abs($utilization - $target_utilization) <= $utilization_slack }] \
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2)" [expr { 100 * $utilization }] $cell_area $macro_area]
 
 # ------------------------------------------------------------------
 # Frozen outline
@@ -723,142 +686,55 @@ foreach { label names } [list missing $missing incomplete $incomplete "outside t
 record "spare groups" [expr { [dict size $spare_segments] > 0 && [llength $group_faults] == 0 }] \
   "[dict size $spare_groups] groups in [dict size $spare_segments] tiles with rows[expr { [llength $group_faults] ? ", [join $group_faults {; }]" : "" }]"
 
-set share [expr { $layout_cell_area > 0 ? $spare_area / $layout_cell_area : 0.0 }]
+set share [expr { $cell_area > 0 ? $spare_area / $cell_area : 0.0 }]
 lassign $spare_share share_low share_high
 record "spare area" [expr { $share >= $share_low && $share <= $share_high }] \
   [format "%d cells, %.0f um2, %.2f%% of %.0f um2 of standard cells, within %.0f%% to %.0f%%" \
-     $spare_cells $spare_area [expr { 100 * $share }] $layout_cell_area \
+     $spare_cells $spare_area [expr { 100 * $share }] $cell_area \
      [expr { 100 * $share_low }] [expr { 100 * $share_high }]]
 
-# Spare gates used by an ECO, from the table that its script writes
-# (gate, type, spare, x and y in um). Without a table no spare may be
-# used. A missing table or a line that doesn't read fails the check.
-set spare_types {
-  nand2  sg13g2_nand2_1
-  nor2   sg13g2_nor2_1
-  inv    sg13g2_inv_1
-  mux2   sg13g2_mux2_1
-  a21oi  sg13g2_a21oi_1
-  buf4   sg13g2_buf_4
-}
-set used_table   [expr { [info exists ::env(CHECK_USED_SPARES)] ? $::env(CHECK_USED_SPARES) : "" }]
-set listed       [dict create]
-set table_faults {}
-if { $used_table ne "" } {
-  if { [catch { open $used_table } table] } {
-    lappend table_faults "no table $used_table"
-  } else {
-    set patch_gates {}
-    set number 0
-    foreach line [split [read $table] \n] {
-      incr number
-      if { [regexp {^\s*(#|$)} $line] } {
-        continue
-      }
-      set fields [regexp -all -inline {\S+} $line]
-      lassign $fields gate type spare x y
-      if { [llength $fields] != 5 || ![dict exists $spare_types $type] ||
-           ![string is double -strict $x] || ![string is double -strict $y] } {
-        lappend table_faults "line $number unread ([string trim $line])"
-      } elseif { [dict exists $listed $spare] || $gate in $patch_gates } {
-        lappend table_faults "line $number repeats $gate or $spare"
-      } else {
-        dict set listed $spare [list $gate $type $x $y]
-        lappend patch_gates $gate
-      }
-    }
-    close $table
-    if { [dict size $listed] == 0 && [llength $table_faults] == 0 } {
-      lappend table_faults "no gates in $used_table"
-    }
-  }
-}
-
-# How a spare input is held: on a tie of its own group, on a net that
-# logic or a port drives, or neither (open, or on any other tie)
-proc spare_input { iterm group } {
+# An input is held when the tie of its own group is the only driver of
+# its net, and no port is on that net.
+proc spare_tied { iterm group } {
   set net [$iterm getNet]
-  if { $net eq "NULL" } {
-    return neither
+  if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
+    return 0
   }
   set own_tie 0
-  set ties    0
   set drivers 0
   foreach other [$net getITerms] {
     if { ![$other isOutputSignal] } {
       continue
     }
+    incr drivers
     set inst [$other getInst]
-    if { [string match sg13g2_tie* [[$inst getMaster] getName]] } {
-      incr ties
-      if { [string match spare_${group}_tie_* [$inst getName]] && [[$inst getMaster] getName] eq $::spare_tie_master } {
-        set own_tie 1
-      }
-    } else {
-      incr drivers
+    if { [string match spare_${group}_tie_* [$inst getName]] && [[$inst getMaster] getName] eq $::spare_tie_master } {
+      set own_tie 1
     }
   }
-  foreach bterm [$net getBTerms] {
-    if { [$bterm getIoType] in { INPUT INOUT } } {
-      incr drivers
-    }
-  }
-  if { $own_tie && $ties == 1 && $drivers == 0 && [llength [$net getBTerms]] == 0 } {
-    return tied
-  }
-  if { $ties == 0 && $drivers > 0 } {
-    return logic
-  }
-  return neither
+  return [expr { $own_tie && $drivers == 1 }]
 }
 
-# Inputs and outputs of the gates. A listed gate may have its output
-# connected and inputs on logic, every other gate neither.
-set untied    {}
-set driven    {}
-set inputs    0
-set outputs   0
-set patched   0
-set on_nets   0
-set loaded    [dict create]
-set used      [dict create]
-set wired     [dict create]
-set members   [dict create]
+# Every spare input tied, every spare output open
+set untied  {}
+set driven  {}
+set inputs  0
+set outputs 0
 dict for { group gates } $spare_groups {
   foreach gate $gates {
     set name [$gate getName]
-    set allowed [dict exists $listed $name]
-    dict set members $name $gate
     foreach iterm [$gate getITerms] {
-      set net [$iterm getNet]
       set pin "$name/[[$iterm getMTerm] getName]"
       if { [$iterm isOutputSignal] } {
         incr outputs
-        if { $net ne "NULL" } {
-          incr on_nets
-          dict set used $name 1
-          if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-            dict set loaded $name 1
-          }
-          if { !$allowed } {
-            lappend driven $pin
-          }
+        if { [$iterm getNet] ne "NULL" } {
+          lappend driven $pin
         }
-        continue
-      }
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      incr inputs
-      set held [spare_input $iterm $group]
-      if { $held eq "logic" } {
-        dict set used $name 1
-      }
-      if { $held eq "logic" && $allowed } {
-        incr patched
-        dict incr wired $name
-      } elseif { $held ne "tied" } {
-        lappend untied $pin
+      } elseif { [$iterm isInputSignal] } {
+        incr inputs
+        if { ![spare_tied $iterm $group] } {
+          lappend untied $pin
+        }
       }
     }
   }
@@ -873,61 +749,12 @@ foreach tie $spare_ties {
     lappend overloaded "[$tie getName] ($load)"
   }
 }
-if { $used_table eq "" } {
-  set tie_figure "$inputs inputs on [llength $spare_ties] ties"
-} else {
-  set tie_figure "$inputs inputs, $patched of listed gates on logic, [llength $spare_ties] ties"
-}
 record "spare ties" [expr { $inputs > 0 && [llength $untied] == 0 && [llength $overloaded] == 0 }] \
-  [format "%s, at most %d pins a tie, %d not tied in their group, %d ties over %d%s" \
-     $tie_figure $most [llength $untied] [llength $overloaded] $spare_tie_fanout \
+  [format "%d inputs on %d ties, at most %d pins a tie, %d not tied in their group, %d ties over %d%s" \
+     $inputs [llength $spare_ties] $most [llength $untied] [llength $overloaded] $spare_tie_fanout \
      [expr { [llength $untied] + [llength $overloaded] ? ": [lrange [concat $untied $overloaded] 0 4]" : "" }]]
-if { $used_table eq "" } {
-  record "spare outputs" [expr { $outputs > 0 && [llength $driven] == 0 }] \
-    "$outputs outputs, [llength $driven] connected[expr { [llength $driven] ? ": [lrange $driven 0 4]" : "" }]"
-} else {
-  record "spare outputs" [expr { $outputs > 0 && [llength $driven] == 0 }] \
-    "$outputs outputs, [llength $driven] connected and not listed, $on_nets connected in all[expr { [llength $driven] ? ": [lrange $driven 0 4]" : "" }]"
-}
-
-# Each listed spare must be a gate of a group, of the listed type and
-# at the listed place, with its output driving a load and at least one
-# input on logic. Each used gate must be listed.
-if { $used_table ne "" } {
-  set use_faults $table_faults
-  dict for { spare entry } $listed {
-    lassign $entry gate type x y
-    if { ![dict exists $members $spare] } {
-      lappend use_faults "$gate: no spare gate $spare"
-      continue
-    }
-    set inst [dict get $members $spare]
-    set master [[$inst getMaster] getName]
-    if { $master ne [dict get $spare_types $type] } {
-      lappend use_faults "$gate: $spare is $master, not a $type"
-    }
-    lassign [$inst getLocation] inst_x inst_y
-    if { abs([microns $inst_x] - $x) > 0.01 || abs([microns $inst_y] - $y) > 0.01 } {
-      lappend use_faults [format "%s: %s at %.2f %.2f, listed at %s %s" $gate $spare [microns $inst_x] [microns $inst_y] $x $y]
-    }
-    if { ![dict exists $loaded $spare] } {
-      lappend use_faults "$gate: $spare drives nothing"
-    } elseif { ![dict exists $wired $spare] } {
-      lappend use_faults "$gate: $spare has no input on logic"
-    }
-  }
-  set unlisted {}
-  foreach name [dict keys $used] {
-    if { ![dict exists $listed $name] } {
-      lappend unlisted $name
-    }
-  }
-  if { [llength $unlisted] } {
-    lappend use_faults "[llength $unlisted] not listed: [lrange [lsort -dictionary $unlisted] 0 4]"
-  }
-  record "spare use" [expr { [llength $use_faults] == 0 }] \
-    "[dict size $listed] listed in [file tail $used_table], [dict size $used] used[expr { [llength $use_faults] ? "; [join [lrange $use_faults 0 5] {; }]" : "" }]"
-}
+record "spare outputs" [expr { $outputs > 0 && [llength $driven] == 0 }] \
+  "$outputs outputs, [llength $driven] connected[expr { [llength $driven] ? ": [lrange $driven 0 4]" : "" }]"
 
 # Clock nets are traced back from every clock pin through the cells
 # that drive them, as far as a port.
