@@ -270,22 +270,28 @@ FORCE:
 
 # The kit's SRAM models and an own model of the clock gate cell stand
 # in for the macros and the kit cell in these runs.
-SIM_MODELS := tb/models/sg13g2_slgcp_1.v \
-              $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/verilog/$(cell).v) \
-              $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-BENCH_TOP   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
-SIM_DIR     := $(CURDIR)/build/sim
+SIM_MODELS     := tb/models/sg13g2_slgcp_1.v \
+                  $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/verilog/$(cell).v) \
+                  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
+BENCH_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print([clock["period_ns"] for clock in json.load(open("design.json"))["clocks"] if clock["port"] == "core_clk"][0])' 2>/dev/null)
+SIM_DIR        := $(CURDIR)/build/sim
+
+# Every run at the core period stops when design.json gives none,
+# since the bench would fall back to a period of its own.
+CORE_PERIOD_KNOWN = test -n "$(CORE_PERIOD_NS)" || { echo "design.json gives no core_clk period"; exit 1; }
 
 # Four-state run: no control output may be unknown once a reset has
 # acted, which the bench checks in every cycle.
 .PHONY: four-state
 four-state:
 	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
+	@$(CORE_PERIOD_KNOWN)
 	@mkdir -p $(SIM_DIR)
 	cd $(SIM_DIR) && $(call SIM_FOUR_STATE_CMD,$(BENCH_TOP),$(addprefix $(CURDIR)/,$(RTL_FILES) $(BENCH_FILES)) \
-	  $(abspath $(SIM_MODELS)) +test=resets +period_ns=8.51) > $(SIM_DIR)/four_state.log 2>&1 \
+	  $(abspath $(SIM_MODELS)) +test=resets +period_ns=$(CORE_PERIOD_NS)) > $(SIM_DIR)/four_state.log 2>&1 \
 	  || { tail -20 $(SIM_DIR)/four_state.log; exit 1; }
 	@tail -1 $(SIM_DIR)/four_state.log | grep -qx "BENCH PASS" || { tail -5 $(SIM_DIR)/four_state.log; exit 1; }
 	@echo "Four-state run passed: $(SIM_DIR)/four_state.log"
@@ -294,13 +300,14 @@ four-state:
 BAD_SIM_DIR := $(SIM_DIR)/unknown_valid
 .PHONY: four-state-catches
 four-state-catches:
+	@$(CORE_PERIOD_KNOWN)
 	@rm -rf $(BAD_SIM_DIR)
 	@mkdir -p $(BAD_SIM_DIR)/rtl
 	cp $(RTL_FILES) $(BAD_SIM_DIR)/rtl/
 	sed -i "0,/beam_valid <= 1'b0;/s//beam_valid <= 1'bx;/" $(BAD_SIM_DIR)/rtl/beam_output.sv
 	@grep -q "beam_valid <= 1'bx;" $(BAD_SIM_DIR)/rtl/beam_output.sv || { echo "The bad RTL was not made"; exit 1; }
 	-cd $(BAD_SIM_DIR) && $(call SIM_FOUR_STATE_CMD,$(BENCH_TOP),$(addprefix $(BAD_SIM_DIR)/rtl/,$(notdir $(RTL_FILES))) \
-	  $(addprefix $(CURDIR)/,$(BENCH_FILES)) $(abspath $(SIM_MODELS)) +test=resets +period_ns=8.51) > $(BAD_SIM_DIR)/run.log 2>&1
+	  $(addprefix $(CURDIR)/,$(BENCH_FILES)) $(abspath $(SIM_MODELS)) +test=resets +period_ns=$(CORE_PERIOD_NS)) > $(BAD_SIM_DIR)/run.log 2>&1
 	@! tail -1 $(BAD_SIM_DIR)/run.log | grep -qx "BENCH PASS" || { echo "The four-state run passed an unknown beam_valid"; exit 1; }
 	@grep -q "beam_valid x" $(BAD_SIM_DIR)/run.log \
 	  || { echo "The four-state run failed, but not on the unknown output"; tail -5 $(BAD_SIM_DIR)/run.log; exit 1; }
@@ -311,6 +318,7 @@ four-state-catches:
 LANES_CHECK := 3 4
 .PHONY: lanes-check
 lanes-check:
+	@$(CORE_PERIOD_KNOWN)
 	@set -e; for lanes in $(LANES_CHECK); do \
 	  dir=$(SIM_DIR)/lanes_$$lanes; rm -rf $$dir; mkdir -p $$dir/rtl; \
 	  cp $(RTL_FILES) $$dir/rtl/; \
@@ -320,7 +328,7 @@ lanes-check:
 	    --top-module $(BENCH_TOP) -Mdir $$dir/obj $(addprefix $$dir/rtl/,$(notdir $(RTL_FILES))) $(BENCH_FILES) $(SIM_MODELS) \
 	    > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
 	  for test in workload swaths; do \
-	    $$dir/obj/V$(BENCH_TOP) +test=$$test +lanes=$$lanes +period_ns=8.51 > $$dir/$$test.log 2>&1 || true; \
+	    $$dir/obj/V$(BENCH_TOP) +test=$$test +lanes=$$lanes +period_ns=$(CORE_PERIOD_NS) > $$dir/$$test.log 2>&1 || true; \
 	    grep -v "^- " $$dir/$$test.log | tail -1 | grep -qx "BENCH PASS" || { echo "LANES $$lanes, $$test failed"; tail -5 $$dir/$$test.log; exit 1; }; \
 	    echo "LANES $$lanes, $$test: BENCH PASS"; \
 	  done; \

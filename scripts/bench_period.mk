@@ -3,39 +3,43 @@
 # Testbench runs at other core clock periods
 # ------------------------------------------------------------------
 
-# The sign-off command's design and bench checks run with a copy of the
-# design file whose core clock period and target are changed, so every
+# The sign-off command's design and bench checks run with a copy of
+# design.json whose core clock period and target are changed, so every
 # bench run gets that period. design.json stays at the release's period.
-PERIOD_CONFIG   := signoff/pushkar_tdb_period.toml
-PERIOD_DIR      := build/core_period
-PERIOD_SWEEP    := 7.000 7.250 7.500 7.750 8.000 8.250 8.500 8.750 9.000
-PERIOD_SUMMARY  := $(PERIOD_DIR)/sweep.txt
+PERIOD_CONFIG  := signoff/pushkar_tdb_period.toml
+PERIOD_DIR     := build/core_period
+PERIOD_SWEEP   := 7.000 7.250 7.500 7.750 8.000 8.250 8.500 8.750 9.000
+PERIOD_SUMMARY := $(PERIOD_DIR)/sweep.txt
 
 # ------------------------------------------------------------------
 # Design files
 # ------------------------------------------------------------------
 
-# $(1) source design file, $(2) period. Exactly the two core clock
-# entries must change.
-define PERIOD_DESIGN
+# The copy must differ from design.json in exactly the two lines of the
+# core clock's period and target. A period equal to design.json's own
+# may leave the copy unchanged, and only that one.
+.PRECIOUS: $(PERIOD_DIR)/%/design.json
+
+$(PERIOD_DIR)/%/design.json: design.json
+	@$(CORE_PERIOD_KNOWN)
+	@[[ "$*" =~ ^[0-9]+(\.[0-9]+)?$$ ]] || { echo "$* is not a period in ns"; exit 1; }
 	@mkdir -p $(@D)
-	sed 's/"\(period\|target\)_ns": 8\.51,$$/"\1_ns": $(2),/; s/"\(period\|target\)_ns": 8\.51$$/"\1_ns": $(2)/' $(1) > $@
-	@test "$$(diff $(1) $@ | grep -c '^>')" = 2 \
-	  || { echo "$(1) does not hold the core clock's period and target at 8.51 ns"; rm -f $@; exit 1; }
-endef
-
-.PRECIOUS: $(PERIOD_DIR)/base/%/design.json
-
-$(PERIOD_DIR)/base/%/design.json: design.json
-	$(call PERIOD_DESIGN,$<,$*)
+	sed '/"port": "core_clk"/,/}/s/"\(period\|target\)_ns": [0-9.]*/"\1_ns": $*/' $< > $@
+	@changed=$$(diff $< $@ | grep -c '^>'); \
+	  core=$$(diff $< $@ | grep -cE '^> +"(period|target)_ns": $(subst .,\.,$*),?$$'); \
+	  same=$$(awk 'BEGIN { print ($* == $(CORE_PERIOD_NS)) }'); \
+	  if ! { [ $$changed = 2 ] && [ $$core = 2 ]; } && ! { [ $$changed = 0 ] && [ $$same = 1 ]; }; then \
+	    echo "The copy of $< for $* ns changes $$changed lines, not the core clock's period and target"; \
+	    rm -f $@; exit 1; \
+	  fi
 
 # ------------------------------------------------------------------
 # One period
 # ------------------------------------------------------------------
 
-# tb/ on rtl/, such as bench-period-base-7.692
-bench-period-base-%: $(PERIOD_DIR)/base/%/design.json
-	signoff run $(PERIOD_CONFIG) -D design=$< --only design,bench -j 4 --out build/signoff/bench_base_$*
+# tb/ on rtl/ at period P, such as bench-period-7.0
+bench-period-%: $(PERIOD_DIR)/%/design.json
+	signoff run $(PERIOD_CONFIG) -D design=$< --only design,bench -j 4 --out build/signoff/bench_period_$*
 
 # ------------------------------------------------------------------
 # Sweep
@@ -44,17 +48,17 @@ bench-period-base-%: $(PERIOD_DIR)/base/%/design.json
 # Every period is run, and the target fails afterwards if any run or
 # check failed, or if a period's log shows no passed bench check.
 .PHONY: bench-period-sweep
-bench-period-sweep: $(addprefix $(PERIOD_DIR)/base/,$(addsuffix /design.json,$(PERIOD_SWEEP)))
+bench-period-sweep: $(addprefix $(PERIOD_DIR)/,$(addsuffix /design.json,$(PERIOD_SWEEP)))
 	@rm -f $(PERIOD_SUMMARY)
 	@status=0; \
 	for period in $(PERIOD_SWEEP); do \
-	  out=build/signoff/bench_base_$$period; \
-	  signoff run $(PERIOD_CONFIG) -D design=$(PERIOD_DIR)/base/$$period/design.json --only design,bench \
-	    -j 4 --out $$out > $(PERIOD_DIR)/base/$$period/signoff.log 2>&1 || status=1; \
-	  grep -qE '^PASS +bench ' $(PERIOD_DIR)/base/$$period/signoff.log || status=1; \
-	  verdict=$$(tail -1 $(PERIOD_DIR)/base/$$period/signoff.log | cut -d' ' -f1-2); \
-	  bench=$$(grep -E '^(PASS|FAIL) +bench ' $(PERIOD_DIR)/base/$$period/signoff.log || echo "no bench check"); \
+	  log=$(PERIOD_DIR)/$$period/signoff.log; \
+	  signoff run $(PERIOD_CONFIG) -D design=$(PERIOD_DIR)/$$period/design.json --only design,bench \
+	    -j 4 --out build/signoff/bench_period_$$period > $$log 2>&1 || status=1; \
+	  grep -qE '^PASS +bench ' $$log || status=1; \
+	  verdict=$$(tail -1 $$log | cut -d' ' -f1-2); \
+	  bench=$$(grep -E '^(PASS|FAIL) +bench ' $$log || echo "no bench check"); \
 	  printf '%s ns  %-16s %s\n' $$period "$$verdict" "$$bench" | tee -a $(PERIOD_SUMMARY); \
-	  grep -E '^ +fail ' $(PERIOD_DIR)/base/$$period/signoff.log | tee -a $(PERIOD_SUMMARY) || true; \
+	  grep -E '^ +fail ' $$log | tee -a $(PERIOD_SUMMARY) || true; \
 	done; \
 	exit $$status

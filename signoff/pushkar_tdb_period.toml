@@ -3,7 +3,7 @@
 # Bench runs at another core clock period
 # ------------------------------------------------------------------
 
-# make bench-period writes the design file, a copy of design.json with
+# make bench-period-P writes the design file, a copy of design.json with
 # the core clock's period and target changed, so that the bench check
 # applies that period to every run. Only the design and bench checks are
 # run with this configuration.
@@ -12,4 +12,4 @@ include = ["signoff/pushkar_tdb.limits.toml", "signoff/pushkar_tdb.sources.toml"
 design  = "$design"
 
 [vars]
-design = "build/core_period/base/8.510/design.json"
+design = "design.json"
