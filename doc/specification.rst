@@ -20,14 +20,16 @@ scheduler books sector pulses for ping requests into eight 64-slot occupancy
 vectors and drives the eight sector fire lines.
 
 The block is one flat level, ``pushkar_tdb``, in IHP SG13G2. It holds eight
-SRAM macros and runs from three asynchronous clocks. LANES is 2, the value
+SRAM macros and runs from three asynchronous clocks, with the core clock at
+130 MHz from release 1.4 (section 16). LANES is 2, the value
 that the first synthesis chose (section 10), which gives 64 beams per swath.
 The design works unchanged for LANES of 3 and 4.
 
 The port-level behaviour, the register map and the ring packet format are in
 the Pushkar-TDB Interface Specification. This document describes the units,
 the arithmetic, the clocking, the resets, the floorplan, the timing plan, the
-spare cells, the physical targets of release 1.2 and the release history.
+spare cells, the physical targets of releases 1.2 and 1.4 and the release
+history.
 
 2 Block Diagram and Data Flow
 =============================
@@ -143,7 +145,7 @@ the table page, the filter's swath or the frame changes.
 
 A frame of two swaths takes 2 x (2048 + guard) cycles plus the bank round trip
 and the filter pipeline, about 4,150 core cycles against a sample period of
-4,700 cycles (117.5 MHz over 25 kHz). The workload run measures it (section 9).
+5,200 cycles (130 MHz over 25 kHz). The workload run measures it (section 9).
 
 3.5 Steering Tables and Phase Accumulator
 -----------------------------------------
@@ -267,7 +269,9 @@ of each sector, bit i for slot i. Slot 0 is the slot being fired, and
 4.1 Slot Tick
 -------------
 
-A slot counter counts core cycles from the first cycle after the core reset.
+A slot counter counts core cycles from the first cycle after the core reset,
+so a slot lasts SLOT_LEN core clock periods and its length in time follows the
+core clock (Pushkar-TDB Interface Specification, section 5.5).
 A tick occurs in every cycle in which the counter is at or past SLOT_LEN - 1
 (values of SLOT_LEN below 4 act as 4), and the counter then restarts at 0.
 The scheduler registers SLOT_LEN next to itself, so the counter is compared
@@ -290,9 +294,9 @@ ping stream, and the scheduling register, in which it is tested. In every cycle:
    not a tick and the intake register is full, the request moves from the
    intake register into the scheduling register, in stage I.
 4. A request offered on the ping stream while ``ping_ready`` is high is loaded
-   into the intake register. From release 1.3 its length field is loaded as 0
-   when any of its reserved bits (31:23) is set, so that the test step drops
-   it as an empty pulse.
+   into the intake register. Its length field is loaded as 0 when any of its
+   reserved bits (31:23) is set, so that the test step drops it as an empty
+   pulse (from release 1.3).
 
 ``ping_ready`` is high in a cycle exactly when the intake register is empty
 and the scheduling register is not in stage III. Requests are therefore
@@ -420,7 +424,8 @@ TIMEOUT is at least four times the longest acknowledge latency that this
 specification allows, counted in ring_clk cycles of 100 ns and rounded up to a
 power of two. The latency runs from the change of the request toggle to the
 end of the node's Confirm step, at the slowest stated clock of each far
-domain (core_clk 8.51 ns, rx_clk 78.125 ns).
+domain (core_clk 8.51 ns, the period of the 117.5 MHz grade, and rx_clk
+78.125 ns). The 130 MHz grade answers sooner, so the value holds for both.
 
 A three-stage synchronizer passes a toggle in up to four cycles of its clock:
 up to two to the edge at which the first stage takes the new value, since that
@@ -471,7 +476,7 @@ The clocks are given in the following table.
 ==========  ====================  ==============  ===========================================
 Clock       Functional period     Shift period    Domain
 ==========  ====================  ==============  ===========================================
-core_clk    8.510 ns (117.5 MHz)  40 ns           lanes, crossbar, bank read ports, tables,
+core_clk    7.692 ns (130 MHz)    40 ns           lanes, crossbar, bank read ports, tables,
                                                   filter, beam output, scheduler, core registers
 rx_clk      78.125 ns (12.8 MHz)  40 ns           stave writer, shading, bank write ports,
                                                   rx registers
@@ -479,7 +484,9 @@ ring_clk    100 ns (10 MHz)       40 ns           ring node
 ==========  ====================  ==============  ===========================================
 
 The three clocks are asynchronous in the functional mode. Setup uncertainty is
-3% of each period and hold uncertainty 50 ps. In the shift mode the tester
+3% of the period for rx_clk, ring_clk and the shift mode. For core_clk it
+stays at the specification's bar of 0.256 ns, which is 3.3% of 7.692 ns and
+25 ps above 3%. Hold uncertainty is 50 ps. In the shift mode the tester
 drives all three clock pins in phase from one 25 MHz source, so every path
 between domains is timed. The rx and ring trees are built to the core tree's
 insertion delay to keep hold repair between domains small.
@@ -600,7 +607,10 @@ clock edge at which the frame's snapshot event is seen at the block's boundary
 the frame's last beam word, with ``beam_ready`` held high. This interval
 contains the specified one, from the frame's first bank read to its last beam
 written into the FIFO, and adds the synchronizer and output latencies, so it
-is an upper bound of it. The limit is 4,230 cycles, 90% of the sample period.
+is an upper bound of it. The specification's limit is 4,230 cycles, 90% of
+a sample period at 117.5 MHz and 81% of the 5,200 cycles of a sample period at
+130 MHz. With the core clock at 7.692 ns the frame takes 4,154 cycles (run
+B2).
 
 10 Size
 =======
@@ -649,8 +659,9 @@ Release 1.2 counts placed cells as release 1.1 did, with the spare cells
 apart: every placed instance of a core cell that has a signal pin, so fill,
 decap and tap cells are left out, and every cell whose name starts with
 ``spare_``, its ties included, is counted among the spare cells (section 13).
-The count must not exceed 36,000. The counts of release 1.1 and of release
-1.2's layout, run R15, are given in the following table.
+The count must not exceed 36,000 in release 1.2, and release 1.4 takes its
+own bound (section 16.3). The counts of release 1.1 and of release 1.2's
+layout, run R15, are given in the following table.
 
 =========================  ============  ============  ==================================================
 Class                      1.1 (run R8)  1.2 (R15)     Cause of the change
@@ -744,6 +755,10 @@ ping, sector_fire                              east
 ring, scan                                     west
 =============================================  ==============================
 
+Every signal pin, the reserved request bits included, is buffered at the pin
+by the placement repair's port buffering, so the chip sees one buffer input
+or output at each pin.
+
 Signals route on Metal2 to Metal5. The grid has Metal1 rails under the cell
 rows and TopMetal1 straps of 2.2 um at a pitch of 75.6 um, which are the
 block's supply pins. Over each SRAM, Metal5 straps of 2 um at a pitch of
@@ -756,17 +771,44 @@ drop limit is 3% per rail.
 12 Clock Trees
 ==============
 
-The core tree is built for a mean insertion delay of 2.7 ns at the
-registers that have no scheduled offset, with a skew of at most 0.6 ns at the
-slow corner on the extracted layout. The only candidate offset groups are the
-four bank read clocks (the B_CLK pins of the stave banks), which may be pulled
-early to give the 6.6 ns slow-corner read room. A group is added only for
-paths that fail without it, since each early clock adds hold paths at the
-fast corner. On the routed layout of release run R6 the worst setup path
-meets with +0.78 ns with the tree as built, so no group is scheduled. The rx and ring trees are built to the core tree's
-insertion delay, so that hold repair between domains stays small in the shift
-mode. The skew schedule, with each group's reason, scheduled arrival and
-routed arrival, is a hand-off view.
+The core tree has a nominal insertion delay of 2.7 ns at the slow corner on
+the extracted layout, and the registers without a scheduled offset must lie
+within a skew of 0.6 ns. A scheduled offset group stays within +-0.8 ns of
+2.7 ns, and each of its routed arrivals must lie within 120 ps of its
+schedule. The rx and ring trees are built to the core tree's insertion, so
+that hold repair between domains stays small in the shift mode, where the
+three clocks are driven in phase. The skew schedule, with each group's
+reason, scheduled arrival and routed arrivals, is a hand-off view.
+
+12.1 Root Delay Chains
+----------------------
+
+The chip balances its clocks to the block's mean insertion, from which the
+port budgets count. Each clock therefore has a delay chain at its root, ahead
+of the built tree, so that every sink of the clock moves alike and the tree's
+own skew stays as built. From release 1.4 each chain is aimed at release
+1.3's sign-off mean, and the mean must stay within 50 ps of it at the slow
+and at the fast corner. The reference means are given in the following
+table. Release 1.3 kept release 1.2's clock tree, so they are the figures of
+run R15, which run R18 confirmed for the core clock.
+
+==========  ====================  ====================
+Clock       Slow (1.08 V, 125 C)  Fast (1.32 V, -40 C)
+==========  ====================  ====================
+core_clk    2.642 ns              1.080 ns
+rx_clk      2.688 ns              1.089 ns
+ring_clk    2.758 ns              1.147 ns
+==========  ====================  ====================
+
+A chain is mostly delay cells (sg13g2_dlygate4sd1_1), finished with one or
+two buffers (sg13g2_buf_2). The delay of a delay cell falls further from the
+slow corner to the fast one than a buffer's, which keeps the fast means near
+release 1.3's as well as the slow ones. The layout tool aims each chain on
+its own estimate of the mean before routing, so each aim is release 1.3's
+mean less the difference between sign-off's figure and that estimate on the
+first layout at 7.692 ns. The skew schedule check fails a mean outside the
+50 ps band at either corner, and the sign-off goals hold the same band on the
+clock arrival figures.
 
 Every ring_clk arrival, at the slow corner on the sign-off extraction, must
 lie within 120 ps of the nominal insertion of 2.7 ns, from 2.580 ns to
@@ -776,17 +818,67 @@ rather than to the mean alone, and it replaces release 1.1's aim of a ring
 spread within release 1.0's 15 ps. Release 1.1's ring arrivals lay from
 2.739 ns to 2.785 ns (run R8), within the band.
 
+12.2 Bank Read Offset Group
+---------------------------
+
+The 512-word bank reads into the capture registers take most of the period
+at the slow corner. With the core clock at 7.692 ns they kept +0.050 ns of
+setup on release 1.3's routed layout (run T1, on the sign-off extraction)
+and +0.061 ns at the first placement with ideal clocks (run P2), against a
+margin of 0.2 ns. The four B_CLK pins of the stave banks
+(``u_bank_0..3.u_sram/B_CLK``) therefore form the block's first scheduled
+offset group. It is due at 2.300 ns at the slow corner, 0.4 ns ahead of the
+nominal insertion, and each routed arrival must lie within 120 ps of that.
+
+The group is clocked from a branch of its own, whose cells are given in the
+following table. The tap buffer drives the four leaf buffers and each leaf
+buffer drives one clock pin, so every fan-out stays within 8.
+
+============  ==============  =========  ===============================================
+Cell          Master          Count      Place
+============  ==============  =========  ===============================================
+Tap buffer    sg13g2_buf_16   1          on the end of the core root delay chain
+Delay buffer  sg13g2_buf_2    as needed  ahead of the tap, bringing the group to its
+                                         schedule
+Leaf buffer   sg13g2_buf_8    4          beside each bank's B_CLK pin
+============  ==============  =========  ===============================================
+
+Release 1.2's trial E5 showed the two forms that fail. SRAM leaves moved up
+the tree gave a top buffer 14 loads against the limit of 8, and leaves hung on
+the root delay chain itself delayed the whole core tree by up to 1 ns. The
+tap loads the core chain, so the core mean is read again after the tap is
+placed.
+
+The early clock costs the address paths from the bank-side registers into
+port B the same 0.4 ns, and they keep more than 5 ns. It eases the SRAM input
+hold (up to 1.03 ns) at the fast corner. The read data launch earlier into
+the capture registers, so their hold at the fast corner is read in both
+modes. The unscheduled skew bound of 0.6 ns is taken without the group. The
+256x48 SRAMs get no group, because their reads kept positive slack at the
+first placement (run P2).
+
+The skew schedule check fails a group arrival outside its band, and its bad
+case, the group scheduled 0.3 ns early, must fail on the group's arrivals.
+
+12.3 Leaf Slew
+--------------
+
 The leaf clusters of release 1.1's tree held three to four registers on
 average, because the tree builder aimed its leaves at a slew of 84 ps, taken
 from the libraries, well below the sign-off clock slew limit of 150 ps at
 the typical corner, and its buffers drew 4.83 mW of the block's 18.19 mW
-(section 14.2). Release 1.2 aims the leaves at 220 ps at the slow corner,
-with clusters of up to 100 um. An aim of 180 ps gave a worst clock pin slew
-of 111 ps at the typical corner, a ratio of 0.62, so 220 ps leaves about
-14 ps under the limit. Run R12 built 1,173 clock tree buffers, with a worst
-clock pin slew of 129 ps at the typical corner and 3.09 mW of clock power.
-Run R15 built 1,175, 690 um2 smaller in all, with a worst clock pin slew of
-141 ps and 3.00 mW.
+(section 14.2). Release 1.2 aimed the leaves at 220 ps at the slow corner,
+with clusters of up to 100 um. Run R12 built 1,173 clock tree buffers, with a
+worst clock pin slew of 129 ps at the typical corner and 3.09 mW of clock
+power. Run R15 built 1,175, 690 um2 smaller in all, with a worst clock pin
+slew of 141 ps and 3.00 mW, which release 1.3 kept (run R18).
+
+Release 1.4 aims the leaves at 190 ps at the slow corner, so that the worst
+clock pin slew at the typical corner is at most 130 ps, 20 ps inside the
+limit. An aim of 180 ps gave 111 ps at the typical corner and 220 ps gave
+141 ps, a ratio of about 0.63, so 190 ps gives about 120 ps. Runs R12 and R15
+differ by 12 ps of slew and 0.09 mW of clock power, and the lower aim is taken
+to cost about 0.10 mW.
 
 13 Spare Cells
 ==============
@@ -821,7 +913,9 @@ a group. Every tile with rows holds exactly one group, in one row, with the
 centre of the group inside the tile. The group takes the window of the tile
 with the least placed-cell area after global placement, the one nearest the
 tile's centre on a tie, and detailed placement moves the cells beneath it
-aside.
+aside. The list of spare types and the tile rule are written once, in
+flow/spare_rules.tcl, which both the spare placement and the floorplan check
+read.
 
 Each name starts with ``spare_`` and the tile's column and row, counted from
 the core's lower-left corner (``spare_c07_r02_``), followed by the gate
@@ -855,7 +949,9 @@ therefore not metal-only and needs a new layout.
 Release 1.2 is a new layout of the block from the main flow, with the
 function of release 1.1 and the same outline, pins, macros and supply grid.
 Besides every target of release 1.0, it is held to the targets given in the
-following table. Run R15 meets each of them.
+following table. Run R15 meets each of them. Release 1.4 replaces the area,
+power and cell-count targets with its own (section 16.3) and keeps the
+others.
 
 ==========================  =============================  ===================================
 Target                      Limit                          Checked by
@@ -935,7 +1031,7 @@ Total                                    18.19
 =======================================  ==========
 
 The goal asks for 1.714 mW less. Run R15 gave 15.861 mW, 0.615 mW under the
-goal: the clock power fell from 4.90 to 3.00 mW with the tree of section 12,
+goal: the clock power fell from 4.90 to 3.00 mW with the tree of section 12.3,
 the combinational power from 3.55 to 3.19 mW, and the sequential power from
 8.69 to 8.63 mW.
 
@@ -961,16 +1057,18 @@ slack checks in both modes at both corners.
 =====================================
 
 Release 1.3 drops a request with any of its reserved bits set (section 4.2).
-It is made as a metal-only ECO on the final database of release 1.2, wired
-from spare gates, so that no cell is added, removed, resized or moved and
-only the metal and via layers change. The RTL and testbench changes are
-patches in ``eco/``, which make applies to copies, so that ``rtl/``,
-``tb/`` and the main flow stay those of release 1.2 and rebuild its
-database unchanged.
+It was made as a metal-only ECO on the final database of release 1.2, wired
+from spare gates, so that no cell was added, removed, resized or moved and
+only the metal and via layers changed. Its RTL and testbench changes were
+patches that make applied to copies, so that the RTL, the testbench and the
+main flow stayed those of release 1.2 and rebuilt its database unchanged.
+Release 1.4 takes the change into the RTL and the testbench (section 16.1),
+and the ECO flow is no longer part of the head. Release 1.3 is built from its
+commit.
 
-The logic is a nine-input OR of the reserved bits and the clearing of the
+The logic was a nine-input OR of the reserved bits and the clearing of the
 six length bits ahead of the intake's load multiplexer. Every spare input
-is tied low, so no single spare forms an OR2 or an AND2. The patch uses the
+is tied low, so no single spare forms an OR2 or an AND2. The patch used the
 gates given in the following table, in the functions that their tied inputs
 leave.
 
@@ -991,14 +1089,124 @@ Inverter       6      the six cleared length bits
 A cleared length bit replaces the request bit at the one load of the net
 behind that bit's input buffer, which lies on the data side of the intake's
 load enable. A gate after the load multiplexer would clear a held length
-while no request is accepted. The patch puts up to seven gate levels, the
+while no request is accepted. The patch put up to seven gate levels, the
 port buffer included, between a reserved pin and the intake's multiplexer.
-Its targets are the frozen figures of the
-sign-off configuration (no cell added, removed, resized or moved, at most
-150 nets routed again) and every target of release 1.2, which run R18
-meets.
+Its targets were the frozen figures of its sign-off configuration (no cell
+added, removed, resized or moved, at most 150 nets routed again) and every
+target of release 1.2, which run R18 met.
 
-16 Release History
+16 Release 1.4, 130 MHz Speed Grade
+===================================
+
+Release 1.4 is the block's 130 MHz grade: the function of release 1.3 with
+core_clk at 7.692 ns, in a new layout from the main flow. It is a drop-in for
+release 1.3 at chip level. The outline, the pins with their places, layers
+and order, the macros with their places and orientations, the power grid and
+the chip's timing of every port in ns are those of release 1.3. rx_clk,
+ring_clk and the shift mode are unchanged.
+
+A 1.4 part also meets release 1.3's timing and function at 117.5 MHz. Every
+port budget keeps its figure in ns, every path inside the block has 0.818 ns
+more at the longer period, release 1.3's crossing and reset pin bounds
+(8.510 ns) are looser than release 1.4's, and hold does not depend on the
+period. This covers timing and function only, and the
+area and power targets below are those of 130 MHz. The layout is signed off
+at 7.692 ns alone. The testbench covers the function at core periods from
+7.0 to 9.0 ns (Pushkar-TDB Testbench, section 5).
+
+16.1 Function
+-------------
+
+Release 1.3's change is in the RTL and the testbench. A ping request with
+any of bits 31:23 set is accepted, loaded with length 0, dropped at the test
+step and counted in PINGS_DROPPED, exactly as a request of length 0 (section
+4.2). Every testbench run is made with the core clock at 7.692 ns.
+
+No RTL stage was added beyond the fold of release 1.3's change. The first
+placement at 7.692 ns (run P2) showed every path class other than the bank
+read with positive setup slack, and the bank read is met by its offset group
+(section 12.2), so no stage was needed.
+
+The slot length counts core cycles, so the reset value of SLOT_LEN gives a
+shorter slot at 130 MHz, and firmware sets the value for the slot that it
+wants (Pushkar-TDB Interface Specification, section 5.5).
+
+16.2 Timing
+-----------
+
+Every port budget counts from the mean clock arrival at the port registers,
+so the share of a core port path inside the block falls by the 0.818 ns of
+the shorter period (Pushkar-TDB Timing Constraints, section 4). The
+crossings and the reset pins that are bounded by one core period tighten
+with it (the same document, section 5).
+
+The first placement at 7.692 ns (run P2) was made with scan flops, clock
+gates, OCV and uncertainty in place. Its path class report
+(scripts/path_classes.tcl) gives the worst setup slack of each class before
+any fix: the bank reads into
+the capture registers, the address paths into each SRAM, the crossbar runs
+both ways, the table, filter state and FIFO reads, the phase accumulators,
+the test-and-book loop, the ping intake and the beam and sector outputs. The
+same report reads a routed netlist with its extraction. A class that fails is
+fixed at its cause. The one known beforehand, the 512-word bank read, is
+given the offset group of section 12.2. Repair and recovery keep release
+1.2's scheme (section 14.2), and recovery gives back only slack that routed
+timing shows.
+
+16.3 Targets
+------------
+
+Besides every target of the mission and of release 1.2 other than area,
+power and cell count, release 1.4 is held to the targets given in the
+following table.
+
+==============================  ======================================  ==========================================
+Target                          Limit                                   Checked by
+==============================  ======================================  ==========================================
+Core clock, func                7.692 ns, setup met at the slow corner  sign-off goal ``period_core_clk_ns``
+Bank read offset group          2.300 ns at the slow corner, each       own script, skew schedule check
+                                routed arrival within 120 ps
+Mean insertion of each clock,   within 50 ps of release 1.3's           own script, skew schedule check, and
+slow and fast                   (section 12.1)                          sign-off goals on the clock arrivals
+Worst clock pin slew, typical   at most 130 ps                          sign-off goal ``clock_slew_ps``
+Standard-cell area, spare       at most 605,000 um2                     sign-off goal ``cell_area_um2``
+cells included
+Workload power at 130 MHz       at most 17.2 mW                         sign-off goal ``power_mw``
+Placed cells, spares apart      at most 37,000                          own script, cell count
+Pins and outline                equal to release 1.3's committed LEF    own script, pins and outline check, with
+                                abstract                                a bad case
+==============================  ======================================  ==========================================
+
+The area target allows about 3% over release 1.3's 587,978 um2 (run R18) for
+the shorter period's sizing and repeaters. The cell count allows for the
+same against release 1.3's 35,913 placed cells (run R18).
+
+Power is measured as in section 14.2, over the workload run at the typical
+corner, now at 130 MHz. The stave rate and the work per sample do not
+change, so only the clock's share of the power scales with the frequency.
+The target is derived in the following table.
+
+=====================================================================  ===========
+Step                                                                   Power (mW)
+=====================================================================  ===========
+Release 1.3, workload at 117.5 MHz (run R18)                           15.908
+Clock tree and register clock pins, about 5 mW, scaled by 130/117.5    +0.53
+Upsizing for the shorter period                                        about +0.5
+Lower leaf slew aim (section 12.3)                                     about +0.10
+Expected                                                               about 17.04
+Target                                                                 17.2
+=====================================================================  ===========
+
+16.4 Layout
+-----------
+
+The floorplan, the spare groups and the recovery scheme of release 1.2 are
+kept (sections 11, 13 and 14). Every spare gate is free again, because the
+change of release 1.3 is now in the RTL. Every signal pin is buffered at the
+pin (section 11). In release 1.3 the nine reserved pins' buffers were spare
+cells beside the intake, about 0.6 mm from the pins.
+
+17 Release History
 ==================
 
 The releases of the block are given in the following table.
@@ -1013,11 +1221,12 @@ Release  Commit   Sign-off run     Content
                                    listed as open. Run R7 made its first layout.
 1.2      8871cf6  R15 and R16,     A new layout from the main flow with 1.1's function, fewer and
                   from clean       smaller cells, less power and spare gates (sections 10, 13 and
-                                   14). Run R12 made its first layout, which R15 replaces.
-                  clones
+                  clones           14). Run R12 made its first layout, which R15 replaces.
 1.3      a27847c  R18, and R19     The reserved request bits (section 15), as a metal-only ECO on
                   from a clean     1.2's final database. Runs E10 and E11 were trials of its
                   clone            choice of spares.
+1.4      head     R22              The 130 MHz grade of 1.3's function, in a new layout from the
+                                   main flow (section 16).
 =======  =======  ===============  =============================================================
 
 Release 1.1 replaced the ring node's cells in 1.0's layout, gave the new
@@ -1027,3 +1236,8 @@ head has since taken the time-out into the ring node's RTL and the
 testbench, so the block as described here includes it, and the ECO flow, its
 patches, configuration and views are no longer part of the head. Releases
 1.0 and 1.1 are built from their release commits.
+
+Releases 1.2 and 1.3 are built from their release commits with ``git
+checkout`` and ``make signoff``. The lock now holds release 1.3's testbench
+as folded into the head, so rebuilt at their commits they fail the lock
+check alone.
