@@ -19,7 +19,7 @@ of the 40 ns period.
 ===================  =====  =====  =========  ===========================================  ==========
 Port                 Dir    Width  Clock      Function                                     Budget
 ===================  =====  =====  =========  ===========================================  ==========
-core_clk             in     1                 core clock, 117.5 MHz
+core_clk             in     1                 core clock, 130 MHz
 core_rst_n           in     1                 core reset, active low, asynchronous
 rx_clk               in     1                 front-end sample clock, 12.8 MHz
 rx_rst_n             in     1                 rx reset, active low, asynchronous
@@ -100,14 +100,15 @@ Bits     Field       Meaning
                      ignored
 16:11    start       first slot of the pulse, 0 to 63
 22:17    length      pulse length in slots, 1 to 63; 0 is dropped
-31:23    reserved    0 for a pulse that the block forms; from release
-                     1.3 a request with any of these bits set is
-                     dropped, and up to release 1.2 they are ignored
+31:23    reserved    0 for a pulse that the block forms; a request with
+                     any of these bits set is dropped (from release
+                     1.3, and up to release 1.2 they were ignored)
 =======  ==========  ====================================================
 
-From release 1.3 a request with any reserved bit set is accepted like any
-other, dropped at the test step exactly as a request of length 0, and counted
-in PINGS_DROPPED. It books no slot and never reaches stage III.
+A request with any reserved bit set is accepted like any other, loaded with
+length 0, dropped at the test step exactly as a request of length 0, and
+counted in PINGS_DROPPED. It books no slot and never reaches stage III. The
+chip must therefore drive bits 31:23, low for a plain pulse.
 
 The outcome of a request is given by the stages of the Pushkar-TDB Block
 Specification, section 4, cycle by cycle. ``sector_fire[k]`` is high for the
@@ -346,6 +347,23 @@ admitted frame.
 Register writes take effect in the core cycle after the access. A change of
 NCO_INC or LP_SHIFT in the middle of a frame applies to the beams that follow
 it, so the host changes them between frames or together with a swath start.
+
+5.5 Slot Length
+---------------
+
+SLOT_LEN counts core cycles, so a slot lasts SLOT_LEN core clock periods.
+The reset value of 1,175 was chosen for 10.0 us at 117.5 MHz and is kept in
+release 1.4, so at 130 MHz the firmware writes 1,300 for a slot of 10.0 us.
+The slot lengths at the two core clock frequencies are given in the
+following table.
+
+=================  ======  =====================  ====================
+SLOT_LEN           Value   117.5 MHz (8.510 ns)   130 MHz (7.692 ns)
+=================  ======  =====================  ====================
+Reset value        1,175   10.0 us                9.04 us
+Firmware, 130 MHz  1,300   11.06 us               10.0 us
+Largest, 16 bits   65,535  557.7 us               504.1 us
+=================  ======  =====================  ====================
 
 6 Resources Shared Inside the Block
 ===================================
