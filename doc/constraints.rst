@@ -36,15 +36,20 @@ condition. The shift mode therefore times the functional paths too, at 40 ns.
 ========
 
 Every clock is created on its own port. The periods and uncertainties are
-given in the following table. The core period is 1 / 117.5 MHz = 8.5106 ns,
-rounded down to the picosecond, so the block is timed slightly faster than
-specified. Setup uncertainty is 3% of the period, rounded up to the
-picosecond. Hold uncertainty is 50 ps for every clock in both modes.
+given in the following table. From release 1.4 the core period is
+1 / 130 MHz = 7.6923 ns, rounded down to the picosecond, so the block is
+timed slightly faster than specified. It is set once in func.sdc
+(``core_period``) and every bound that follows the core period reads it
+(section 5). Setup uncertainty is 3% of the period, rounded up to the
+picosecond, for rx_clk, ring_clk and the shift mode. The core clock keeps
+the specification's bar of 0.256 ns, 3% of release 1.3's 8.510 ns. That is
+3.3% of 7.692 ns, 25 ps more than 3% of it. Hold uncertainty is 50 ps for
+every clock in both modes.
 
 ==========  ==============  =================  ==============  =================
 Clock       Period, func    Setup unc., func   Period, shift   Setup unc., shift
 ==========  ==============  =================  ==============  =================
-core_clk    8.510 ns        0.256 ns           40.0 ns         1.200 ns
+core_clk    7.692 ns        0.256 ns           40.0 ns         1.200 ns
 rx_clk      78.125 ns       2.344 ns           40.0 ns         1.200 ns
 ring_clk    100.000 ns      3.000 ns           40.0 ns         1.200 ns
 ==========  ==============  =================  ==============  =================
@@ -73,7 +78,7 @@ are characterized at input transitions of up to 2.507 ns, which is also the
 Liberty limit, and their last two points lie at 1.263 ns and 2.507 ns. A
 delay at a transition between those two points is interpolated over the
 widest step of the table, where it is least accurate, so the limit keeps
-every data pin below the next-to-last point, at 15% of the core period. On
+every data pin below the next-to-last point, at 16% of the core period. On
 the layout of run R3, which had no such limit, 40 pins lay above 1.25 ns and
 the worst at 1.37 ns. They were weak drivers on wires of 0.5 to 0.9 mm, such
 as buffers of size 1 between the crossbar and the lanes and crossbar capture
@@ -85,7 +90,10 @@ paths carry no limit of the SDC's own, so the Liberty limits bind there.
 
 A budget is the external delay outside the block, measured from the mean
 clock arrival at the port registers. The block keeps the rest of the period
-less the setup uncertainty. Every minimum delay is 0 ns. The functional
+less the setup uncertainty, before OCV and the port register's offset from
+the mean. Every minimum delay is 0 ns. The budgets keep their figures in ns
+from release 1.3, so the chip's timing of every port is unchanged and the
+share left in the block for a core port falls by 0.818 ns. The functional
 budgets are given in the following table.
 
 =================================  =====  =========  ==========  ===============
@@ -93,21 +101,22 @@ Ports                              Dir    Clock      Budget      Left in block
 =================================  =====  =========  ==========  ===============
 stave_valid, stave_first,          in     rx_clk     31.0 ns     44.781 ns
 stave_data
-beam_ready                         in     core_clk   3.4 ns      4.854 ns
-beam_valid, beam_first, beam_data  out    core_clk   3.8 ns      4.454 ns
-ping_valid, ping_data              in     core_clk   4.6 ns      3.654 ns
-ping_ready, sector_fire            out    core_clk   4.6 ns      3.654 ns
+beam_ready                         in     core_clk   3.4 ns      4.036 ns
+beam_valid, beam_first, beam_data  out    core_clk   3.8 ns      3.636 ns
+ping_valid, ping_data              in     core_clk   4.6 ns      2.836 ns
+ping_ready, sector_fire            out    core_clk   4.6 ns      2.836 ns
 ring_in_valid, ring_in_data        in     ring_clk   50.0 ns     47.000 ns
 ring_out_valid, ring_out_data      out    ring_clk   50.0 ns     47.000 ns
 =================================  =====  =========  ==========  ===============
 
-In the shift mode each port keeps the share of its period that the functional
-budget takes, rounded to a whole percent, because several functional budgets
-exceed or crowd the 40 ns shift period. The shares are derived in the
-following table.
+In the shift mode each port keeps the share of its period that its
+functional budget took at release 1.0's core period of 8.510 ns, rounded to
+a whole percent, because several functional budgets exceed or crowd the
+40 ns shift period. The shift mode is unchanged in release 1.4, so the
+shares stay as derived in the following table.
 
 ==================  =====================  =====  ============  =============
-Ports               Functional share       Share  Shift budget  Left in block
+Ports               Share at 8.510 ns      Share  Shift budget  Left in block
 ==================  =====================  =====  ============  =============
 stave inputs        31.0 / 78.125 = 39.7%  40%    16.0 ns       22.8 ns
 beam_ready          3.4 / 8.510 = 40.0%    40%    16.0 ns       22.8 ns
@@ -124,8 +133,8 @@ and 6 against rx_clk and chain 7 against ring_clk.
 In the functional mode the scan ports carry no function. ``scan_in`` reaches
 only the scan inputs of the chains' first flip-flops and is held at 0 by case
 analysis. ``scan_out`` shows the last flip-flop of each chain and keeps the
-40% share of its chain's functional period that it has in shift: 3.404 ns on
-core_clk for chains 0 to 4, 31.25 ns on rx_clk for chains 5 and 6 and 40.0 ns
+40% share of its chain's functional period that it has in shift: 3.077 ns on
+core_clk for chains 0 to 4 (3.404 ns up to release 1.3), 31.25 ns on rx_clk for chains 5 and 6 and 40.0 ns
 on ring_clk for chain 7. This keeps the port constrained without an exception
 both before the chains are stitched, when the RTL ties it low, and after.
 
@@ -145,9 +154,9 @@ clocks in the functional mode is bounded by ``set_max_delay
 ===================  ===================  ===========  ==========================================
 From                 To                   Bound        Signals
 ===================  ===================  ===========  ==========================================
-core_clk             rx_clk, ring_clk     8.510 ns     frame-running level, acknowledge toggles,
+core_clk             rx_clk, ring_clk     7.692 ns     frame-running level, acknowledge toggles,
                                                        held status and read data, in-reset level
-rx_clk, ring_clk     core_clk             8.510 ns     Gray snapshot count, window-full level,
+rx_clk, ring_clk     core_clk             7.692 ns     Gray snapshot count, window-full level,
                                                        request toggle, held address and data,
                                                        in-reset levels
 rx_clk               ring_clk             78.125 ns    acknowledge toggle, held status and read
@@ -159,20 +168,54 @@ ring_clk             rx_clk               78.125 ns    request toggle, held addr
 Each bound is one period of the faster clock of the pair. A held word is
 captured only when its qualifier has passed a synchronizer of at least two
 stages in the capturing domain, which takes at least two capturing periods
-(17.02 ns in core, 156.25 ns in rx and 200 ns in ring), so a word that settles
-within one period of the faster clock is stable when it is taken. The bits of
-the Gray snapshot count reach their synchronizers within 8.510 ns of each
-other, far less than the 78.125 ns between two steps of the count, so at most
-one bit is changing when the core samples it.
+(15.384 ns in core, 156.25 ns in rx and 200 ns in ring), so a word that
+settles within one period of the faster clock is stable when it is taken.
+The bits of the Gray snapshot count reach their synchronizers within one
+core period of each other, far less than the 78.125 ns between two steps of
+the count, so at most one bit is changing when the core samples it.
 
 The reset pins are asynchronous inputs. In the functional mode each pin
 reaches its domain's reset synchronizer, and through the synchronizer's clear
 the assertion reaches every flip-flop of the domain. Every path from the pin
-is bounded by 8.510 ns, the same bound as the crossings, with its hold
+is bounded by one core period, the same bound as the crossings, with its hold
 (removal) check cut. Release reaches the domain only from the synchronizer's
 last stage, which is timed in its own domain. In the shift mode the
 synchronizers are bypassed and each pin reaches every flip-flop of its domain
 directly, so the bound is one shift period, 40 ns.
+
+5.1 Exceptions at 7.692 ns
+--------------------------
+
+Release 1.4 changes no exception in kind. The bounds that follow the core
+period fall from 8.510 ns to 7.692 ns, and each written reason was read
+again at the new period, as given in the following table. The shift mode's
+exceptions are unchanged.
+
+===============================  ===========  ===========  ==================================================
+Exception                        1.3          1.4          Why the reason still holds
+===============================  ===========  ===========  ==================================================
+core_clk to rx_clk and ring_clk  8.510 ns     7.692 ns     The held status and read data are taken in ring
+                                                           only after their acknowledge toggle has passed a
+                                                           three-stage synchronizer, at least 200 ns. The
+                                                           levels pass synchronizers of their own. A tighter
+                                                           bound only settles them sooner.
+rx_clk and ring_clk to core_clk  8.510 ns     7.692 ns     The Gray count's bits stay within one core cycle
+                                                           of each other at the synchronizer, because the
+                                                           bound is the core period. The held address and
+                                                           data lead their synchronized toggle by at least
+                                                           two core cycles of the synchronizer (15.384 ns)
+                                                           and settle within one.
+rx_clk and ring_clk, both ways   78.125 ns    78.125 ns    Neither clock changes.
+Hold between clocks              cut          cut          The clocks are still asynchronous in func.
+Reset pins, maximum delay        8.510 ns     7.692 ns     Assertion still reaches every flip-flop of the
+                                                           domain within one cycle of the fastest clock, and
+                                                           release is still retimed by the reset
+                                                           synchronizers.
+Reset pins, hold (removal)       cut          cut          Release is retimed by the synchronizers, so
+                                                           removal at their first stage needs no margin.
+``scan_in`` held at 0            case         case         Unchanged. The port reaches only scan data pins.
+``scan_en``, ``scan_mode`` at 0  case         case         Unchanged.
+===============================  ===========  ===========  ==================================================
 
 6 Synchronizers in the Sign-off Configuration
 =============================================
