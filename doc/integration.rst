@@ -19,7 +19,8 @@ clocking in the Pushkar-TDB Block Specification, sections 6, 11 and 12. The
 ring node includes the access time-out of the Pushkar-TDB Interface
 Specification, section 5.2, which release 1.1 added. Every figure in these
 notes comes from release run R6 (runs/runs.rst) unless it names another run.
-Section 11 gives what releases 1.1 and 1.2 change for the chip.
+Section 11 gives what releases 1.1 to 1.4 change for the chip. Release 1.4
+is the 130 MHz grade of the block.
 
 2 Placement in the Chip
 =======================
@@ -59,14 +60,20 @@ must be agreed with the chip's grid, since the drops of the two levels add.
 4 Clocks, Resets and Modes
 ==========================
 
-The block has three clocks: core_clk at 117.5 MHz from the chip clock pad,
+The block has three clocks: core_clk at 130 MHz from the chip clock pad,
 rx_clk at 12.8 MHz from the front-end, and ring_clk at 10 MHz from the
 register ring. They are asynchronous in the functional mode. In the shift
 mode all three pins must be driven in phase from one 25 MHz source. Each
 domain has its own active-low reset pin, which must be held low for at least
 500 ns with its clock running. A reset of any one domain alone is allowed at
 any time. ``scan_en`` and ``scan_mode`` must be held low in the functional
-mode.
+mode. A release 1.4 part also meets release 1.3's timing and function with
+core_clk at 117.5 MHz, with the same port budgets in ns.
+
+The slot of the transmit scheduler lasts SLOT_LEN core clock periods, so
+its length follows core_clk. The reset value gives 9.04 us at 130 MHz, and
+firmware writes 1,300 for slots of 10 us (Pushkar-TDB Interface
+Specification, section 5.5).
 
 A clock may be stopped in the functional mode, but only after it has run for
 at least four of its own cycles since its reset released, that is for six
@@ -116,51 +123,57 @@ scan_out                           out    the chain's  40% of its     16.0 ns
                                           clock        clock period
 =================================  =====  ===========  =============  ========
 
-The mean clock arrivals that the budgets count from are given in the
-following table, on the extracted layout of release 1.2 (run R15) with an
-sg13g2_buf_4 on each clock pin. The register that each budget names as its reference lies nearest the
-mean of its clock. The chip's tree must reach the block's clock pins early by
-these figures against its own registers, or the budgets move by the
-difference.
-
-==========  ====================  ====================
-Clock       Slow (1.08 V, 125 C)  Fast (1.32 V, -40 C)
-==========  ====================  ====================
-core_clk    2.643 ns              1.081 ns
-rx_clk      2.689 ns              1.089 ns
-ring_clk    2.758 ns              1.147 ns
-==========  ====================  ====================
+The chip's tree reaches the block's clock pins early by the block's mean
+insertion against its own registers, or the budgets move by the difference.
+The chip balances its clocks to release 1.3's mean arrivals, given in the
+Pushkar-TDB Block Specification, section 12.1, and release 1.4's mean of
+each clock must lie within 50 ps of them at the slow and at the fast corner.
+The register that each budget names as its reference lies nearest the mean
+of its clock. The measured means of a layout are given in its skew schedule
+(section 6) and its run record.
 
 6 Skew Schedule
 ===============
 
-No offset group is scheduled. On the routed layout the bank reads meet setup
-without an early B_CLK, so every register of a clock is due at the nominal
-insertion of 2.7 ns at the slow corner. The schedule is given in the
-following table, with the routed arrivals of release 1.2 (run R15) at every
-register and SRAM clock pin of each group, midway between the early and late
-times of the 5% OCV derates. The hand-off file ``pushkar_tdb_skew_schedule.txt`` holds the same
-figures, written by scripts/clock_schedule.tcl, which also checks them at
-the slow corner.
+From release 1.4 the four bank read clocks form one offset group, clocked
+0.4 ns ahead of the nominal insertion from a branch of their own, because
+the 512-word reads left less than the margin of 0.2 ns with the banks at the
+nominal insertion (Pushkar-TDB Block Specification, section 12.2). Every
+other register of a clock is due at the nominal insertion of 2.7 ns at the
+slow corner. The schedule is given in the following table.
 
-=====  ========  =====  ===========================  =========  =====================  =====================
-Group  Clock     Pins   Reason                       Scheduled  Slow mean, min, max    Fast mean, min, max
-=====  ========  =====  ===========================  =========  =====================  =====================
-core   core_clk  3,157  registers without an         2.700 ns   2.642, 2.373, 2.741    1.080, 0.963, 1.119
-                        offset, at the nominal
-                        insertion
-rx     rx_clk    1,211  built to the core insertion  2.700 ns   2.688, 2.420, 2.812    1.089, 0.984, 1.115
-                        for hold between domains in
-                        shift
-ring   ring_clk  275    built to the core insertion  2.700 ns   2.758, 2.740, 2.770    1.147, 1.140, 1.152
-                        for hold between domains in
-                        shift
-=====  ========  =====  ===========================  =========  =====================  =====================
+=========  ========  ===================================  =========  =============================
+Group      Clock     Pins                                 Scheduled  Reason
+=========  ========  ===================================  =========  =============================
+bank_read  core_clk  ``u_bank_0..3.u_sram/B_CLK``         2.300 ns   bank read access room at the
+                                                                     slow corner
+core       core_clk  registers without an offset          2.700 ns   nominal insertion
+rx         rx_clk    every register and SRAM clock pin    2.700 ns   built to the core insertion
+                                                                     for hold between domains in
+                                                                     shift
+ring       ring_clk  every register                       2.700 ns   built to the core insertion
+                                                                     for hold between domains in
+                                                                     shift
+=========  ========  ===================================  =========  =============================
 
-The specification bounds the unscheduled core skew to 0.6 ns (0.368 ns
-here, counting the SRAM clock pins) and each routed arrival of an offset
-group to within 120 ps of its schedule. The check holds each group's mean
-to that 120 ps as well, which is this project's own reading of the figure.
+The hand-off file ``pushkar_tdb_skew_schedule.txt`` lists each group with
+its reason, its scheduled arrival and its routed arrivals at every register
+and SRAM clock pin at the slow and fast corners (mean, earliest and latest,
+midway between the early and late times of the 5% OCV derates). It also
+gives the mean insertion of each clock against release 1.3's at both
+corners. It is written by scripts/clock_schedule.tcl, which checks it at the
+slow corner. The check fails a schedule more than 0.8 ns from the nominal
+insertion, a group arrival more than 120 ps from its schedule, a clock's
+mean more than 120 ps from the nominal insertion (this project's own reading
+of the figure), an unscheduled core skew over 0.6 ns taken without the
+group, a ring arrival outside 2.580 to 2.820 ns, and a clock's mean more
+than 50 ps from release 1.3's at either corner. Its bad cases include the group
+scheduled 0.3 ns early and the core tree delayed by about 150 ps.
+
+The early B_CLK costs the address paths into port B of each bank the same
+0.4 ns and eases the SRAM input hold at the fast corner. The read data then
+launch earlier into the capture registers, whose hold at the fast corner is
+signed off in both modes.
 
 7 Test
 ======
@@ -185,7 +198,9 @@ Chain  Clock     Flops  Scan input       Scan output
 =====  ========  =====  ===============  ================
 
 The chains are those of release 1.1 (run R8). Release 1.0 held 175 flops in
-chain 7 and the same in the others.
+chain 7 and the same in the others. The fold of release 1.3's change into
+the RTL adds no flop, and release 1.4's layout stitches its chains again
+under the rules below.
 
 A pattern is loaded in as many shift cycles as the longest chain holds, 630
 cycles or 25.2 us at 25 MHz. The core domain holds 3,148 flops, rx 1,207 and
@@ -226,7 +241,9 @@ pushkar_tdb_spares.txt                 spare-cell map (section 9), from release
 The LEF abstract and the four Liberty views are also kept in views/, and the
 sign-off configuration compares them with the built ones, so a view that was
 not renewed after a layout change fails sign-off. A rebuild from the same
-database gives identical views.
+database gives identical views. Release 1.4 rebuilds every view at 7.692 ns,
+and release 1.3's committed LEF abstract and Liberty views stay beside them
+in views/1.3.
 
 8.2 LEF Abstract
 ----------------
@@ -241,13 +258,22 @@ port as a pin with the same layers and shapes, pins on the edge, straps as
 supply ports, blocked layers), and ``make abstract-catches`` shows that
 comparison failing on an abstract without one pin and one blocked layer.
 
+Release 1.4 is a drop-in for release 1.3, so ``make check-pins-outline``
+holds the abstract's size, origin, pins and port shapes equal to release
+1.3's committed abstract. ``make check-pins-outline-catches`` shows it
+failing on a copy of 1.3's abstract with one rectangle of
+``ring_in_data[0]`` moved and ``scan_in[1]`` left out, and on abstracts that
+are missing, cut short or without pins.
+
 8.3 Liberty Views
 -----------------
 
 Four views are written, one for each mode and corner, as given in the
-following table. Each is written in a session that has only its corner's
-libraries, from the mode's SDC with the set_driving_cell lines removed, since
-a driver there would be counted into every arc.
+following table. Each is written in a session of its own that has only its
+corner's libraries. With several corners loaded, the fast view would take
+the slow corner's delays and hide hold misses at the top. Each session reads
+the mode's SDC with the set_driving_cell lines removed, since a driver there
+would be counted into every arc.
 
 ======  ======================  ==================================================
 Mode    Corner                  Libraries
@@ -272,7 +298,8 @@ include the block's 5% derates. The clock-to-output arcs, the straight arcs
 and the clock tree paths are written without them, so the chip applies its
 5% early and late cell derates to the block instance as to any cell. The
 inputs held by case analysis in a mode (``scan_en``, ``scan_mode``, and
-``scan_in`` in func) and the reserved ``ping_data[31:23]`` have no arcs.
+``scan_in`` in func) have no arcs. From release 1.3 the reserved
+``ping_data[31:23]`` have setup and hold arcs like the other request bits.
 
 The reset pins are bounded in the block's SDC by ``set_max_delay
 -ignore_clock_latency``, while their recovery arcs in the views count from
@@ -399,8 +426,9 @@ netlist and both extractions, sources the mode's SDC, and writes it again with
 ``-reference_pin``, so the timer counts it from that register's clock arrival
 at whichever corner it runs. Both corners are loaded in that session, so the
 reference register of a clock is the one nearest its mean arrival at both
-corners, and one file serves both. The reference registers are given in the
-following table, and each file lists them in its header.
+corners, and one file serves both. Each file lists its reference registers
+in its header. Those of release 1.0's layout (run R6) are given in the
+following table.
 
 ==========  ============================================  =========  =========
 Clock       Reference register clock pin                  Slow mean  Fast mean
@@ -499,9 +527,11 @@ are rebuilt.
 A change that needs new state, a flop or a latch, is not metal-only, since
 the groups hold no flop. It needs a new layout.
 
-Release 1.3 uses 30 of the spare gates (section 11.4). The map of 1.3 gives
+Release 1.3 used 30 of the spare gates (section 11.4). The map of 1.3 gives
 each cell a last field, the patch gate that uses it or ``-`` for a free
 cell, and the table of used gates is ``runs/reserved_eco_spares.txt``.
+Release 1.4 is a new layout with release 1.3's change in its RTL, so every
+spare gate of its map is free.
 
 10 Not Checked
 ==============
@@ -543,18 +573,21 @@ Release  Commit   Sign-off run     Layout
                   a clean clone    time-out. Run R7 made its first layout, which R8 replaces.
 1.2      8871cf6  R15 and R16,     New full layout from the main flow, with 1.1's function,
                   from clean       fewer and smaller cells, less power and spare gates. Run
-                                   R12 made its first layout, which R15 replaces.
-                  clones
+                  clones           R12 made its first layout, which R15 replaces.
 1.3      a27847c  R18, and R19     Metal-only ECO on 1.2's final database that drops requests
                   from a clean     with reserved bits set, wired from 30 spare gates.
                   clone
+1.4      head     R22              New full layout from the main flow with 1.3's function and
+                                   the core clock at 130 MHz.
 =======  =======  ===============  ==========================================================
 
-Releases 1.0 and 1.1 are built from their release commits with ``make
-signoff``. Run R9 rebuilt and signed off both from a clean clone of
-a4ccb3f, and neither has been rebuilt since. The lock now holds only the
-specification's limits, and the sign-off command's lock check passes at
-each of the four release commits (run B2).
+Every release is built from its release commit with ``git checkout`` and
+``make signoff``. Run R9 rebuilt and signed off releases 1.0 and 1.1 from a
+clean clone of a4ccb3f, and neither has been rebuilt since. While the lock
+held only the specification's limits, the sign-off command's lock check
+passed at each of the four release commits (run B2). The lock now also
+holds release 1.3's testbench as folded into the head, so releases 1.2 and
+1.3, rebuilt at their commits, fail the lock check alone.
 
 11.2 Release 1.1
 ----------------
@@ -645,7 +678,46 @@ slow
 ==========================  =====================================  =====================================
 
 The LEF abstract is otherwise 1.2's, so the chip's floorplan does not
-change. The views, the netlist, the SPEF and the GDS of 1.3 are to be taken
-from its own hand-off (``make eco-handoff``), and the LEF abstract and
-Liberty views as built are committed in ``views/1.3``.
+change. The views, the netlist, the SPEF and the GDS of 1.3 are built by
+``make eco-handoff`` at its release commit, since the ECO flow is no longer
+part of the head. The LEF abstract and Liberty views as built are committed
+in ``views/1.3``.
+
+11.5 Release 1.4
+----------------
+
+Release 1.4 is the 130 MHz grade of release 1.3's function, in a new layout
+from the main flow. It is a drop-in for 1.3: the outline, the pins with their
+places, layers and order, the macros with their places and orientations,
+the supply straps and feed points, and the port budgets in ns are 1.3's,
+and the pins and outline check holds the abstract to 1.3's (section 8.2).
+rx_clk, ring_clk and the shift mode are unchanged. Its targets are given in
+the Pushkar-TDB Block Specification, section 16.3, and its measured figures
+in its run records. What release 1.4 changes for the chip is given in the
+following table.
+
+==========================  =====================================  =====================================
+Item                        Release 1.3                            Release 1.4
+==========================  =====================================  =====================================
+core_clk                    117.5 MHz (8.510 ns)                   130 MHz (7.692 ns); 117.5 MHz also
+                                                                   met for timing and function
+Slot at the reset value of  10.0 us                                9.04 us, and firmware writes 1,300
+SLOT_LEN                                                           for 10 us (section 4)
+Request bits 31:23          through spare buffers about 0.6 mm     buffered at the pin, as every signal
+                            from the pins                          pin
+Bank read clocks (B_CLK)    at the nominal insertion               offset group at 2.300 ns (section 6)
+Mean clock insertion        release 1.3's figures                  within 50 ps of 1.3's at the slow and
+                                                                   fast corners (section 5)
+Worst clock pin slew,       141 ps (run R18)                       at most 130 ps
+typical corner
+Spare-cell map              30 gates used                          every gate free
+Views                       built from 1.3's layout, kept in       rebuilt from 1.4's layout at 7.692 ns
+                            ``views/1.3``
+==========================  =====================================  =====================================
+
+The block's area and power targets are those of 130 MHz. The layout is
+signed off at 7.692 ns alone, and the claim at 117.5 MHz rests on the
+unchanged port budgets, the longer period for every path inside the block,
+the looser crossing bounds of release 1.3, and hold, which does not depend
+on the period.
 
