@@ -252,7 +252,7 @@ the whole plan and the locked limits to one review pass, and the testbench
 was run at 7.692 ns on a copy of the project, with and without 1.3's
 patches. The findings on release 1.3 and on the testbench are given in the
 following table. Those on the speed grade's constraints, clock tree and
-layout are taken up with that layout.
+layout are given in section 9.
 
 ====  ==========================================================  ========  ==========================================================  ==============================================
 ID    Failing case                                                Severity  Fix                                                         Test or run
@@ -271,4 +271,53 @@ N6    At 7.692 ns the bench fails test=scheduler and              major     Stim
       (SLOT_LEN window not inside one slot), because its                    core period from 7.0 to 9.0 ns, with no check removed,      (run B2), and make bench-period-sweep from 7.0
       SLOT_LEN write starts 100 core cycles before a tick, a                widened or made to depend on the period                     to 9.0 ns. CI runs the patched bench at 7.692
       lead that suits 8.51 ns only                                                                                                      ns
+====  ==========================================================  ========  ==========================================================  ==============================================
+
+
+9 Review of the Release 1.4 Plan and the Bench at Other Periods
+===============================================================
+
+The plan of release 1.4 was given with the requirements, the whole plan and
+the locked limits to one review pass, which read the landed documents,
+constraints, RTL and run records for figures. Its finding on the testbench,
+N6, is given in section 8. The testbench that runs at core periods from 7.0
+to 9.0 ns (runs B1, B2, R20 and R21) was then read from its diff and its
+record, and its locked copy was tried on a copy of the project with 1.3's RTL
+change applied. No check was removed or widened. The findings of both passes
+are given in the following table.
+
+====  ==========================================================  ========  ==========================================================  ==============================================
+ID    Failing case                                                Severity  Fix                                                         Test or run
+====  ==========================================================  ========  ==========================================================  ==============================================
+N1    The plan kept every target of 1.2, and the goals of 1.2     major     The targets of 1.4 replace 1.2's area, power and cell       Sign-off goals of 1.4 in run R22, the
+      (590,000 um2, 16.476 mW) fail 1.4's own estimates (about              count, and 1.2's goals stay with releases 1.2 and 1.3 at    release's make signoff
+      605,600 um2 and 16.94 mW). The power estimate also left               their commits. The power target is 17.2 mW with the slew
+      out the lower slew aim (about 0.10 mW)                                aim counted. The claim at 117.5 MHz covers timing and
+                                                                            function only (Block Specification, section 16)
+N2    The bank read offset group had no form that this tree has   major     The bank reads are timed first on 1.3's layout at 7.692 ns  The skew schedule check, with the group
+      built. Trial E5 of 1.2 gave the top buffer 14 loads                   (+0.050 ns, run T1). The group is a branch of its own, a    scheduled 0.3 ns early as its bad case, and
+      against 8, and its second form delayed the whole core tree            tap buffer on the end of the core root delay chain with     the sign-off electrical check on 1.4, runs L1
+      by up to 1 ns. The plan started from 1.0's slack (-0.02               delay buffers ahead of it and one leaf buffer per bank,     onwards and R22
+      ns), where 1.2's layout gives about +0.05 ns at 7.692 ns              scheduled at 2.300 ns, and the core mean is read again
+                                                                            after the tap (Block Specification, section 12.2)
+N3    SLOT_LEN counts core cycles, so at 130 MHz the reset value  major     The interface specification (section 5.5) and the           test=scheduler and test=scheduler,seed=2 at
+      of 1,175 gives slots of 9.04 us instead of 10.0 us, and               integration notes (section 4) give the slot in core         7.692 ns, which judge the ticks in core cycles
+      the longest slot falls from 557.7 us to 504.1 us. The                 periods and firmware's value for 10 us at 130 MHz. The
+      drop-in claim said nothing of it                                      reset value stays
+N4    Nothing held the clock insertion that the chip balances     minor     Each root delay chain is aimed at 1.3's sign-off mean,      The insertion items of the skew schedule
+      against. A new tree with a tap and a lower slew aim can               mostly in delay cells so that the fast mean follows, and    check, with the core tree delayed by about 150
+      move the core mean (runs R12 to R15 moved it 34 ps) and               each clock's mean must stay within 50 ps of 1.3's at the    ps as its bad case, and the sign-off goals on
+      deliver outputs late to a chip closed on 1.3's figures                slow and fast corners (Block Specification, section 12.1)   the clock_arrival figures
+N5    Two of the places where the plan allowed a register stage   minor     A fifth return stage brings a sine index stage with it,     The locked bench, which compares every beam
+      are not free. A fifth crossbar return stage alone pairs a             and GUARD and DRAIN are derived again from the round trip.  word
+      sample with the next stave's phase, and a filter stage                A filter stage goes before the state read or after its
+      between the state read and write meets the next entry's               write. None was needed, and no RTL stage was added beyond
+      read                                                                  the fold: the first placement (run P2) showed every path
+                                                                            class but the bank read with positive slack, and the bank
+                                                                            read is met by the offset group
+P1    The model takes a snapshot event as seen by the core        minor     None before the lock, because a narrower window can only    The twelve locked runs at 7.692 ns in CI and
+      within EVENT_LATENCY = 24 core cycles, while the design               fail a correct design and no locked run fails on it. A      in make signoff
+      takes two rx cycles and four to five core cycles, 24.3 to             locked run that fails on it is listed in tb/pending with
+      25.3 cycles at 7.692 ns                                               its line, and the next locked bench derives the bound from
+                                                                            the two periods
 ====  ==========================================================  ========  ==========================================================  ==============================================
