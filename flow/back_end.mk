@@ -109,7 +109,8 @@ OWN_CHECKS   := scan-shift scan-shift-catches clock-schedule clock-schedule-catc
                 hold-buffers hold-buffers-catches four-state four-state-catches lanes-check \
                 check-floorplan check-floorplan-catches power-sources power-sources-catches \
                 check-models check-models-catches abstract-catches \
-                check-handoff-sdc check-handoff-sdc-catches cell-counts cell-counts-catches \
+                check-handoff-sdc check-handoff-sdc-catches check-pins-outline check-pins-outline-catches \
+                cell-counts cell-counts-catches \
                 equivalence-final equivalence-final-catches mutant-proofs mutant-proofs-catches
 
 # The hand-off views are built first, since the command compares the
@@ -125,6 +126,32 @@ signoff-level: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+# ------------------------------------------------------------------
+# Path classes
+# ------------------------------------------------------------------
+
+# Worst setup slack of each core path class, on the placed database
+# (placement estimates, ideal clocks) or on the routed netlist with the
+# sign-off command's slow-corner extraction
+PATHS_RUN = PATHS_LIB_FILES="$(SYNTH_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
+            PATHS_SDC=$(FUNC_SDC)
+
+.PHONY: path-classes path-classes-final
+path-classes: $(RESULTS_DIR)/3_3_place_gp.odb
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	$(PATHS_RUN) PATHS_ODB=$(RESULTS_DIR)/3_3_place_gp.odb PATHS_REPORT=$(REPORT_DIR)/path_classes_placed.txt \
+	  $(PNR_CMD) scripts/path_classes.tcl > $(LOG_DIR)/path_classes_placed.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/path_classes_placed.log; exit 1; }
+	@cat $(REPORT_DIR)/path_classes_placed.txt
+
+path-classes-final: $(RESULTS_DIR)/6_final.v $(SIGNOFF_SPEF)
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	$(PATHS_RUN) PATHS_NETLIST=$(RESULTS_DIR)/6_final.v PATHS_SPEF=$(SIGNOFF_SPEF) \
+	  PATHS_REPORT=$(REPORT_DIR)/path_classes_routed.txt \
+	  $(STA_EXE) -no_splash -exit scripts/path_classes.tcl > $(LOG_DIR)/path_classes_routed.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/path_classes_routed.log; exit 1; }
+	@cat $(REPORT_DIR)/path_classes_routed.txt
 
 # ------------------------------------------------------------------
 # Picture of the final layout

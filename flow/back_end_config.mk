@@ -56,11 +56,14 @@ export CORE_INSERTION_NS = 2.609
 export RX_INSERTION_NS   = 2.695
 export RING_INSERTION_NS = 2.750
 
-# Scheduled arrival of the bank read clocks (B_CLK) at the slow corner.
-# At 7.692 ns the bank reads kept +0.050 ns on release 1.3's routed
-# layout and +0.061 ns at the first placement with ideal clocks, against
-# a margin of 0.2 ns, so the group runs 0.4 ns ahead of the nominal
-# insertion.
+# Arrival of the bank read clocks (B_CLK) at the slow corner on the
+# layout tool's estimates, which the group's delay buffers aim at. At
+# 7.692 ns the bank reads kept +0.050 ns on release 1.3's routed layout
+# and +0.061 ns at the first placement with ideal clocks, against a
+# margin of 0.2 ns. Sign-off read the group's long branch wires about
+# 0.1 ns faster than these estimates (run L2), so this aim puts the
+# routed arrivals at the schedule of 2.200 ns, 0.5 ns ahead of the
+# nominal insertion, where the reads keep +0.328 ns.
 export BANK_READ_CLOCK_NS = 2.3
 
 # ------------------------------------------------------------------

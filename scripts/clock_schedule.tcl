@@ -33,11 +33,11 @@ set domains {
 set held_clocks { ring_clk }
 
 # Offset groups of core_clk: name, clock pin patterns, scheduled
-# arrival (ns) and reason. The bank read clocks run 0.4 ns early on a
+# arrival (ns) and reason. The bank read clocks run 0.5 ns early on a
 # branch of their own, because the 512-word reads kept less than 0.2 ns
 # of setup at 7.692 ns with the banks clocked at the nominal insertion.
 set offset_groups {
-  bank_read  {u_bank_*.u_sram/B_CLK}  2.300  "bank read access room at the slow corner"
+  bank_read  {u_bank_*.u_sram/B_CLK}  2.200  "bank read access room at the slow corner"
 }
 
 # ------------------------------------------------------------------

@@ -6,7 +6,8 @@
 # Four inverters between the core_clk port and its tree, which move
 # every core arrival by about 150 ps at the slow corner and 70 ps at the
 # fast corner. The skew is unchanged and the mean stays inside the
-# schedule's 120 ps, so only the insertion against release 1.3 fails.
+# schedule's 120 ps, so the insertion against release 1.3 fails, and
+# the bank read group, whose branch hangs from the core root chain.
 set loads [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]
 set net core_clk
 foreach index { 0 1 2 3 } {
