@@ -48,22 +48,23 @@ export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max
 # Mean insertion of each clock's registers at the slow corner on the
 # layout tool's estimates, which the root delay chains aim at. The chip
 # balances its clocks to release 1.3's sign-off means (core 2.642, rx
-# 2.688, ring 2.758 ns). On the first 7.692 ns layout sign-off read the
-# means 0.033 ns later (core), 0.007 ns earlier (rx) and 0.008 ns later
-# (ring) than these estimates, so each aim is 1.3's mean less that
-# offset.
-export CORE_INSERTION_NS = 2.609
-export RX_INSERTION_NS   = 2.695
-export RING_INSERTION_NS = 2.750
+# 2.688, ring 2.758 ns at slow; 1.080, 1.089, 1.147 ns at fast), and
+# each must stay within 50 ps of them at both corners. On run L3, with
+# the pins at 1.3's places, sign-off read the means 0.094 (core), 0.053
+# (rx) and 0.045 ns (ring) before the chains' estimates, so each aim is
+# 1.3's mean plus that offset.
+export CORE_INSERTION_NS = 2.736
+export RX_INSERTION_NS   = 2.741
+export RING_INSERTION_NS = 2.803
 
 # Arrival of the bank read clocks (B_CLK) at the slow corner on the
 # layout tool's estimates, which the group's delay buffers aim at. At
 # 7.692 ns the bank reads kept +0.050 ns on release 1.3's routed layout
 # and +0.061 ns at the first placement with ideal clocks, against a
-# margin of 0.2 ns. Sign-off read the group's long branch wires about
-# 0.1 ns faster than these estimates (run L2), so this aim puts the
-# routed arrivals at the schedule of 2.200 ns, 0.5 ns ahead of the
-# nominal insertion, where the reads keep +0.328 ns.
+# margin of 0.2 ns. Sign-off reads the group 0.08 to 0.13 ns earlier
+# than these estimates (runs L2 and L4), so this aim puts the routed
+# arrivals near the schedule of 2.200 ns, 0.5 ns ahead of the nominal
+# insertion, where the reads keep +0.305 ns (run L4).
 export BANK_READ_CLOCK_NS = 2.3
 
 # ------------------------------------------------------------------
