@@ -83,7 +83,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(DESIGN_NAME).v $(FUNC_SDC) flow/config.mk too
                     flow/floorplan.tcl flow/macro_place.tcl flow/channels.tcl flow/tracks.tcl flow/fastroute.tcl \
                     flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS     := $(RESULTS_DIR)/2_floorplan.odb $(FUNC_SDC) flow/config.mk tools/tools.mk flow/io.tcl views/1.3/$(DESIGN_NAME).lef \
-                    flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_rules.tcl
+                    flow/post_global_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/spare_cells.tcl flow/spare_rules.tcl
 CHECK_INPUTS     := $(RESULTS_DIR)/3_3_place_gp.odb $(FUNC_SDC) flow/place_check.tcl tools/tools.mk
 PICTURE_INPUTS   := $(PLACED_DEF) scripts/picture.tcl
 

@@ -49,22 +49,24 @@ export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max
 # layout tool's estimates, which the root delay chains aim at. The chip
 # balances its clocks to release 1.3's sign-off means (core 2.642, rx
 # 2.688, ring 2.758 ns at slow; 1.080, 1.089, 1.147 ns at fast), and
-# each must stay within 50 ps of them at both corners. On run L3, with
-# the pins at 1.3's places, sign-off read the means 0.094 (core), 0.053
-# (rx) and 0.045 ns (ring) before the chains' estimates, so each aim is
-# 1.3's mean plus that offset.
-export CORE_INSERTION_NS = 2.736
-export RX_INSERTION_NS   = 2.741
-export RING_INSERTION_NS = 2.803
+# each must stay within 50 ps of them at both corners. The estimates lie
+# up to 0.1 ns from sign-off's means, by an amount that follows each
+# tree, and a chain moves in steps of about 0.1 ns. Each aim was set
+# from sign-off's means on runs L5 and L6, with these trees, to give the
+# chain (6, 6 and 8 delay cells with 1, 2 and 3 buffers) whose means lie
+# nearest 1.3's at both corners.
+export CORE_INSERTION_NS = 2.630
+export RX_INSERTION_NS   = 2.795
+export RING_INSERTION_NS = 2.835
 
 # Arrival of the bank read clocks (B_CLK) at the slow corner on the
 # layout tool's estimates, which the group's delay buffers aim at. At
 # 7.692 ns the bank reads kept +0.050 ns on release 1.3's routed layout
 # and +0.061 ns at the first placement with ideal clocks, against a
 # margin of 0.2 ns. Sign-off reads the group 0.08 to 0.13 ns earlier
-# than these estimates (runs L2 and L4), so this aim puts the routed
+# than these estimates (runs L2, L4 and L7), so this aim puts the routed
 # arrivals near the schedule of 2.200 ns, 0.5 ns ahead of the nominal
-# insertion, where the reads keep +0.305 ns (run L4).
+# insertion, where the reads keep +0.313 ns (run L7).
 export BANK_READ_CLOCK_NS = 2.3
 
 # ------------------------------------------------------------------

@@ -12,8 +12,10 @@ proc slow_insertion { clock } {
 # Cells go in at the clock port, ahead of the built tree: one fine
 # buffer to learn its step, delay cells while a whole coarse step still
 # fits under the target, then fine buffers until the mean insertion lies
-# within half a fine step of it. Every sink of the clock moves alike, so
-# the tree's own skew stays as built.
+# within half a fine step of it. The first buffer drives the tree's root
+# and can step further than those after it, so the fine step is the
+# mean of all put in. Every sink of the clock moves alike, so the tree's
+# own skew stays as built.
 proc pad_clock_root { clock target coarse_cell fine_cell } {
   set port_net  [get_name [get_nets -of_objects [get_ports $clock]]]
   set before    [slow_insertion $clock]
@@ -33,11 +35,12 @@ proc pad_clock_root { clock target coarse_cell fine_cell } {
     set insertion [add_root_cell $clock $port_net $fine_cell]
     incr fine
   }
-  set fine_step [expr { $insertion - $before }]
+  set fine_step  [expr { $insertion - $before }]
+  set fine_total $fine_step
 
   set start $insertion
   while { $coarse < 64 && $insertion + $fine_step / 2 < $target } {
-    if { $coarse > 0 && $insertion + ($insertion - $start) / $coarse > $target + $fine_step / 2 } {
+    if { $coarse > 0 && $insertion + ($insertion - $start) / $coarse > $target } {
       break
     }
     set insertion [add_root_cell $clock $port_net $coarse_cell]
@@ -45,8 +48,11 @@ proc pad_clock_root { clock target coarse_cell fine_cell } {
   }
 
   while { $fine < 64 && $insertion + $fine_step / 2 < $target } {
-    set insertion [add_root_cell $clock $port_net $fine_cell]
+    set next [add_root_cell $clock $port_net $fine_cell]
     incr fine
+    set fine_total [expr { $fine_total + $next - $insertion }]
+    set fine_step  [expr { $fine_total / $fine }]
+    set insertion  $next
   }
   puts [format "Clock root %-9s %d x %s, %d x %s, insertion %.3f -> %.3f ns (target %.3f)" \
           $clock $coarse $coarse_cell $fine $fine_cell $before $insertion $target]

@@ -5,14 +5,21 @@
 
 # The functional constraints hold scan_in at 0, and the port buffering
 # step passes over inputs under case analysis, so each scan input gets
-# its port buffer here. Hold on the paths behind it is left to repair,
-# which reads the shift constraints from the clock tree on.
+# its port buffer here, in the row nearest the pin as every port buffer
+# is. Hold on the paths behind it is left to repair, which reads the
+# shift constraints from the clock tree on.
+set scan_block [ord::get_db_block]
+set scan_dbu   [$scan_block getDbUnitsPerMicron]
+set scan_core  [$scan_block getCoreArea]
 foreach port [get_ports scan_in*] {
   set name  [get_name $port]
   set index [regsub -all {[^0-9]} $name {}]
   set net   [get_name [get_nets -of_objects $port]]
 
-  set buffer [insert_buffer -net $net -buffer_cell sg13g2_buf_1 \
+  set box [[$scan_block findBTerm $name] getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$scan_core xMin]), [$scan_core xMax]) / double($scan_dbu) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$scan_core yMin]), [$scan_core yMax]) / double($scan_dbu) }]
+  set buffer [insert_buffer -net $net -buffer_cell sg13g2_buf_1 -location [list $x $y] \
                 -buffer_name scan_in_buffer_$index -net_name scan_in_buffered_$index]
 
   # Later repairs would take it out as a cell on a constant net.
