@@ -17,7 +17,7 @@ ORFS_BACK_END = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 BACK_END_SETTINGS := flow/config.mk flow/back_end_config.mk tools/tools.mk $(PNR_SETTINGS_TCL)
 
 CTS_INPUTS   := $(RESULTS_DIR)/3_3_place_gp.odb $(FUNC_SDC) $(SHIFT_SDC) $(BACK_END_SETTINGS) \
-                flow/post_resize.tcl flow/scan_ports.tcl flow/tie_share.tcl flow/cts.tcl flow/modes.tcl
+                flow/post_resize.tcl flow/scan_ports.tcl flow/tie_share.tcl flow/port_hold.tcl flow/cts.tcl flow/modes.tcl
 GRT_INPUTS   := $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.sdc $(FUNC_SDC) $(SHIFT_SDC) $(BACK_END_SETTINGS) \
                 flow/fastroute.tcl flow/modes.tcl flow/global_route_modes.tcl flow/global_route_check.tcl
 ROUTE_INPUTS := $(RESULTS_DIR)/5_1_grt.odb $(RESULTS_DIR)/5_1_grt.sdc $(BACK_END_SETTINGS)

@@ -25,6 +25,7 @@ export PRE_RESIZE_TCL = $(PNR_SETTINGS_TCL)
 # Port budgets follow the built tree, so timing repair runs in the
 # tree's own hook once the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_CONFIG_DIR)/port_hold.tcl
 export POST_CTS_TCL           = $(FLOW_CONFIG_DIR)/cts.tcl
 
 # The flow unsets SDC_FILE before the clock tree step. Repair reads the
@@ -45,19 +46,17 @@ export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_slew 0.19 \
                   -apply_ndr none $(PNR_CTS_ARGS)
 
-# Mean insertion of each clock's registers at the slow corner on the
-# layout tool's estimates, which the root delay chains aim at. The chip
+# Root delay chain of each clock: delay cells, then buffers. The chip
 # balances its clocks to release 1.3's sign-off means (core 2.642, rx
 # 2.688, ring 2.758 ns at slow; 1.080, 1.089, 1.147 ns at fast), and
-# each must stay within 50 ps of them at both corners. The estimates lie
-# up to 0.1 ns from sign-off's means, by an amount that follows each
-# tree, and a chain moves in steps of about 0.1 ns. Each aim was set
-# from sign-off's means on runs L5 and L6, with these trees, to give the
-# chain (6, 6 and 8 delay cells with 1, 2 and 3 buffers) whose means lie
-# nearest 1.3's at both corners.
-export CORE_INSERTION_NS = 2.630
-export RX_INSERTION_NS   = 2.795
-export RING_INSERTION_NS = 2.835
+# each must stay within 50 ps of them at both corners. A chain moves in
+# steps of about 0.1 ns at slow, and the layout tool's estimates lie up
+# to 0.1 ns from sign-off's means by an amount that follows each tree,
+# so no aim on the estimates held every clock in the band. Each chain
+# was chosen from sign-off's means on runs L5 to L7, with these trees.
+export CORE_ROOT_CHAIN = 6 1
+export RX_ROOT_CHAIN   = 6 2
+export RING_ROOT_CHAIN = 8 3
 
 # Arrival of the bank read clocks (B_CLK) at the slow corner on the
 # layout tool's estimates, which the group's delay buffers aim at. At

@@ -9,53 +9,22 @@ proc slow_insertion { clock } {
   return [mean_clock_arrival $clock slow]
 }
 
-# Cells go in at the clock port, ahead of the built tree: one fine
-# buffer to learn its step, delay cells while a whole coarse step still
-# fits under the target, then fine buffers until the mean insertion lies
-# within half a fine step of it. The first buffer drives the tree's root
-# and can step further than those after it, so the fine step is the
-# mean of all put in. Every sink of the clock moves alike, so the tree's
-# own skew stays as built.
-proc pad_clock_root { clock target coarse_cell fine_cell } {
-  set port_net  [get_name [get_nets -of_objects [get_ports $clock]]]
-  set before    [slow_insertion $clock]
-  set insertion $before
-  set coarse    0
-  set fine      0
-
-  proc add_root_cell { clock port_net cell } {
+# A chain of delay cells and buffers goes in at the clock port, ahead
+# of the built tree, a buffer first. Every sink of the clock moves
+# alike, so the tree's own skew stays as built.
+proc pad_clock_root { clock chain delay_cell buffer_cell } {
+  set port_net [get_name [get_nets -of_objects [get_ports $clock]]]
+  set before   [slow_insertion $clock]
+  lassign $chain delays buffers
+  set cells [concat [list $buffer_cell] [lrepeat $delays $delay_cell] [lrepeat [expr { $buffers - 1 }] $buffer_cell]]
+  foreach cell $cells {
     insert_buffer -net $port_net -buffer_cell $cell \
       -buffer_name ${clock}_root_delay -net_name ${clock}_root
     detailed_placement
-    estimate_parasitics -placement
-    return [slow_insertion $clock]
   }
-
-  if { $insertion < $target } {
-    set insertion [add_root_cell $clock $port_net $fine_cell]
-    incr fine
-  }
-  set fine_step  [expr { $insertion - $before }]
-  set fine_total $fine_step
-
-  set start $insertion
-  while { $coarse < 64 && $insertion + $fine_step / 2 < $target } {
-    if { $coarse > 0 && $insertion + ($insertion - $start) / $coarse > $target } {
-      break
-    }
-    set insertion [add_root_cell $clock $port_net $coarse_cell]
-    incr coarse
-  }
-
-  while { $fine < 64 && $insertion + $fine_step / 2 < $target } {
-    set next [add_root_cell $clock $port_net $fine_cell]
-    incr fine
-    set fine_total [expr { $fine_total + $next - $insertion }]
-    set fine_step  [expr { $fine_total / $fine }]
-    set insertion  $next
-  }
-  puts [format "Clock root %-9s %d x %s, %d x %s, insertion %.3f -> %.3f ns (target %.3f)" \
-          $clock $coarse $coarse_cell $fine $fine_cell $before $insertion $target]
+  estimate_parasitics -placement
+  puts [format "Clock root %-9s %d x %s, %d x %s, insertion %.3f -> %.3f ns" \
+          $clock $delays $delay_cell $buffers $buffer_cell $before [slow_insertion $clock]]
 }
 
 # Arrival of the rising clock edge at each scan flop of a clock, midway
@@ -124,7 +93,7 @@ report_insertion $::env(REPORTS_DIR)/cts_insertion_tree.rpt
 # means near 1.3's too.
 set delay_cell sg13g2_dlygate4sd1_1
 set root_cell  sg13g2_buf_2
-pad_clock_root core_clk $::env(CORE_INSERTION_NS) $delay_cell $root_cell
+pad_clock_root core_clk $::env(CORE_ROOT_CHAIN) $delay_cell $root_cell
 # ------------------------------------------------------------------
 # Bank read offset group
 # ------------------------------------------------------------------
@@ -255,8 +224,8 @@ global_connect
 # The tap loads the chain, so the core mean is read again.
 puts [format "Core mean insertion after the tap: %.3f ns" [slow_insertion core_clk]]
 
-pad_clock_root rx_clk   $::env(RX_INSERTION_NS)   $delay_cell $root_cell
-pad_clock_root ring_clk $::env(RING_INSERTION_NS) $delay_cell $root_cell
+pad_clock_root rx_clk   $::env(RX_ROOT_CHAIN)   $delay_cell $root_cell
+pad_clock_root ring_clk $::env(RING_ROOT_CHAIN) $delay_cell $root_cell
 
 # The budgets move with the new means.
 source $::env(BLOCK_SDC)
@@ -270,14 +239,6 @@ report_insertion $::env(REPORTS_DIR)/cts_insertion.rpt
 source $::env(FLOW_CONFIG_DIR)/modes.tcl
 estimate_parasitics -placement
 
-# Every port net stays as placement buffered it, a port and its buffer,
-# so that no repair hangs logic on the port side of the buffer.
-set port_nets {}
-foreach port [concat [all_inputs] [all_outputs]] {
-  lappend port_nets {*}[get_nets -quiet -of_objects $port]
-}
-set_dont_touch $port_nets
-puts "Port nets held as buffered: [llength $port_nets]"
 
 if { [info exists ::env(PNR_SETTINGS_TCL)] && $::env(PNR_SETTINGS_TCL) ne "" } {
   source $::env(PNR_SETTINGS_TCL)
