@@ -46,26 +46,28 @@ export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_slew 0.19 \
                   -apply_ndr none $(PNR_CTS_ARGS)
 
-# Root delay chain of each clock: delay cells, then buffers. The chip
-# balances its clocks to release 1.3's sign-off means (core 2.642, rx
-# 2.688, ring 2.758 ns at slow; 1.080, 1.089, 1.147 ns at fast), and
-# each must stay within 50 ps of them at both corners. A chain moves in
-# steps of about 0.1 ns at slow, and the layout tool's estimates lie up
-# to 0.1 ns from sign-off's means by an amount that follows each tree,
-# so no aim on the estimates held every clock in the band. Each chain
-# was chosen from sign-off's means on runs L5 to L7, with these trees.
-export CORE_ROOT_CHAIN = 6 1
-export RX_ROOT_CHAIN   = 6 2
-export RING_ROOT_CHAIN = 8 3
+# Root delay chain of each clock, as counts of cells from the tree's
+# root to the port. The chip balances its clocks to release 1.3's
+# sign-off means (core 2.642, rx 2.688, ring 2.758 ns at slow; 1.080,
+# 1.089, 1.147 ns at fast), and each must stay within 50 ps of them at
+# both corners. The layout tool's estimates lie up to 0.1 ns from
+# sign-off's means, by an amount that follows each tree, and two buffers
+# read about one short delay cell at sign-off, so mixes of those two
+# move in steps of about 0.13 ns. Each chain was chosen from sign-off's
+# means on runs L5 to L15, with these trees, and the longer delay cell
+# sets the steps between.
+export CORE_ROOT_CHAIN = 1:sg13g2_buf_2 6:sg13g2_dlygate4sd1_1
+export RX_ROOT_CHAIN   = 1:sg13g2_buf_2 5:sg13g2_dlygate4sd1_1 1:sg13g2_dlygate4sd2_1
+export RING_ROOT_CHAIN = 1:sg13g2_buf_2 7:sg13g2_dlygate4sd1_1 1:sg13g2_dlygate4sd2_1 1:sg13g2_buf_2
 
 # Arrival of the bank read clocks (B_CLK) at the slow corner on the
 # layout tool's estimates, which the group's delay buffers aim at. At
 # 7.692 ns the bank reads kept +0.050 ns on release 1.3's routed layout
 # and +0.061 ns at the first placement with ideal clocks, against a
 # margin of 0.2 ns. Sign-off reads the group 0.08 to 0.13 ns earlier
-# than these estimates (runs L2, L4 and L7), so this aim puts the routed
-# arrivals near the schedule of 2.200 ns, 0.5 ns ahead of the nominal
-# insertion, where the reads keep +0.313 ns (run L7).
+# than these estimates (runs L2, L4, L7 and L15), so this aim puts the
+# routed arrivals near the schedule of 2.200 ns, 0.5 ns ahead of the
+# nominal insertion.
 export BANK_READ_CLOCK_NS = 2.3
 
 # ------------------------------------------------------------------

@@ -9,22 +9,23 @@ proc slow_insertion { clock } {
   return [mean_clock_arrival $clock slow]
 }
 
-# A chain of delay cells and buffers goes in at the clock port, ahead
-# of the built tree, a buffer first. Every sink of the clock moves
-# alike, so the tree's own skew stays as built.
-proc pad_clock_root { clock chain delay_cell buffer_cell } {
+# A chain of cells goes in at the clock port, ahead of the built tree,
+# each given as a count and a cell, the first nearest the tree's root.
+# Every sink of the clock moves alike, so the tree's own skew stays as
+# built.
+proc pad_clock_root { clock chain } {
   set port_net [get_name [get_nets -of_objects [get_ports $clock]]]
   set before   [slow_insertion $clock]
-  lassign $chain delays buffers
-  set cells [concat [list $buffer_cell] [lrepeat $delays $delay_cell] [lrepeat [expr { $buffers - 1 }] $buffer_cell]]
-  foreach cell $cells {
-    insert_buffer -net $port_net -buffer_cell $cell \
-      -buffer_name ${clock}_root_delay -net_name ${clock}_root
-    detailed_placement
+  foreach entry $chain {
+    lassign [split $entry :] count cell
+    for { set index 0 } { $index < $count } { incr index } {
+      insert_buffer -net $port_net -buffer_cell $cell \
+        -buffer_name ${clock}_root_delay -net_name ${clock}_root
+      detailed_placement
+    }
   }
   estimate_parasitics -placement
-  puts [format "Clock root %-9s %d x %s, %d x %s, insertion %.3f -> %.3f ns" \
-          $clock $delays $delay_cell $buffers $buffer_cell $before [slow_insertion $clock]]
+  puts [format "Clock root %-9s %s, insertion %.3f -> %.3f ns" $clock $chain $before [slow_insertion $clock]]
 }
 
 # Arrival of the rising clock edge at each scan flop of a clock, midway
@@ -91,9 +92,8 @@ report_insertion $::env(REPORTS_DIR)/cts_insertion_tree.rpt
 # cells take most of the chain, since their delay falls further from
 # the slow corner to the fast one than a buffer's, which keeps the fast
 # means near 1.3's too.
-set delay_cell sg13g2_dlygate4sd1_1
-set root_cell  sg13g2_buf_2
-pad_clock_root core_clk $::env(CORE_ROOT_CHAIN) $delay_cell $root_cell
+set root_cell sg13g2_buf_2
+pad_clock_root core_clk $::env(CORE_ROOT_CHAIN)
 # ------------------------------------------------------------------
 # Bank read offset group
 # ------------------------------------------------------------------
@@ -224,8 +224,8 @@ global_connect
 # The tap loads the chain, so the core mean is read again.
 puts [format "Core mean insertion after the tap: %.3f ns" [slow_insertion core_clk]]
 
-pad_clock_root rx_clk   $::env(RX_ROOT_CHAIN)   $delay_cell $root_cell
-pad_clock_root ring_clk $::env(RING_ROOT_CHAIN) $delay_cell $root_cell
+pad_clock_root rx_clk   $::env(RX_ROOT_CHAIN)
+pad_clock_root ring_clk $::env(RING_ROOT_CHAIN)
 
 # The budgets move with the new means.
 source $::env(BLOCK_SDC)
