@@ -16,7 +16,7 @@ set classes [list \
   {spare cells}         {^spare_}                                               {} \
   {tie cells}           {}                                                      {^sg13g2_tie(lo|hi)$} \
   {antenna cells}       {}                                                      {^sg13g2_antennanp$} \
-  {clock tree buffers}  {^clkbuf_|_root_delay[0-9]+$}                           {} \
+  {clock tree buffers}  {^clkbuf_|_root_delay[0-9]+$|^bank_read_clk_}           {} \
   {hold buffers}        {^hold[0-9]+$}                                          {} \
   {repair cells}        {^(rebuffer|fanout|load_slew|max_cap|remap)[0-9]+$}     {} \
   {port buffers}        $port_buffers                                           {} \
