@@ -354,7 +354,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_
 check-handoff-sdc: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),check-handoff-sdc-$(mode)-$(corner)))
 
 # A copy of the functional constraints with the setup budget of
-# ping_valid 0.1 ns longer must fail at that port and at no other, and
+# beam_ready 0.1 ns longer must fail at that port and at no other, and
 # a copy that sources the mean arrival procedures again must fail on
 # that line, on the call and on the read.
 BAD_SDC_DIR := $(SDC_CHECK_DIR)/bad
@@ -363,14 +363,14 @@ check-handoff-sdc-catches: $(SDC_CHECK_DIR)/func_slow_1p08V_125C.flat $(HANDOFF_
 	@rm -rf $(BAD_SDC_DIR)
 	@mkdir -p $(BAD_SDC_DIR)
 	tclsh tests/cases/bad_handoff_sdc.tcl $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(BAD_SDC_DIR)/moved_budget.sdc \
-	  budget ping_valid 0.1
+	  budget beam_ready 0.1
 	@if $(call SDC_BARE_RUN,func,slow_1p08V_125C,$(BAD_SDC_DIR)/moved_budget.sdc,$(BAD_SDC_DIR)/moved_budget.txt); then \
-	  echo "The constraints check passed a setup budget of ping_valid 0.1 ns longer"; exit 1; \
+	  echo "The constraints check passed a setup budget of beam_ready 0.1 ns longer"; exit 1; \
 	fi
-	@grep -q "^FAIL  ping_valid " $(BAD_SDC_DIR)/moved_budget.txt 2>/dev/null \
-	  || { echo "The constraints check failed, but not on ping_valid"; tail -5 $(BAD_SDC_DIR)/moved_budget.log; exit 1; }
+	@grep -q "^FAIL  beam_ready " $(BAD_SDC_DIR)/moved_budget.txt 2>/dev/null \
+	  || { echo "The constraints check failed, but not on beam_ready"; tail -5 $(BAD_SDC_DIR)/moved_budget.log; exit 1; }
 	@test $$(grep -c "^FAIL" $(BAD_SDC_DIR)/moved_budget.txt) -eq 1 \
-	  || { echo "The constraints check failed on more than ping_valid"; grep "^FAIL" $(BAD_SDC_DIR)/moved_budget.txt; exit 1; }
+	  || { echo "The constraints check failed on more than beam_ready"; grep "^FAIL" $(BAD_SDC_DIR)/moved_budget.txt; exit 1; }
 	@grep "^FAIL" $(BAD_SDC_DIR)/moved_budget.txt
 	tclsh tests/cases/bad_handoff_sdc.tcl $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(BAD_SDC_DIR)/sourced.sdc sourced
 	@if $(call SDC_BARE_RUN,func,slow_1p08V_125C,$(BAD_SDC_DIR)/sourced.sdc,$(BAD_SDC_DIR)/sourced.txt); then \
