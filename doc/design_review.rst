@@ -223,8 +223,9 @@ K1    The mutant check leaves two lane sequencer mutants, and     minor     A te
                                                                                                                                         both miters fail on mutant 33, which the bench
                                                                                                                                         catches
 K2    The clock tree was aimed at 220 ps leaves for power, and    minor     None for 1.3, whose clock tree is frozen. A later full      Sign-off electrical check of 1.3 (run R18):
-      the worst clock pin slew is 141 ps at the typical corner              layout must restore the margin                              141 ps, unchanged
-      against the limit of 150 ps
+      the worst clock pin slew is 141 ps at the typical corner              layout must restore the margin                              141 ps. Release 1.4's tree, aimed at 190 ps
+      against the limit of 150 ps                                                                                                       leaves, reads 117 ps at the typical corner
+                                                                                                                                        against its goal of 130 ps (run R22). Closed
 K3    The ECO runs a patched bench while the lock holds 1.1's,    minor     The lock compares each locked file with the copy at the     Lock check on both configurations (runs R18
       so the lock check was expected to fail on the copy or,                same path, so tb/ stays 1.1's and the patched copy in the   and R19); the patch's six hunks are the request
       with the patched bench locked, on 1.2. The residual fault             build folder is not compared. The patch may change only     builder (two), the model's intake (one), the
@@ -257,15 +258,23 @@ layout are given in section 9.
 ====  ==========================================================  ========  ==========================================================  ==============================================
 ID    Failing case                                                Severity  Fix                                                         Test or run
 ====  ==========================================================  ========  ==========================================================  ==============================================
-M1    The stricter antenna deck and the kit's density rules ran   minor     Both run once on the next layout's GDS, and the result is   Not run on 1.3. The speed-grade layout's
-      on 1.2's GDS only, and 1.3 routed 64 nets again                       recorded                                                    record
-M2    The spare types' masters are written three times and the    minor     One list of spare types and one tile rule serve the spare   The floorplan check with its bad cases on the
-      spare tile rule twice                                                 placement, the floorplan check and any metal-only ECO       speed-grade layout. Open until then
-                                                                            script kept at the head
-M3    The nine reserved pins' buffers are spare BUF4s beside the  minor     None for 1.3, whose cells are frozen. A new layout buffers  The electrical check and the Liberty views of
-      intake, about 0.6 mm from the pins, so each pin presents              every pin beside the pin                                    the speed-grade layout
-      that wire to the chip, and the worst setup path of 1.3
-      (+0.285 ns) starts at ping_data[23]
+M1    The stricter antenna deck and the kit's density rules ran   minor     Both run once on the next layout's GDS, and the result is   Run once by hand on 1.4's GDS (run R22's
+      on 1.2's GDS only, and 1.3 routed 64 nets again                       recorded                                                    layout): the stricter antenna deck found no
+                                                                                                                                        violation; the density rules fail only every
+                                                                                                                                        minimum density, because the block carries no
+                                                                                                                                        fill. Closed
+M2    The spare types' masters are written three times and the    minor     One list of spare types and one tile rule serve the spare   flow/spare_rules.tcl, read by the placement
+      spare tile rule twice                                                 placement, the floorplan check and any metal-only ECO       hook and the floorplan check, whose bad cases
+                                                                            script kept at the head                                     fail on 1.4 (run R22); no metal-only script
+                                                                                                                                        stays at the head. Closed
+M3    The nine reserved pins' buffers are spare BUF4s beside the  minor     None for 1.3, whose cells are frozen. A new layout buffers  Every port buffer moved to the row nearest its
+      intake, about 0.6 mm from the pins, so each pin presents              every pin beside the pin                                    pin and fixed before the clock tree step: each
+      that wire to the chip, and the worst setup path of 1.3                                                                            of the 150 signal ports drives or is driven by
+      (+0.285 ns) starts at ping_data[23]                                                                                               one buffer within 35 um of its pin but
+                                                                                                                                        scan_en's (143 um), the electrical check
+                                                                                                                                        passes, and ping_data[23] reads 15.0 fF in the
+                                                                                                                                        slow Liberty view against 1.3's 68.8 fF (run
+                                                                                                                                        R22). Closed
 N6    At 7.692 ns the bench fails test=scheduler and              major     Stimulus that must land in a window of another clock is     The twelve runs at 8.51 and 7.692 ns, tb/ on
       test=scheduler,seed=2, with or without 1.3's patches                  timed from the clock periods, so the bench runs at any      rtl/ and the patched bench on the patched RTL
       (SLOT_LEN window not inside one slot), because its                    core period from 7.0 to 9.0 ns, with no check removed,      (run B2), and make bench-period-sweep from 7.0
@@ -295,19 +304,21 @@ N1    The plan kept every target of 1.2, and the goals of 1.2     major     The 
       out the lower slew aim (about 0.10 mW)                                aim counted. The claim at 117.5 MHz covers timing and
                                                                             function only (Block Specification, section 16)
 N2    The bank read offset group had no form that this tree has   major     The bank reads are timed first on 1.3's layout at 7.692 ns  The skew schedule check, with the group
-      built. Trial E5 of 1.2 gave the top buffer 14 loads                   (+0.050 ns, run T1). The group is a branch of its own, a    scheduled 0.3 ns early as its bad case, and
-      against 8, and its second form delayed the whole core tree            tap buffer on the end of the core root delay chain with     the sign-off electrical check on 1.4, runs L1
-      by up to 1 ns. The plan started from 1.0's slack (-0.02               delay buffers ahead of it and one leaf buffer per bank,     onwards and R22
-      ns), where 1.2's layout gives about +0.05 ns at 7.692 ns              scheduled at 2.300 ns, and the core mean is read again
-                                                                            after the tap (Block Specification, section 12.2)
+      built. Trial E5 of 1.2 gave the top buffer 14 loads                   (+0.050 ns, run T1). The group is a branch of its own, a    scheduled 0.2 ns early as its bad case, and
+      against 8, and its second form delayed the whole core tree            tap buffer on the end of the core root delay chain with     the sign-off electrical check on 1.4 (runs L1
+      by up to 1 ns. The plan started from 1.0's slack (-0.02               delay buffers ahead of it and one leaf buffer per bank,     to L15 and R22): every B_CLK arrival within 28
+      ns), where 1.2's layout gives about +0.05 ns at 7.692 ns              scheduled at 2.200 ns (0.5 ns early), and the core mean is  ps of 2.200 ns, bank reads +0.278 ns
+                                                                            read again after the tap (Block Specification, section
+                                                                            12.2)
 N3    SLOT_LEN counts core cycles, so at 130 MHz the reset value  major     The interface specification (section 5.5) and the           test=scheduler and test=scheduler,seed=2 at
       of 1,175 gives slots of 9.04 us instead of 10.0 us, and               integration notes (section 4) give the slot in core         7.692 ns, which judge the ticks in core cycles
       the longest slot falls from 557.7 us to 504.1 us. The                 periods and firmware's value for 10 us at 130 MHz. The
       drop-in claim said nothing of it                                      reset value stays
-N4    Nothing held the clock insertion that the chip balances     minor     Each root delay chain is aimed at 1.3's sign-off mean,      The insertion items of the skew schedule
-      against. A new tree with a tap and a lower slew aim can               mostly in delay cells so that the fast mean follows, and    check, with the core tree delayed by about 150
-      move the core mean (runs R12 to R15 moved it 34 ps) and               each clock's mean must stay within 50 ps of 1.3's at the    ps as its bad case, and the sign-off goals on
-      deliver outputs late to a chip closed on 1.3's figures                slow and fast corners (Block Specification, section 12.1)   the clock_arrival figures
+N4    Nothing held the clock insertion that the chip balances     minor     Each root delay chain is a stated list of cells, mostly     The insertion items of the skew schedule
+      against. A new tree with a tap and a lower slew aim can               delay cells so that the fast mean follows, chosen from      check, with the core tree delayed by about 150
+      move the core mean (runs R12 to R15 moved it 34 ps) and               sign-off's means, and each clock's mean must stay within    ps as its bad case, and the sign-off goals on
+      deliver outputs late to a chip closed on 1.3's figures                50 ps of 1.3's at the slow and fast corners (Block          the clock_arrival figures (runs L15 and R22:
+                                                                            Specification, section 12.1)                                every mean within 23 ps)
 N5    Two of the places where the plan allowed a register stage   minor     A fifth return stage brings a sine index stage with it,     The locked bench, which compares every beam
       are not free. A fifth crossbar return stage alone pairs a             and GUARD and DRAIN are derived again from the round trip.  word
       sample with the next stave's phase, and a filter stage                A filter stage goes before the state read or after its

@@ -136,7 +136,7 @@ of its clock. The measured means of a layout are given in its skew schedule
 ===============
 
 From release 1.4 the four bank read clocks form one offset group, clocked
-0.4 ns ahead of the nominal insertion from a branch of their own, because
+0.5 ns ahead of the nominal insertion from a branch of their own, because
 the 512-word reads left less than the margin of 0.2 ns with the banks at the
 nominal insertion (Pushkar-TDB Block Specification, section 12.2). Every
 other register of a clock is due at the nominal insertion of 2.7 ns at the
@@ -145,7 +145,7 @@ slow corner. The schedule is given in the following table.
 =========  ========  ===================================  =========  =============================
 Group      Clock     Pins                                 Scheduled  Reason
 =========  ========  ===================================  =========  =============================
-bank_read  core_clk  ``u_bank_0..3.u_sram/B_CLK``         2.300 ns   bank read access room at the
+bank_read  core_clk  ``u_bank_0..3.u_sram/B_CLK``         2.200 ns   bank read access room at the
                                                                      slow corner
 core       core_clk  registers without an offset          2.700 ns   nominal insertion
 rx         rx_clk    every register and SRAM clock pin    2.700 ns   built to the core insertion
@@ -168,10 +168,10 @@ mean more than 120 ps from the nominal insertion (this project's own reading
 of the figure), an unscheduled core skew over 0.6 ns taken without the
 group, a ring arrival outside 2.580 to 2.820 ns, and a clock's mean more
 than 50 ps from release 1.3's at either corner. Its bad cases include the group
-scheduled 0.3 ns early and the core tree delayed by about 150 ps.
+scheduled 0.2 ns early and the core tree delayed by about 150 ps.
 
 The early B_CLK costs the address paths into port B of each bank the same
-0.4 ns and eases the SRAM input hold at the fast corner. The read data then
+0.5 ns and eases the SRAM input hold at the fast corner. The read data then
 launch earlier into the capture registers, whose hold at the fast corner is
 signed off in both modes.
 
@@ -541,13 +541,24 @@ The following were not run or not checked for this release:
 - the abstract has not been placed and routed in a chip, so pin access through
   the whole-die blockages on Metal2 and Metal3 is untried;
 - the views are not delivered or checked at the typical corner;
+- the fast views (func and shift) give ``ping_valid`` a hold slack of
+  0.176 ns against the flat block's 0.190 ns, 13.5 ps pessimistic against
+  the view check's tolerance of 6.6 ps at that pin (run R22), so the chip
+  reads a hold margin there that is smaller than the block's, and the
+  cause was not found;
 - the stand-alone SDC files were read only in OpenSTA, and not in the chip's
   other tools;
 - the block carries no metal fill of its own, so the kit's density rules,
-  run once by hand on release 1.2's GDS (run R15), fail every minimum
-  density on Activ, Metal1 to Metal5 and the top metals, and the chip's fill
-  must bring them up. No maximum density failed. The stricter antenna deck
-  of the sign-off command's notes found nothing there;
+  run once by hand on release 1.4's GDS (run R22's layout), fail every
+  minimum density on Activ, Metal1 to Metal5 and the top metals, and the
+  chip's fill must bring them up. No maximum density failed. The stricter
+  antenna deck of the sign-off command's notes found nothing there;
+- release 1.4 was not timed at 117.5 MHz; its claim to meet 1.3's timing
+  there rests on the port budgets in ns and on hold not depending on the
+  period;
+- the root delay chains are stated lists of cells chosen for 1.4's
+  placement, and the skew schedule check and the sign-off goals, not the
+  flow, hold the clock means to release 1.3's;
 - the supply feed points rest on the assumed TopMetal2 offset (section 3);
 - release 1.1's ring_clk spread of 46 ps is over the 15 ps of release 1.0,
   and stays listed as open for 1.1 (section 11.2, tb/pending);
@@ -705,7 +716,7 @@ Slot at the reset value of  10.0 us                                9.04 us, and 
 SLOT_LEN                                                           for 10 us (section 4)
 Request bits 31:23          through spare buffers about 0.6 mm     buffered at the pin, as every signal
                             from the pins                          pin
-Bank read clocks (B_CLK)    at the nominal insertion               offset group at 2.300 ns (section 6)
+Bank read clocks (B_CLK)    at the nominal insertion               offset group at 2.200 ns (section 6)
 Mean clock insertion        release 1.3's figures                  within 50 ps of 1.3's at the slow and
                                                                    fast corners (section 5)
 Worst clock pin slew,       141 ps (run R18)                       at most 130 ps

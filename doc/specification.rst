@@ -800,15 +800,29 @@ rx_clk      2.688 ns              1.089 ns
 ring_clk    2.758 ns              1.147 ns
 ==========  ====================  ====================
 
-A chain is mostly delay cells (sg13g2_dlygate4sd1_1), finished with one or
-two buffers (sg13g2_buf_2). The delay of a delay cell falls further from the
-slow corner to the fast one than a buffer's, which keeps the fast means near
-release 1.3's as well as the slow ones. The layout tool aims each chain on
-its own estimate of the mean before routing, so each aim is release 1.3's
-mean less the difference between sign-off's figure and that estimate on the
-first layout at 7.692 ns. The skew schedule check fails a mean outside the
-50 ps band at either corner, and the sign-off goals hold the same band on the
-clock arrival figures.
+Each chain is a stated list of cells, given in the following table from the
+tree's root to the port. The delay of a delay cell falls further from the
+slow corner to the fast one than a buffer's, so the chains are mostly delay
+cells, which keeps the fast means near release 1.3's as well as the slow
+ones. Two buffers (sg13g2_buf_2) read about one short delay cell
+(sg13g2_dlygate4sd1_1) at sign-off, and the longer delay cell
+(sg13g2_dlygate4sd2_1) sets the steps between. The layout tool's estimates
+lie up to 0.1 ns from sign-off's means, so the lists were chosen from
+sign-off's means on the layouts at 7.692 ns (runs L5 to L15), and a change
+that moves the placement may need new lists.
+
+==========  ===============================================  =================
+Clock       Chain                                            Means, slow, fast
+==========  ===============================================  =================
+core_clk    1 buffer, 6 short delay cells                    2.622, 1.087 ns
+rx_clk      1 buffer, 5 short and 1 long delay cell          2.693, 1.112 ns
+ring_clk    1 buffer, 7 short and 1 long delay cell,         2.765, 1.126 ns
+            1 buffer
+==========  ===============================================  =================
+
+The means in the table are run L15's. The skew schedule check fails a mean
+outside the 50 ps band at either corner, and the sign-off goals hold the
+same band on the clock arrival figures.
 
 Every ring_clk arrival, at the slow corner on the sign-off extraction, must
 lie within 120 ps of the nominal insertion of 2.7 ns, from 2.580 ns to
@@ -827,8 +841,14 @@ setup on release 1.3's routed layout (run T1, on the sign-off extraction)
 and +0.061 ns at the first placement with ideal clocks (run P2), against a
 margin of 0.2 ns. The four B_CLK pins of the stave banks
 (``u_bank_0..3.u_sram/B_CLK``) therefore form the block's first scheduled
-offset group. It is due at 2.300 ns at the slow corner, 0.4 ns ahead of the
+offset group. It is due at 2.200 ns at the slow corner, 0.5 ns ahead of the
 nominal insertion, and each routed arrival must lie within 120 ps of that.
+The flow aims the group at 2.3 ns on the layout tool's estimates, which
+sign-off reads 0.08 to 0.13 ns earlier. A group of 0.4 ns would leave the
+reads at the edge of the margin, and the delay buffers ahead of the tap move
+it in steps of about 0.1 ns, so 0.5 ns is the least offset in whole steps
+that keeps the margin (run L15: arrivals 2.203 to 2.228 ns, reads +0.278
+ns).
 
 The group is clocked from a branch of its own, whose cells are given in the
 following table. The tap buffer drives the four leaf buffers and each leaf
@@ -850,7 +870,7 @@ tap loads the core chain, so the core mean is read again after the tap is
 placed.
 
 The early clock costs the address paths from the bank-side registers into
-port B the same 0.4 ns, and they keep more than 5 ns. It eases the SRAM input
+port B the same 0.5 ns, and they keep more than 5 ns. It eases the SRAM input
 hold (up to 1.03 ns) at the fast corner. The read data launch earlier into
 the capture registers, so their hold at the fast corner is read in both
 modes. The unscheduled skew bound of 0.6 ns is taken without the group. The
@@ -858,7 +878,7 @@ modes. The unscheduled skew bound of 0.6 ns is taken without the group. The
 first placement (run P2).
 
 The skew schedule check fails a group arrival outside its band, and its bad
-case, the group scheduled 0.3 ns early, must fail on the group's arrivals.
+case, the group scheduled 0.2 ns early, must fail on the group's arrivals.
 
 12.3 Leaf Slew
 --------------
@@ -1164,7 +1184,7 @@ following table.
 Target                          Limit                                   Checked by
 ==============================  ======================================  ==========================================
 Core clock, func                7.692 ns, setup met at the slow corner  sign-off goal ``period_core_clk_ns``
-Bank read offset group          2.300 ns at the slow corner, each       own script, skew schedule check
+Bank read offset group          2.200 ns at the slow corner, each       own script, skew schedule check
                                 routed arrival within 120 ps
 Mean insertion of each clock,   within 50 ps of release 1.3's           own script, skew schedule check, and
 slow and fast                   (section 12.1)                          sign-off goals on the clock arrivals
