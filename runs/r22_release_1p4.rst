@@ -37,7 +37,13 @@ the testbench at LANES 3 and 4, the floorplan and spare-cell check, the
 supply sources, the abstract, the pins and outline against release 1.3,
 the placed-cell count, the proof of the routed netlist and the mutant
 proofs. R23 is ``make signoff`` of the same layout scripts from a clean
-clone of commit 5c7956c, which compares the recorded figures.
+clone of commit 5c7956c, which compares the recorded figures. It built the
+same DEF, its sign-off command printed SIGNOFF PASS (31 passed, the record
+check among them), and its own scripts ended as R22's with the constraints'
+bad case fixed: every one passed and failed on its bad input but the check
+of the timing models, which failed at ``ping_valid`` of the fast views as
+above. A dry run of ``.ci/run`` from a clean clone of a715791, which adds
+documents only, with an empty HOME, passed in 6 min 21 s.
 
 2 Sign-off Report
 =================

@@ -60,6 +60,27 @@ B1   a7738c6  bench, 7.0 to 9.0   n/a       n/a       n/a        n/a       n/a  
 B2   2cc883a  bench, 7.0 to 9.0   n/a       n/a       n/a        n/a       n/a  n/a              b2_bench_period.rst
 R21  2cc883a  clean sign-off 1.2  +0.868    0.000     +0.074     0         0    587,978 (cells)  b2_bench_period.rst
               and 1.3             +0.285    0.000     +0.074     0         0    587,978 (cells)
+T1   (tree)   STA of 1.3, 7.692   -0.533    n/a       n/a        n/a       n/a  587,978 (cells)  p2_path_classes.rst
+P2   (tree)   global placement    +0.061    0.000     n/a        n/a       n/a  n/a              p2_path_classes.rst
+P3   (tree)   global placement    +0.061    0.000     n/a        n/a       n/a  n/a              p2_path_classes.rst
+P4   (tree)   global placement    +0.061    0.000     n/a        n/a       n/a  n/a              p2_path_classes.rst
+L1   (tree)   GDS, timing         +0.294    0.000     +0.051     n/a       n/a  n/a              l1_l15_clock_tree.rst
+L2   (tree)   GDS, timing         +0.289    0.000     +0.060     n/a       n/a  588,000 (cells)  l1_l15_clock_tree.rst
+L3   (tree)   GDS, timing         +0.202    0.000     +0.056     n/a       n/a  594,461 (cells)  l1_l15_clock_tree.rst
+L4   (tree)   GDS, timing         +0.290    0.000     +0.067     n/a       n/a  589,836 (cells)  l1_l15_clock_tree.rst
+L5   (tree)   GDS, timing         +0.291    0.000     +0.063     n/a       n/a  589,744 (cells)  l1_l15_clock_tree.rst
+L6   (tree)   GDS, timing         +0.257    0.000     +0.061     n/a       n/a  588,713 (cells)  l1_l15_clock_tree.rst
+L7   (tree)   GDS, timing         +0.286    0.000     +0.060     n/a       n/a  588,764 (cells)  l1_l15_clock_tree.rst
+L8   (tree)   GDS, timing         +0.270    0.000     +0.058     n/a       n/a  588,820 (cells)  l1_l15_clock_tree.rst
+L9   (tree)   GDS, timing         +0.196    0.000     +0.059     n/a       n/a  591,269 (cells)  l1_l15_clock_tree.rst
+L10  (tree)   GDS, timing         +0.269    0.000     +0.060     n/a       n/a  589,344 (cells)  l1_l15_clock_tree.rst
+L11  (tree)   GDS, timing         +0.230    0.000     +0.060     n/a       n/a  589,600 (cells)  l1_l15_clock_tree.rst
+L12  (tree)   GDS, timing         +0.256    0.000     +0.064     n/a       n/a  588,923 (cells)  l1_l15_clock_tree.rst
+L13  (tree)   GDS, timing         +0.287    0.000     +0.047     n/a       n/a  589,270 (cells)  l1_l15_clock_tree.rst
+L14  (tree)   GDS, timing         +0.260    0.000     +0.061     n/a       n/a  591,803 (cells)  l1_l15_clock_tree.rst
+L15  (tree)   GDS, timing         +0.278    0.000     +0.063     0         0    591,817 (cells)  l1_l15_clock_tree.rst
+R22  2a3ce39  clean sign-off 1.4  +0.278    0.000     +0.063     0         0    591,817 (cells)  r22_release_1p4.rst
+R23  5c7956c  clean sign-off 1.4  +0.278    0.000     +0.063     0         0    591,817 (cells)  r22_release_1p4.rst
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
@@ -148,3 +169,13 @@ changed in a copy of the design file, before and after the testbench was
 made to run at any core period from 7.0 to 9.0 ns. R21 is ``make signoff``
 from a clean clone of 2cc883a, which carries that testbench. Its DEFs equal
 R19's byte for byte, and both configurations printed SIGNOFF PASS.
+
+T1 timed release 1.3's routed layout with the 7.692 ns constraints, STA
+only. P2 to P4 are placements of the folded RTL at 7.692 ns in the main
+work tree, read by the path class report, and L1 to L15 take them to GDS
+with the sign-off command's slack, clock, electrical, placement and power
+checks alone; the variants of L9 to L15 that ran in a second work tree are
+in their record only. R22 is ``make signoff`` with the figures recorded
+from a clean clone of 2a3ce39 into an empty build folder, and R23 the same
+of 5c7956c with the figures compared. Both built L15's layout, byte for
+byte in its DEF, and printed SIGNOFF PASS.
