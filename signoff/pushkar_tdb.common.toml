@@ -203,6 +203,12 @@ workload = "test=workload"
 # Goals of release 1.4
 # ------------------------------------------------------------------
 
+# Die of the 4:1 strip at 52% starting utilization, fixed at RTL freeze
+# (3,339.36 um x 842.94 um), which release 1.4 keeps
+[[goal]]
+figure = "die_area_um2"
+max    = 2815000
+
 # Core clock of the 130 MHz grade in the functional mode
 [[goal]]
 figure = "period_core_clk_ns"
