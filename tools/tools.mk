@@ -41,6 +41,10 @@ PNR_CMD = $(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit
 # placement, clock tree and global-route repairs
 export PNR_SETTINGS_TCL = $(abspath $(TOOLS_DIR))/layout_settings.tcl
 
+# Timer settings of the layout tool's own, sourced ahead of the Liberty
+# views and of the model check's run of the same timer
+export PNR_VIEW_TIMER_TCL = $(abspath $(TOOLS_DIR))/view_timer.tcl
+
 # ------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------
