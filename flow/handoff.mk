@@ -113,7 +113,7 @@ $(VIEWS_WORK_DIR)/%_no_driver.sdc: constraints/%.sdc
 # $(1) mode, $(2) corner
 define timing_view
 $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib: $(FINAL_ODB) $(EXTRACTION_DIR)/parasitics/$(2).spef \
-    $(VIEWS_WORK_DIR)/$(1)_no_driver.sdc flow/timing_model.tcl
+    $(VIEWS_WORK_DIR)/$(1)_no_driver.sdc flow/timing_model.tcl $(PNR_VIEW_TIMER_TCL)
 	@mkdir -p $$(@D)
 	VIEW_LIBS="$(CORNER_LIBS_$(2))" VIEW_SPEF=$(EXTRACTION_DIR)/parasitics/$(2).spef \
 	  VIEW_SDC=$(VIEWS_WORK_DIR)/$(1)_no_driver.sdc VIEW_LIB=$$@ VIEW_NAME=$(DESIGN_NAME)_$(1)_$(2) \
@@ -222,7 +222,7 @@ MODELS_DIR := $(CURDIR)/build/check_models
 # $(1) mode, $(2) corner: the flat block's port slack and clock arrivals
 define flat_run
 $(MODELS_DIR)/$(1)_$(2).flat: $(HANDOFF_V) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef constraints/$(1).sdc \
-    scripts/check_models.tcl
+    scripts/check_models.tcl $(PNR_VIEW_TIMER_TCL)
 	@test -n "$(STA_EXE)" || { echo "No sta found for the model check"; exit 1; }
 	@mkdir -p $$(@D)
 	CHECK_ROLE=flat DESIGN_NAME=$(DESIGN_NAME) CHECK_LIBS="$(CORNER_LIBS_$(2))" CHECK_NETLIST=$(HANDOFF_V) \

@@ -18,6 +18,10 @@ set ::clock_tree_built 1
 source $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 
+# The timer's own settings, so that the view times gates as sign-off
+# does
+source $::env(PNR_VIEW_TIMER_TCL)
+
 report_worst_slack -max
 report_worst_slack -min
 report_parasitic_annotation

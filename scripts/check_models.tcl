@@ -169,6 +169,7 @@ if { $role eq "layout_timer" } {
   set ::clock_tree_built 1
   source $::env(CHECK_SDC)
   read_spef $::env(CHECK_SPEF)
+  source $::env(PNR_VIEW_TIMER_TCL)
   set output [open $::env(CHECK_TIMER) w]
   puts $output [timer_figures]
   close $output
