@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # bench_period.mk
-# Testbench runs at other core clock periods
+# Testbench runs and timing at other core clock periods
 # ------------------------------------------------------------------
 
 # The sign-off command's design and bench checks run with a copy of
@@ -62,3 +62,33 @@ bench-period-sweep: $(addprefix $(PERIOD_DIR)/,$(addsuffix /design.json,$(PERIOD
 	  grep -E '^ +fail ' $$log | tee -a $(PERIOD_SUMMARY) || true; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------
+# Timing of the routed block at another period
+# ------------------------------------------------------------------
+
+# The functional constraints with the core period changed, and the
+# scan_out budgets of chains 0 to 4 at 40% of it as in the constraints.
+# The copy must differ in exactly those two lines.
+.PRECIOUS: $(PERIOD_DIR)/%/func.sdc
+
+$(PERIOD_DIR)/%/func.sdc: constraints/func.sdc
+	@[[ "$*" =~ ^[0-9]+(\.[0-9]+)?$$ ]] || { echo "$* is not a period in ns"; exit 1; }
+	@mkdir -p $(@D)
+	budget=$$(awk 'BEGIN { printf "%.3f", 0.40 * $* }'); \
+	  sed -e 's/^set core_period [0-9.]*$$/set core_period $*/' \
+	      -e "/scan_out\[0\] scan_out\[1\]/s/-max [0-9.]* /-max $$budget /" $< > $@
+	@changed=$$(diff $< $@ | grep -c '^>'); \
+	  same=$$(awk 'BEGIN { print ($* == $(CORE_PERIOD_NS)) }'); \
+	  if ! [ $$changed = 2 ] && ! { [ $$changed = 0 ] && [ $$same = 1 ]; }; then \
+	    echo "The copy of $< for $* ns changes $$changed lines, not the period and the scan_out budget"; \
+	    rm -f $@; exit 1; \
+	  fi
+
+# The routed block timed at period P in both modes and at both corners,
+# on the sign-off command's own extraction, such as timing-period-8.510.
+# The layout is not rebuilt here, so a missing one fails.
+timing-period-%: $(PERIOD_DIR)/%/design.json $(PERIOD_DIR)/%/func.sdc
+	@test -s $(RESULTS_DIR)/6_final.def || { echo "No routed layout in $(RESULTS_DIR): run make signoff first"; exit 1; }
+	signoff run $(PERIOD_CONFIG) -D design=$(PERIOD_DIR)/$*/design.json -D func_sdc=$(PERIOD_DIR)/$*/func.sdc \
+	  --only slack -j $(NUM_CORES) --out build/signoff/timing_period_$*

@@ -7,9 +7,11 @@
 # Modes
 # ------------------------------------------------------------------
 
+# The functional constraints are a variable, so that the timing at
+# another core period can name a copy (signoff/pushkar_tdb_period.toml).
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

@@ -7,6 +7,9 @@ include = ["signoff/pushkar_tdb.limits.toml", "signoff/pushkar_tdb.sources.toml"
            "signoff/pushkar_tdb.common.toml"]
 design  = "design.json"
 
+[vars]
+func_sdc = "constraints/func.sdc"
+
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/pushkar_tdb/base/1_2_yosys.v"
 def   = "build/flow/orfs/results/ihp-sg13g2/pushkar_tdb/base/6_final.def"
