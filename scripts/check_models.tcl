@@ -166,6 +166,12 @@ if { $role eq "layout_timer" } {
   }
   read_verilog $::env(CHECK_NETLIST)
   link_design $design
+
+  # The parasitics are read ahead of the constraints as well, as in the
+  # flat run and the view writer, because each budget's reference
+  # arrival is resolved when the constraints are read. Read without
+  # them, ping_valid's reference came 12 ps late at the fast corner.
+  read_spef $::env(CHECK_SPEF)
   set ::clock_tree_built 1
   source $::env(CHECK_SDC)
   read_spef $::env(CHECK_SPEF)
