@@ -332,3 +332,31 @@ P1    The model takes a snapshot event as seen by the core        minor     None
       25.3 cycles at 7.692 ns                                               its line, and the next locked bench derives the bound from
                                                                             the two periods
 ====  ==========================================================  ========  ==========================================================  ==============================================
+
+
+10 Review of Release 1.4
+========================
+
+Release 1.4 (runs T1, P2 to P4, L1 to L15, R22 and R23) was read from its
+README, run records, constraints, sign-off settings, pending list and
+picture. No flow was run for the review. The findings are given in the
+following table.
+
+====  ==========================================================  ========  ==========================================================  ==============================================
+ID    Failing case                                                Severity  Fix                                                         Test or run
+====  ==========================================================  ========  ==========================================================  ==============================================
+Q1    The fast Liberty views give ping_valid a hold slack 13.5    minor     The layout tool timed two inputs of one a22oi gate that     The view check on release 1.4.1's views (run
+      ps below the flat block's, against the check's tolerance              both carry ping_valid as switching together, which          R24): every port of the four views within 2.0
+      of 6.6 ps at that pin, in both modes, and the cause was               shortened its early delay by 13.6 ps. The views are now     ps of the flat block, ping_valid's hold 0.190
+      not found, so 1.4 is not signed off in full                           written with such inputs timed one by one, as the sign-off  ns in both. The check's bad cases still fail
+                                                                            timer does. The check's run of the layout timer now reads
+                                                                            the parasitics before the constraints, which took about 12
+                                                                            ps off every input's tolerance. No tolerance was widened
+Q2    Each root delay chain is a stated list of cells found by a  minor     Open for the next layout: its chains are set by a stated    The next layout's clock record
+      search over about 22 routed layouts, because the layout               method that converges in one or two layouts
+      tool's estimates lie up to 0.1 ns from sign-off's means,
+      so a new placement needs a new search
+Q3    The claim that a 1.4 part meets 1.3's timing at 117.5 MHz   minor     Release 1.4's routed layout is timed with core_clk at       make timing-period-8.510 on R24's layout:
+      rests on reasoning, and no run timed 1.4's layout at                  8.510 ns in both modes at every corner on the sign-off      every slack item passed, setup +1.096 ns,
+      8.510 ns                                                              command's extraction                                        hold +0.063 ns
+====  ==========================================================  ========  ==========================================================  ==============================================

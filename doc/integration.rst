@@ -340,7 +340,10 @@ The tolerance at a port is the sum of the following parts:
 - for every data port, and for a straight path, the difference between the
   layout tool's timer, which writes the views, and OpenSTA on the flat block
   at that figure, which the check measures in both timers, up to a cap of
-  50 ps. Until release 1.2 it was added at outputs alone.
+  50 ps. Until release 1.2 it was added at outputs alone. Both runs read the
+  parasitics before the constraints, as the view writer does, because each
+  budget's reference arrival is resolved when the constraints are read, and
+  the layout tool's run takes the views' timer settings.
 
 On release 1.0's layout (run R6) the timers agreed within 1.1 ps at every
 figure but those through the core reset fan-out: 13.8 ps at ``ping_ready`` at
@@ -392,6 +395,27 @@ func    fast_1p32V_m40C   -11.1 ps at stave_first          pass
 shift   slow_1p08V_125C   -17.1 ps at stave_first          pass
 shift   fast_1p32V_m40C   -11.1 ps at stave_first          pass
 ======  ================  ===============================  =======
+
+Release 1.4's fast views (run R22) gave ``ping_valid`` a hold slack of
+0.176 ns against the flat block's 0.190 ns. Two inputs of one a22oi gate on
+its hold path carry ``ping_valid``, and the layout tool timed them as
+switching together, which shortened that gate's early delay from 0.0515 ns
+to 0.0379 ns, while OpenSTA times them one by one. The views are now written
+with such inputs timed one by one (tools/README.rst). The layout tool's run of
+the check also read the constraints before the parasitics, which moved each
+input's reference arrival by about 12 ps and added as much to its
+tolerance. On release 1.4.1's views (run R24) the four views agree with the
+flat block within 2.0 ps at every port, and an input's tolerance is about
+5.3 ps, as the following table gives.
+
+======  ================  ===============================  ===============================  =======
+Mode    Corner            Largest difference, 1.4 (R22)    Largest difference, 1.4.1 (R24)  Result
+======  ================  ===============================  ===============================  =======
+func    slow_1p08V_125C   -29.6 ps at ping_valid           -2.0 ps at beam_data[16]         pass
+func    fast_1p32V_m40C   -13.5 ps at ping_valid (fail)    -1.2 ps at ping_data[30]         pass
+shift   slow_1p08V_125C   -29.6 ps at ping_valid           -2.0 ps at beam_data[16]         pass
+shift   fast_1p32V_m40C   -13.5 ps at ping_valid (fail)    -1.2 ps at ping_data[30]         pass
+======  ================  ===============================  ===============================  =======
 
 ``make check-models-catches`` removes the setup arc of ``ping_valid`` from a
 copy of the functional slow view, and the arcs from ``core_rst_n`` to
@@ -541,11 +565,6 @@ The following were not run or not checked for this release:
 - the abstract has not been placed and routed in a chip, so pin access through
   the whole-die blockages on Metal2 and Metal3 is untried;
 - the views are not delivered or checked at the typical corner;
-- the fast views (func and shift) give ``ping_valid`` a hold slack of
-  0.176 ns against the flat block's 0.190 ns, 13.5 ps pessimistic against
-  the view check's tolerance of 6.6 ps at that pin (run R22), so the chip
-  reads a hold margin there that is smaller than the block's, and the
-  cause was not found;
 - the stand-alone SDC files were read only in OpenSTA, and not in the chip's
   other tools;
 - the block carries no metal fill of its own, so the kit's density rules,
@@ -553,9 +572,9 @@ The following were not run or not checked for this release:
   minimum density on Activ, Metal1 to Metal5 and the top metals, and the
   chip's fill must bring them up. No maximum density failed. The stricter
   antenna deck of the sign-off command's notes found nothing there;
-- release 1.4 was not timed at 117.5 MHz; its claim to meet 1.3's timing
-  there rests on the port budgets in ns and on hold not depending on the
-  period;
+- at 117.5 MHz release 1.4 was timed by the sign-off command's slack check
+  alone (run R24); its clock, electrical and power checks were run at
+  130 MHz only;
 - the root delay chains are stated lists of cells chosen for 1.4's
   placement, and the skew schedule check and the sign-off goals, not the
   flow, hold the clock means to release 1.3's;
@@ -727,8 +746,9 @@ Views                       built from 1.3's layout, kept in       rebuilt from 
 ==========================  =====================================  =====================================
 
 The block's area and power targets are those of 130 MHz. The layout is
-signed off at 7.692 ns alone, and the claim at 117.5 MHz rests on the
-unchanged port budgets, the longer period for every path inside the block,
-the looser crossing bounds of release 1.3, and hold, which does not depend
-on the period.
+signed off at 7.692 ns, and timed again with core_clk at 8.510 ns in both
+modes on the sign-off command's extraction (run R24): every setup, hold,
+recovery, removal and pulse-width item passed at all three corners, with
+setup +1.096 ns at slow (release 1.3, run R18: +0.285 ns) and hold +0.063
+ns at fast (1.3: +0.074 ns).
 

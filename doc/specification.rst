@@ -1129,10 +1129,15 @@ A 1.4 part also meets release 1.3's timing and function at 117.5 MHz. Every
 port budget keeps its figure in ns, every path inside the block has 0.818 ns
 more at the longer period, release 1.3's crossing and reset pin bounds
 (8.510 ns) are looser than release 1.4's, and hold does not depend on the
-period. This covers timing and function only, and the
-area and power targets below are those of 130 MHz. The layout is signed off
-at 7.692 ns alone. The testbench covers the function at core periods from
-7.0 to 9.0 ns (Pushkar-TDB Testbench, section 5).
+period. Release 1.4's routed layout was timed with core_clk at 8.510 ns in
+both modes on the sign-off command's extraction (run R24, with copies of the
+design description and the functional constraints at that period), and
+every setup, hold, recovery, removal and pulse-width item passed at the
+slow, typical and fast corners: setup +1.096 ns at slow, hold +0.215 ns at
+slow and +0.063 ns at fast. This covers timing and function only, and the
+area and power targets below are those of 130 MHz. The testbench covers the
+function at core periods from 7.0 to 9.0 ns (Pushkar-TDB Testbench,
+section 5).
 
 16.1 Function
 -------------

@@ -81,6 +81,7 @@ L14  (tree)   GDS, timing         +0.260    0.000     +0.061     n/a       n/a  
 L15  (tree)   GDS, timing         +0.278    0.000     +0.063     0         0    591,817 (cells)  l1_l15_clock_tree.rst
 R22  2a3ce39  clean sign-off 1.4  +0.278    0.000     +0.063     0         0    591,817 (cells)  r22_release_1p4.rst
 R23  5c7956c  clean sign-off 1.4  +0.278    0.000     +0.063     0         0    591,817 (cells)  r22_release_1p4.rst
+R24  130dff2  release 1.4.1       +0.278    0.000     +0.063     0         0    591,817 (cells)  r24_release_1p4_1.rst
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
