@@ -4,7 +4,7 @@
 // ==========================================================================
 
 module pushkar_tdb #(
-  parameter int LANES = 2
+  parameter int LANES = 4
 ) (
   // Core clock and reset
   input  logic        core_clk,
