@@ -71,18 +71,18 @@
     "timescale": "1ns/1ps",
     "seconds": 20,
     "plusargs": [
-      "+test=workload",
-      "+test=scheduler",
-      "+test=resets",
-      "+test=rx_resets",
-      "+test=ring_resets",
-      "+test=backpressure",
-      "+test=swaths",
-      "+test=ring",
-      "+test=scheduler +seed=2",
-      "+test=backpressure +seed=3",
-      "+test=ring_timeout",
-      "+test=ring_timeout +seed=2"
+      "+test=workload +lanes=4",
+      "+test=scheduler +lanes=4",
+      "+test=resets +lanes=4",
+      "+test=rx_resets +lanes=4",
+      "+test=ring_resets +lanes=4",
+      "+test=backpressure +lanes=4",
+      "+test=swaths +lanes=4",
+      "+test=ring +lanes=4",
+      "+test=scheduler +seed=2 +lanes=4",
+      "+test=backpressure +seed=3 +lanes=4",
+      "+test=ring_timeout +lanes=4",
+      "+test=ring_timeout +seed=2 +lanes=4"
     ]
   },
   "spec": "doc/specification.rst",
