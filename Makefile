@@ -313,9 +313,10 @@ four-state-catches:
 	  || { echo "The four-state run failed, but not on the unknown output"; tail -5 $(BAD_SIM_DIR)/run.log; exit 1; }
 	@echo "The four-state run caught the unknown beam_valid."
 
-# Review finding O1 at LANES = 3 and 4: the same bench against a copy of
-# the RTL whose top has that default, so no parameter is overridden.
-LANES_CHECK := 3 4
+# Review finding O1 at the other lane counts, 2 (release 1.4's) and 3: the
+# same bench against a copy of the RTL whose top has that default, so no
+# parameter is overridden. The design file's runs cover LANES = 4.
+LANES_CHECK := 2 3
 .PHONY: lanes-check
 lanes-check:
 	@$(CORE_PERIOD_KNOWN)
