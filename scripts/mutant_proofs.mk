@@ -4,9 +4,13 @@
 # ------------------------------------------------------------------
 
 MUTANT_PROOF_DIR  ?= $(BUILD_DIR)/mutant_proofs
+
+# The lane cut's proof takes about 140 s at LANES 4 and 18 s at LANES 2,
+# so the limit of each job leaves it about twice its time.
 MUTANT_PROOF_TIME ?= 300
 
-# The proofs run at the top level's LANES.
+# The proofs run at the top level's LANES, so every lane of the built
+# design is in the lane cut.
 PROOF_LANES = $(shell sed -n 's/^ *parameter int LANES = \([0-9][0-9]*\).*/\1/p' rtl/pushkar_tdb.sv)
 
 # ------------------------------------------------------------------
@@ -74,7 +78,7 @@ mutant-proof-tools:
 	@test -n "$(PROOF_LANES)" || { echo "No LANES default found in rtl/pushkar_tdb.sv"; exit 1; }
 
 # ------------------------------------------------------------------
-# Surviving mutants 25 and 99
+# Surviving mutants 25 and 100 (99 in run R16)
 # ------------------------------------------------------------------
 
 .PHONY: mutant-proofs
