@@ -76,13 +76,65 @@ A beam word is transferred at a rising edge of ``core_clk`` at which
 ``beam_valid`` and ``beam_ready`` are both high. While ``beam_valid`` is high
 and ``beam_ready`` low, ``beam_valid``, ``beam_first`` and ``beam_data`` hold.
 ``beam_first`` is high with the first word of each frame. The words of a frame
-are swath A's beams 0 to 32 x LANES - 1, then swath B's, for the swaths
-that the frame holds (Pushkar-TDB Block Specification, section 3). All three
-outputs are driven from registers and are low during a core reset.
+are swath A's beams 0 to 127, then swath B's beams 0 to 127, for the swaths
+that the frame holds (Pushkar-TDB Block Specification, section 3). A frame
+of both swaths is therefore 256 words, and a frame of one swath 128. All
+three outputs are driven from registers and are low during a core reset.
 
-The bottom detector may hold ``beam_ready`` low for any time. The block then
-skips the snapshots for which the FIFO has no room for a whole frame, and
-resumes with whole frames once the words have been taken.
+3.1 Frame Drain
+---------------
+
+The beam FIFO holds 256 words, exactly one frame of both swaths. A frame
+starts at a snapshot event only if the FIFO has room for the whole frame,
+so with both swaths enabled a frame starts only when every word of the
+previous frame has been accepted on the beam port. The bottom detector must
+therefore take each frame before the next snapshot event to avoid losing a
+snapshot. With one swath enabled the FIFO holds two frames, as it did for
+frames of both swaths in release 1.4.
+
+With ``beam_ready`` held high, the last word of a frame is accepted within
+4,230 core cycles of its snapshot event, the specification's throughput
+limit (Pushkar-TDB Block Specification, section 9). The snapshot event is
+dated at the first ``core_clk`` edge after the ``rx_clk`` edge that takes the
+snapshot's stave 63. The rest of the sample period is the drain window, in
+which the detector may hold ``beam_ready`` low without losing the next
+snapshot. Each cycle with ``beam_ready`` low during a frame delays its last
+word by at most one cycle, because the lanes never wait for the FIFO.
+
+The bound, the window and the measured figures are given in the following
+table, in core cycles. The measured figures come from run B4, the workload
+run at LANES 4 with a monitor on the ports (``make drain-figure``), over
+every frame of both swaths (21 at 8.510 ns and 19 at 7.692 ns). The least
+window is taken over sample periods of the nominal 512 rx cycles, because
+the run pauses the stave stream around its ring writes.
+
+==========================================  ==================  ==================
+Figure                                      117.5 MHz           130 MHz
+                                            (8.510 ns)          (7.692 ns)
+==========================================  ==================  ==================
+Sample period at 25 kHz                     4,700               5,200
+Last word after the snapshot event, bound   4,230               4,230
+Drain window left by the bound              470                 970
+Last word after the snapshot event,         4,161 to 4,162      4,163 to 4,164
+measured (run B4)
+Least window before the next event,         539                 1,036
+measured (run B4)
+==========================================  ==================  ==================
+
+The detector may hold ``beam_ready`` low for any time, and a longer stall
+costs snapshots. Every snapshot event that the core sees while words of the
+previous frame are still in the FIFO is skipped and counted in
+SNAPSHOTS_SKIPPED, and each swath's NCO still advances by its increment. The
+core sees an event a synchronizer delay after the ``rx_clk`` edge (about 25
+core cycles at 130 MHz), so the window above, counted from that edge, is on
+the safe side. The first event seen after the last word has been accepted
+starts the next frame. A stall therefore costs the snapshots whose events the
+core sees between a frame's snapshot event and the acceptance of its last
+word. In the backpressure run at LANES 4 (run B3), ``beam_ready`` is held low
+for five sample periods from just after the first word of a frame. No whole
+frame fits behind the held one, all five snapshot events of the stall are
+skipped and counted, and the frame that follows the drained FIFO matches the
+reference model with its NCO advanced over the skipped snapshots.
 
 4 Ping Requests and Sector Fires
 ================================
@@ -323,8 +375,8 @@ The steering tables are given in the following table.
 =============  ================  ======  ===================================================
 Address        Name              Access  Fields
 =============  ================  ======  ===================================================
-0x2000-0x20FF  TABLE_A[p*128+b]  RW      47:0 swath A, page p, beam b; writable on the idle
-                                         page only
+0x2000-0x20FF  TABLE_A[p*128+b]  RW      47:0 swath A, page p, beam b (0 to 127); writable on
+                                         the idle page only
 0x3000-0x30FF  TABLE_B[p*128+b]  RW      the same for swath B
 =============  ================  ======  ===================================================
 
@@ -379,7 +431,7 @@ Stave bank, port A and port B  Never one address in one cycle. The writer writes
                                with m < n. After an rx reset the writer waits for the running
                                frame to end.
 Steering table port            Lane reads take the port. A ring access waits for the next cycle
-                               without a lane read, at most LANES cycles.
+                               without a lane read, at most 4 cycles (one for each lane).
 Filter state port              One read and one write per beam sample, in fixed pipeline slots that
                                never coincide.
 Beam FIFO                      A word is written once, and is readable from the next cycle; the
