@@ -11,7 +11,8 @@ Pushkar-TDB Integration Notes
 1 Block
 =======
 
-Pushkar-TDB is one flat hard block, ``pushkar_tdb``, with LANES 2. Its die is
+Pushkar-TDB is one flat hard block, ``pushkar_tdb``, with LANES 4 from
+release 1.5 (LANES 2 up to release 1.4). Its die is
 3,339.36 um by 842.94 um, fixed at RTL freeze, and its core runs from
 (7.68, 7.56) to (3,331.68, 835.38) um. Its ports, registers and ring packets
 are in the Pushkar-TDB Interface Specification, and its floorplan and
@@ -19,8 +20,8 @@ clocking in the Pushkar-TDB Block Specification, sections 6, 11 and 12. The
 ring node includes the access time-out of the Pushkar-TDB Interface
 Specification, section 5.2, which release 1.1 added. Every figure in these
 notes comes from release run R6 (runs/runs.rst) unless it names another run.
-Section 11 gives what releases 1.1 to 1.4 change for the chip. Release 1.4
-is the 130 MHz grade of the block.
+Section 11 gives what releases 1.1 to 1.5 change for the chip. Release 1.4
+is the 130 MHz grade of the block, and release 1.5 its four-lane derivative.
 
 2 Placement in the Chip
 =======================
@@ -752,3 +753,35 @@ recovery, removal and pulse-width item passed at all three corners, with
 setup +1.096 ns at slow (release 1.3, run R18: +0.285 ns) and hold +0.063
 ns at fast (1.3: +0.074 ns).
 
+11.6 Release 1.5
+----------------
+
+Release 1.5 is the four-lane derivative of the block: release 1.4's RTL with
+LANES 4, the lane count for which the memories and the sample budget were
+planned. It forms 128 beams for each swath of both pings. The ports, the
+register map, the ring packets and the slot rules are release 1.4's. What
+release 1.5 changes in the function seen by the chip is given in the
+following table, with the figures of runs B2 and B3.
+
+==============================  =====================================  =====================================
+Item                            Release 1.4 (LANES 2)                  Release 1.5 (LANES 4)
+==============================  =====================================  =====================================
+Beams per swath                 64                                     128
+Frame, both swaths              128 words, half the beam FIFO          256 words, the whole beam FIFO
+Frames held in the FIFO, both   two                                    one, so a frame starts only when the
+swaths                                                                 previous one has been accepted
+Steering table page             beams 0 to 63 of 128 words used        beams 0 to 127, every word used
+Filter state words used         128 of 256                             256 of 256
+Ping-boundary guard             6 core cycles                          8 core cycles
+Frame, snapshot event to last   4,154 core cycles (run B2)             4,164 core cycles (run B3)
+word accepted, 7.692 ns
+Drain window left by the        not binding, since a second frame      470 core cycles at 117.5 MHz, 970 at
+bound of 4,230 cycles           fits behind one not yet taken          130 MHz
+==============================  =====================================  =====================================
+
+The bottom detector must take every word of a frame of both swaths before
+the next snapshot event, or that snapshot is skipped and counted in
+SNAPSHOTS_SKIPPED. With ``beam_ready`` held high the block accepts the last
+word within the bound, which leaves the detector the drain window above for
+cycles with ``beam_ready`` low (Pushkar-TDB Interface Specification, section
+3.1). Firmware that loads the steering tables writes 128 beams to each page.

@@ -21,9 +21,11 @@ vectors and drives the eight sector fire lines.
 
 The block is one flat level, ``pushkar_tdb``, in IHP SG13G2. It holds eight
 SRAM macros and runs from three asynchronous clocks, with the core clock at
-130 MHz from release 1.4 (section 16). LANES is 2, the value
-that the first synthesis chose (section 10), which gives 64 beams per swath.
-The design works unchanged for LANES of 3 and 4.
+130 MHz from release 1.4 (section 16). From release 1.5 LANES is 4, the
+lane count for which the memories and the sample budget were planned, which
+gives 128 beams per swath for both pings. Releases 1.0 to 1.4 were built with
+LANES 2, the value that the first synthesis chose (section 10), and 64 beams
+per swath. The design works unchanged for LANES of 2 and 3.
 
 The port-level behaviour, the register map and the ring packet format are in
 the Pushkar-TDB Interface Specification. This document describes the units,
@@ -121,7 +123,10 @@ if all of the following hold:
 Otherwise the snapshot is skipped, and the skip counter
 (SNAPSHOTS_SKIPPED) advances. Because a frame never starts without room, the
 lanes never stall inside a frame, and a frame ends long before the writer
-reaches the oldest slot that it reads.
+reaches the oldest slot that it reads. A frame of both swaths is 256 words,
+the whole FIFO, so it starts only when every word of the previous frame has
+been accepted. The time that this leaves the bottom detector is given in the
+Pushkar-TDB Interface Specification, section 3.1.
 
 After a core reset both swaths are disabled. No frame starts until a swath
 start command has taken effect, so a frame never uses a table page or a
@@ -139,21 +144,23 @@ a cycle. Lane L works on stave (c - L) mod 64 and reads bank (c - L) mod 4,
 which is that stave's bank. For any LANES from 2 to 4 no two lanes read one
 bank in the same cycle. The counter holds during the ping-boundary guard,
 which runs from the last lane's last read of a swath until that read has
-returned, 5 + LANES - 1 cycles. The guard is inserted between the swaths and
-at the end of the frame, so that no read of the old context is in flight when
-the table page, the filter's swath or the frame changes.
+returned, 5 + LANES - 1 = 8 cycles. The guard is inserted between the swaths
+and at the end of the frame, so that no read of the old context is in flight
+when the table page, the filter's swath or the frame changes.
 
-A frame of two swaths takes 2 x (2048 + guard) cycles plus the bank round trip
-and the filter pipeline, about 4,150 core cycles against a sample period of
-5,200 cycles (130 MHz over 25 kHz). The workload run measures it (section 9).
+A frame of two swaths takes 2 x (2048 + 8) = 4,112 cycles plus the bank round
+trip and the filter pipeline, about 4,160 core cycles against a sample period
+of 5,200 cycles (130 MHz over 25 kHz). The workload run measures it (section
+9).
 
 3.5 Steering Tables and Phase Accumulator
 -----------------------------------------
 
 Each swath has a steering table of 256 words of 48 bits, in two pages of 128
-words. Word p x 128 + b holds beam b of page p. One page is active and is read
-by the lanes; the other is idle and may be written over the ring. A swath
-start makes the idle page active at the next frame.
+words. Word p x 128 + b holds beam b of page p, so a page holds the 128 beams
+of its swath. One page is active and is read by the lanes; the other is idle
+and may be written over the ring. A swath start makes the idle page active at
+the next frame.
 
 A table word has four fields.
 
@@ -242,7 +249,8 @@ state word s, which lives in the filter state SRAM at address w x 128 + b as
 
    s_I' = s_I + ((m_I - s_I) >>> K)        and the same for Q
 
-In the first frame after a swath start takes effect, every beam of that swath
+The 256 beams of the two swaths use every one of the 256 state words. In
+the first frame after a swath start takes effect, every beam of that swath
 is a plain write, s' = m, so no state word is read before it is written. The
 result always lies between s and m, so it needs no saturation. The beam word
 sent out is {s_I'[23:8], s_Q'[23:8]}.
@@ -250,11 +258,11 @@ sent out is {s_I'[23:8], s_Q'[23:8]}.
 3.9 Beam Output
 ---------------
 
-Beam words enter the FIFO in frame order: swath A's beams 0 to 32 x LANES - 1,
-then swath B's, for the swaths that the frame holds. A two-entry queue of
-frame lengths beside the FIFO marks the first word of each frame, which leaves
-with ``beam_first`` set. A frame is 64 x LANES words with both swaths enabled
-(128 at LANES = 2) and half that with one.
+Beam words enter the FIFO in frame order: swath A's beams 0 to 127, then
+swath B's, for the swaths that the frame holds. A two-entry queue of frame
+lengths beside the FIFO marks the first word of each frame, which leaves with
+``beam_first`` set. A frame is 64 x LANES words with both swaths enabled, 256
+at LANES 4, and half that with one.
 
 4 Transmit Scheduler
 ====================
@@ -438,8 +446,8 @@ An rx register answers in the access cycle. A core register answers in the
 access cycle too, and only the steering tables take longer. A table access is
 registered into the table's port and waits there for a cycle without a lane
 read. The lanes read a table in LANES consecutive cycles at the start of each
-group of beams, every 64 cycles, so the wait is at most LANES cycles, 2 in
-this design and taken at 4, the largest LANES. The granted access then takes
+group of beams, every 64 cycles, so the wait is at most LANES cycles, 4 in
+this design and the largest LANES. The granted access then takes
 four cycles through the SRAM's input registers, the read, the capture and the
 acknowledge. No other core or rx access can wait.
 
@@ -609,8 +617,8 @@ contains the specified one, from the frame's first bank read to its last beam
 written into the FIFO, and adds the synchronizer and output latencies, so it
 is an upper bound of it. The specification's limit is 4,230 cycles, 90% of
 a sample period at 117.5 MHz and 81% of the 5,200 cycles of a sample period at
-130 MHz. With the core clock at 7.692 ns the frame takes 4,154 cycles (run
-B2).
+130 MHz. At LANES 4 with the core clock at 7.692 ns the frame takes 4,164
+cycles (run B3). Release 1.4, at LANES 2, took 4,154 cycles (run B2).
 
 10 Size
 =======
