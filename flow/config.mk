@@ -54,11 +54,11 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # Floorplan
 # ------------------------------------------------------------------
 
-# Outline frozen at RTL freeze: the 4:1 strip at 52% starting
-# utilization of the frozen netlist, on the cells' track grid. The
+# Outline of the four-lane derivative: the 4:1 strip at 52% starting
+# utilization of its first netlist, on the cells' track grid. The
 # specification derives it; a later netlist keeps it.
-export DIE_AREA  = 0 0 3339.36 842.94
-export CORE_AREA = 7.68 7.56 3331.68 835.38
+export DIE_AREA  = 0 0 3500.16 884.52
+export CORE_AREA = 7.68 7.56 3492.48 876.96
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_CONFIG_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_CONFIG_DIR)/macro_place.tcl

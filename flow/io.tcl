@@ -1,39 +1,67 @@
 # ------------------------------------------------------------------
 # io.tcl
-# Pins fixed at release 1.3's places
+# Pin regions by interface, from the macro rows
 # ------------------------------------------------------------------
 
-# The block is a drop-in for release 1.3, so every pin keeps the layer
-# and shape that 1.3's committed abstract gives it. The abstract was
-# made from the layout whose pins the placer had set by interface (core
-# clock, resets and staves through the channel between the middle
-# banks, beams north and east of the middle, ping and sector pins at
-# the east end, ring and test pins at the west end), and the pins are
-# fixed before the placer runs, so it moves none of them.
-set abstract [file join $::env(FLOW_CONFIG_DIR) .. views 1.3 $::env(DESIGN_NAME).lef]
-set input [open $abstract r]
-set text [read $input]
-close $input
-
-set placed 0
-foreach { - name body } [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1} $text] {
-  if { [regexp {USE (POWER|GROUND) ;} $body] } {
-    continue
+proc port_names { patterns } {
+  set names {}
+  foreach pattern $patterns {
+    set ports [get_ports -quiet $pattern]
+    if { [llength $ports] == 0 } {
+      utl::error FLW 920 "No port matches $pattern."
+    }
+    foreach port $ports {
+      lappend names [get_name $port]
+    }
   }
-  if { ![regexp {LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body -> layer x0 y0 x1 y1] } {
-    utl::error FLW 922 "No port shape for pin $name in $abstract."
-  }
-  if { [llength [get_ports -quiet $name]] != 1 } {
-    utl::error FLW 923 "Pin $name of $abstract is not a port of the design."
-  }
-  place_pin -pin_name $name -layer $layer \
-    -location [list [expr { ($x0 + $x1) / 2.0 }] [expr { ($y0 + $y1) / 2.0 }]] \
-    -pin_size [list [expr { $x1 - $x0 }] [expr { $y1 - $y0 }]]
-  incr placed
+  return $names
 }
 
-set ports [llength [concat [all_inputs] [all_outputs]]]
-if { $placed != $ports } {
-  utl::error FLW 924 "$abstract places $placed pins, and the design has $ports ports."
+proc macro_box { path } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getName] eq $path } {
+      set box [$inst getBBox]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      return [list [expr { double([$box xMin]) / $dbu }] [expr { double([$box yMin]) / $dbu }] \
+                   [expr { double([$box xMax]) / $dbu }] [expr { double([$box yMax]) / $dbu }]]
+    }
+  }
+  utl::error FLW 921 "No macro at $path."
 }
-puts "Pins fixed at release 1.3's places: $placed"
+
+# Pins stay this far from a macro's corner, so that their wires turn
+# into the channel beside it.
+set clearance 10.0
+
+# ------------------------------------------------------------------
+# South edge: core clock, reset and stave stream
+# ------------------------------------------------------------------
+
+# These enter through the channel between the middle two stave banks.
+set west [lindex [macro_box u_bank_1.u_sram] 2]
+set east [lindex [macro_box u_bank_2.u_sram] 0]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr { $west + $clearance }] [expr { $east - $clearance }]] \
+  -pin_names [port_names {core_clk core_rst_n rx_clk rx_rst_n stave_*}]
+
+# ------------------------------------------------------------------
+# North edge: beam stream
+# ------------------------------------------------------------------
+
+# The opening between the steering table B and the beam FIFO, east
+# of the centre line.
+set west [lindex [macro_box u_table_b.u_sram] 2]
+set east [lindex [macro_box u_beam_out.u_fifo.u_sram] 0]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr { $west + $clearance }] [expr { $east - $clearance }]] \
+  -pin_names [port_names {beam_*}]
+
+# ------------------------------------------------------------------
+# East end: ping requests and sector fires
+# ------------------------------------------------------------------
+
+set_io_pin_constraint -region right:* -pin_names [port_names {ping_* sector_*}]
+
+# ------------------------------------------------------------------
+# West end: register ring and test
+# ------------------------------------------------------------------
+
+set_io_pin_constraint -region left:* -pin_names [port_names {ring_* scan_*}]

@@ -13,9 +13,11 @@ set core_bottom [expr { double([$core yMin]) / $dbu }]
 set core_top    [expr { double([$core yMax]) / $dbu }]
 set core_middle [expr { ($core_left + $core_right) / 2 }]
 
-# Channels between neighbouring macros, and the opening in the north
-# row through which the beam stream leaves.
-set bank_channel  60.0
+# Room at each end of the bank row for the ring node and the
+# scheduler, channels between neighbouring north macros, and the
+# opening in the north row through which the beam stream leaves. The
+# bank channels share what the row leaves evenly.
+set bank_end_room 200.0
 set north_channel 40.0
 set beam_channel  80.0
 
@@ -66,8 +68,10 @@ set fifo    [find_macro RM_IHPSG13_2P_256x32* u_beam_out.u_fifo.u_sram]
 # The four banks are centred on the strip, so the middle channel lies
 # on the centre line where the stave and clock pins enter. Mirrored
 # about x, their pins face north into the core.
-set bank_width [macro_width [lindex $banks 0]]
-set row_width  [expr { 4 * $bank_width + 3 * $bank_channel }]
+set bank_width   [macro_width [lindex $banks 0]]
+set bank_channel [expr { ($core_right - $core_left - 4 * $bank_width - 2 * $bank_end_room) / 3 }]
+set bank_channel [expr { floor($bank_channel / $site) * $site }]
+set row_width    [expr { 4 * $bank_width + 3 * $bank_channel }]
 set x [expr { $core_middle - $row_width / 2 }]
 set x [expr { floor($x / $site) * $site }]
 if { $x < $core_left } {

@@ -10,9 +10,9 @@ set target_aspect      4.0
 set aspect_slack       0.02
 set signal_layers      {Metal2 Metal3 Metal4 Metal5}
 
-# Outline frozen at RTL freeze, in um
-set frozen_die         {0 0 3339.36 842.94}
-set frozen_core        {7.68 7.56 3331.68 835.38}
+# Outline of the four-lane derivative, in um
+set frozen_die         {0 0 3500.16 884.52}
+set frozen_core        {7.68 7.56 3492.48 876.96}
 
 # Scan targets
 set chain_clocks {

@@ -17,6 +17,7 @@ sources.VSS = [
     ["TopMetal1",    21.280,  618.400],
     ["TopMetal1",    21.280,  694.000],
     ["TopMetal1",    21.280,  769.600],
+    ["TopMetal1",    21.280,  845.200],
     ["TopMetal1",    96.880,   13.600],
     ["TopMetal1",    96.880,   89.200],
     ["TopMetal1",    96.880,  164.800],
@@ -28,6 +29,7 @@ sources.VSS = [
     ["TopMetal1",    96.880,  618.400],
     ["TopMetal1",    96.880,  694.000],
     ["TopMetal1",    96.880,  769.600],
+    ["TopMetal1",    96.880,  845.200],
     ["TopMetal1",   172.480,   13.600],
     ["TopMetal1",   172.480,   89.200],
     ["TopMetal1",   172.480,  164.800],
@@ -39,6 +41,7 @@ sources.VSS = [
     ["TopMetal1",   172.480,  618.400],
     ["TopMetal1",   172.480,  694.000],
     ["TopMetal1",   172.480,  769.600],
+    ["TopMetal1",   172.480,  845.200],
     ["TopMetal1",   248.080,   13.600],
     ["TopMetal1",   248.080,   89.200],
     ["TopMetal1",   248.080,  164.800],
@@ -50,6 +53,7 @@ sources.VSS = [
     ["TopMetal1",   248.080,  618.400],
     ["TopMetal1",   248.080,  694.000],
     ["TopMetal1",   248.080,  769.600],
+    ["TopMetal1",   248.080,  845.200],
     ["TopMetal1",   323.680,   13.600],
     ["TopMetal1",   323.680,   89.200],
     ["TopMetal1",   323.680,  164.800],
@@ -61,6 +65,7 @@ sources.VSS = [
     ["TopMetal1",   323.680,  618.400],
     ["TopMetal1",   323.680,  694.000],
     ["TopMetal1",   323.680,  769.600],
+    ["TopMetal1",   323.680,  845.200],
     ["TopMetal1",   399.280,   13.600],
     ["TopMetal1",   399.280,   89.200],
     ["TopMetal1",   399.280,  164.800],
@@ -72,6 +77,7 @@ sources.VSS = [
     ["TopMetal1",   399.280,  618.400],
     ["TopMetal1",   399.280,  694.000],
     ["TopMetal1",   399.280,  769.600],
+    ["TopMetal1",   399.280,  845.200],
     ["TopMetal1",   474.880,   13.600],
     ["TopMetal1",   474.880,   89.200],
     ["TopMetal1",   474.880,  164.800],
@@ -83,6 +89,7 @@ sources.VSS = [
     ["TopMetal1",   474.880,  618.400],
     ["TopMetal1",   474.880,  694.000],
     ["TopMetal1",   474.880,  769.600],
+    ["TopMetal1",   474.880,  845.200],
     ["TopMetal1",   550.480,   13.600],
     ["TopMetal1",   550.480,   89.200],
     ["TopMetal1",   550.480,  164.800],
@@ -94,6 +101,7 @@ sources.VSS = [
     ["TopMetal1",   550.480,  618.400],
     ["TopMetal1",   550.480,  694.000],
     ["TopMetal1",   550.480,  769.600],
+    ["TopMetal1",   550.480,  845.200],
     ["TopMetal1",   626.080,   13.600],
     ["TopMetal1",   626.080,   89.200],
     ["TopMetal1",   626.080,  164.800],
@@ -105,6 +113,7 @@ sources.VSS = [
     ["TopMetal1",   626.080,  618.400],
     ["TopMetal1",   626.080,  694.000],
     ["TopMetal1",   626.080,  769.600],
+    ["TopMetal1",   626.080,  845.200],
     ["TopMetal1",   701.680,   13.600],
     ["TopMetal1",   701.680,   89.200],
     ["TopMetal1",   701.680,  164.800],
@@ -116,6 +125,7 @@ sources.VSS = [
     ["TopMetal1",   701.680,  618.400],
     ["TopMetal1",   701.680,  694.000],
     ["TopMetal1",   701.680,  769.600],
+    ["TopMetal1",   701.680,  845.200],
     ["TopMetal1",   777.280,   13.600],
     ["TopMetal1",   777.280,   89.200],
     ["TopMetal1",   777.280,  164.800],
@@ -127,6 +137,7 @@ sources.VSS = [
     ["TopMetal1",   777.280,  618.400],
     ["TopMetal1",   777.280,  694.000],
     ["TopMetal1",   777.280,  769.600],
+    ["TopMetal1",   777.280,  845.200],
     ["TopMetal1",   852.880,   13.600],
     ["TopMetal1",   852.880,   89.200],
     ["TopMetal1",   852.880,  164.800],
@@ -138,6 +149,7 @@ sources.VSS = [
     ["TopMetal1",   852.880,  618.400],
     ["TopMetal1",   852.880,  694.000],
     ["TopMetal1",   852.880,  769.600],
+    ["TopMetal1",   852.880,  845.200],
     ["TopMetal1",   928.480,   13.600],
     ["TopMetal1",   928.480,   89.200],
     ["TopMetal1",   928.480,  164.800],
@@ -149,6 +161,7 @@ sources.VSS = [
     ["TopMetal1",   928.480,  618.400],
     ["TopMetal1",   928.480,  694.000],
     ["TopMetal1",   928.480,  769.600],
+    ["TopMetal1",   928.480,  845.200],
     ["TopMetal1",  1004.080,   13.600],
     ["TopMetal1",  1004.080,   89.200],
     ["TopMetal1",  1004.080,  164.800],
@@ -160,7 +173,7 @@ sources.VSS = [
     ["TopMetal1",  1004.080,  618.400],
     ["TopMetal1",  1004.080,  694.000],
     ["TopMetal1",  1004.080,  769.600],
-    ["TopMetal1",  1054.820,  769.600],
+    ["TopMetal1",  1004.080,  845.200],
     ["TopMetal1",  1079.680,   13.600],
     ["TopMetal1",  1079.680,   89.200],
     ["TopMetal1",  1079.680,  164.800],
@@ -172,6 +185,9 @@ sources.VSS = [
     ["TopMetal1",  1079.680,  618.400],
     ["TopMetal1",  1079.680,  694.000],
     ["TopMetal1",  1079.680,  769.600],
+    ["TopMetal1",  1079.680,  845.200],
+    ["TopMetal1",  1136.900,  769.600],
+    ["TopMetal1",  1136.900,  845.200],
     ["TopMetal1",  1155.280,   13.600],
     ["TopMetal1",  1155.280,   89.200],
     ["TopMetal1",  1155.280,  164.800],
@@ -183,6 +199,7 @@ sources.VSS = [
     ["TopMetal1",  1155.280,  618.400],
     ["TopMetal1",  1155.280,  694.000],
     ["TopMetal1",  1155.280,  769.600],
+    ["TopMetal1",  1155.280,  845.200],
     ["TopMetal1",  1230.880,   13.600],
     ["TopMetal1",  1230.880,   89.200],
     ["TopMetal1",  1230.880,  164.800],
@@ -194,6 +211,7 @@ sources.VSS = [
     ["TopMetal1",  1230.880,  618.400],
     ["TopMetal1",  1230.880,  694.000],
     ["TopMetal1",  1230.880,  769.600],
+    ["TopMetal1",  1230.880,  845.200],
     ["TopMetal1",  1306.480,   13.600],
     ["TopMetal1",  1306.480,   89.200],
     ["TopMetal1",  1306.480,  164.800],
@@ -205,6 +223,7 @@ sources.VSS = [
     ["TopMetal1",  1306.480,  618.400],
     ["TopMetal1",  1306.480,  694.000],
     ["TopMetal1",  1306.480,  769.600],
+    ["TopMetal1",  1306.480,  845.200],
     ["TopMetal1",  1382.080,   13.600],
     ["TopMetal1",  1382.080,   89.200],
     ["TopMetal1",  1382.080,  164.800],
@@ -216,6 +235,7 @@ sources.VSS = [
     ["TopMetal1",  1382.080,  618.400],
     ["TopMetal1",  1382.080,  694.000],
     ["TopMetal1",  1382.080,  769.600],
+    ["TopMetal1",  1382.080,  845.200],
     ["TopMetal1",  1457.680,   13.600],
     ["TopMetal1",  1457.680,   89.200],
     ["TopMetal1",  1457.680,  164.800],
@@ -227,6 +247,7 @@ sources.VSS = [
     ["TopMetal1",  1457.680,  618.400],
     ["TopMetal1",  1457.680,  694.000],
     ["TopMetal1",  1457.680,  769.600],
+    ["TopMetal1",  1457.680,  845.200],
     ["TopMetal1",  1533.280,   13.600],
     ["TopMetal1",  1533.280,   89.200],
     ["TopMetal1",  1533.280,  164.800],
@@ -238,6 +259,7 @@ sources.VSS = [
     ["TopMetal1",  1533.280,  618.400],
     ["TopMetal1",  1533.280,  694.000],
     ["TopMetal1",  1533.280,  769.600],
+    ["TopMetal1",  1533.280,  845.200],
     ["TopMetal1",  1608.880,   13.600],
     ["TopMetal1",  1608.880,   89.200],
     ["TopMetal1",  1608.880,  164.800],
@@ -249,6 +271,7 @@ sources.VSS = [
     ["TopMetal1",  1608.880,  618.400],
     ["TopMetal1",  1608.880,  694.000],
     ["TopMetal1",  1608.880,  769.600],
+    ["TopMetal1",  1608.880,  845.200],
     ["TopMetal1",  1684.480,   13.600],
     ["TopMetal1",  1684.480,   89.200],
     ["TopMetal1",  1684.480,  164.800],
@@ -260,6 +283,7 @@ sources.VSS = [
     ["TopMetal1",  1684.480,  618.400],
     ["TopMetal1",  1684.480,  694.000],
     ["TopMetal1",  1684.480,  769.600],
+    ["TopMetal1",  1684.480,  845.200],
     ["TopMetal1",  1760.080,   13.600],
     ["TopMetal1",  1760.080,   89.200],
     ["TopMetal1",  1760.080,  164.800],
@@ -271,6 +295,7 @@ sources.VSS = [
     ["TopMetal1",  1760.080,  618.400],
     ["TopMetal1",  1760.080,  694.000],
     ["TopMetal1",  1760.080,  769.600],
+    ["TopMetal1",  1760.080,  845.200],
     ["TopMetal1",  1835.680,   13.600],
     ["TopMetal1",  1835.680,   89.200],
     ["TopMetal1",  1835.680,  164.800],
@@ -282,6 +307,7 @@ sources.VSS = [
     ["TopMetal1",  1835.680,  618.400],
     ["TopMetal1",  1835.680,  694.000],
     ["TopMetal1",  1835.680,  769.600],
+    ["TopMetal1",  1835.680,  845.200],
     ["TopMetal1",  1911.280,   13.600],
     ["TopMetal1",  1911.280,   89.200],
     ["TopMetal1",  1911.280,  164.800],
@@ -293,6 +319,7 @@ sources.VSS = [
     ["TopMetal1",  1911.280,  618.400],
     ["TopMetal1",  1911.280,  694.000],
     ["TopMetal1",  1911.280,  769.600],
+    ["TopMetal1",  1911.280,  845.200],
     ["TopMetal1",  1986.880,   13.600],
     ["TopMetal1",  1986.880,   89.200],
     ["TopMetal1",  1986.880,  164.800],
@@ -304,6 +331,7 @@ sources.VSS = [
     ["TopMetal1",  1986.880,  618.400],
     ["TopMetal1",  1986.880,  694.000],
     ["TopMetal1",  1986.880,  769.600],
+    ["TopMetal1",  1986.880,  845.200],
     ["TopMetal1",  2062.480,   13.600],
     ["TopMetal1",  2062.480,   89.200],
     ["TopMetal1",  2062.480,  164.800],
@@ -315,6 +343,7 @@ sources.VSS = [
     ["TopMetal1",  2062.480,  618.400],
     ["TopMetal1",  2062.480,  694.000],
     ["TopMetal1",  2062.480,  769.600],
+    ["TopMetal1",  2062.480,  845.200],
     ["TopMetal1",  2138.080,   13.600],
     ["TopMetal1",  2138.080,   89.200],
     ["TopMetal1",  2138.080,  164.800],
@@ -326,6 +355,7 @@ sources.VSS = [
     ["TopMetal1",  2138.080,  618.400],
     ["TopMetal1",  2138.080,  694.000],
     ["TopMetal1",  2138.080,  769.600],
+    ["TopMetal1",  2138.080,  845.200],
     ["TopMetal1",  2213.680,   13.600],
     ["TopMetal1",  2213.680,   89.200],
     ["TopMetal1",  2213.680,  164.800],
@@ -337,6 +367,7 @@ sources.VSS = [
     ["TopMetal1",  2213.680,  618.400],
     ["TopMetal1",  2213.680,  694.000],
     ["TopMetal1",  2213.680,  769.600],
+    ["TopMetal1",  2213.680,  845.200],
     ["TopMetal1",  2289.280,   13.600],
     ["TopMetal1",  2289.280,   89.200],
     ["TopMetal1",  2289.280,  164.800],
@@ -348,6 +379,7 @@ sources.VSS = [
     ["TopMetal1",  2289.280,  618.400],
     ["TopMetal1",  2289.280,  694.000],
     ["TopMetal1",  2289.280,  769.600],
+    ["TopMetal1",  2289.280,  845.200],
     ["TopMetal1",  2364.880,   13.600],
     ["TopMetal1",  2364.880,   89.200],
     ["TopMetal1",  2364.880,  164.800],
@@ -359,10 +391,7 @@ sources.VSS = [
     ["TopMetal1",  2364.880,  618.400],
     ["TopMetal1",  2364.880,  694.000],
     ["TopMetal1",  2364.880,  769.600],
-    ["TopMetal1",  2413.700,   13.600],
-    ["TopMetal1",  2413.700,   89.200],
-    ["TopMetal1",  2413.700,  164.800],
-    ["TopMetal1",  2413.700,  240.400],
+    ["TopMetal1",  2364.880,  845.200],
     ["TopMetal1",  2440.480,   13.600],
     ["TopMetal1",  2440.480,   89.200],
     ["TopMetal1",  2440.480,  164.800],
@@ -374,7 +403,7 @@ sources.VSS = [
     ["TopMetal1",  2440.480,  618.400],
     ["TopMetal1",  2440.480,  694.000],
     ["TopMetal1",  2440.480,  769.600],
-    ["TopMetal1",  2466.140,  769.600],
+    ["TopMetal1",  2440.480,  845.200],
     ["TopMetal1",  2516.080,   13.600],
     ["TopMetal1",  2516.080,   89.200],
     ["TopMetal1",  2516.080,  164.800],
@@ -386,6 +415,9 @@ sources.VSS = [
     ["TopMetal1",  2516.080,  618.400],
     ["TopMetal1",  2516.080,  694.000],
     ["TopMetal1",  2516.080,  769.600],
+    ["TopMetal1",  2516.080,  845.200],
+    ["TopMetal1",  2548.220,  769.600],
+    ["TopMetal1",  2548.220,  845.200],
     ["TopMetal1",  2591.680,   13.600],
     ["TopMetal1",  2591.680,   89.200],
     ["TopMetal1",  2591.680,  164.800],
@@ -397,6 +429,7 @@ sources.VSS = [
     ["TopMetal1",  2591.680,  618.400],
     ["TopMetal1",  2591.680,  694.000],
     ["TopMetal1",  2591.680,  769.600],
+    ["TopMetal1",  2591.680,  845.200],
     ["TopMetal1",  2667.280,   13.600],
     ["TopMetal1",  2667.280,   89.200],
     ["TopMetal1",  2667.280,  164.800],
@@ -408,6 +441,7 @@ sources.VSS = [
     ["TopMetal1",  2667.280,  618.400],
     ["TopMetal1",  2667.280,  694.000],
     ["TopMetal1",  2667.280,  769.600],
+    ["TopMetal1",  2667.280,  845.200],
     ["TopMetal1",  2742.880,   13.600],
     ["TopMetal1",  2742.880,   89.200],
     ["TopMetal1",  2742.880,  164.800],
@@ -419,6 +453,7 @@ sources.VSS = [
     ["TopMetal1",  2742.880,  618.400],
     ["TopMetal1",  2742.880,  694.000],
     ["TopMetal1",  2742.880,  769.600],
+    ["TopMetal1",  2742.880,  845.200],
     ["TopMetal1",  2818.480,   13.600],
     ["TopMetal1",  2818.480,   89.200],
     ["TopMetal1",  2818.480,  164.800],
@@ -430,6 +465,7 @@ sources.VSS = [
     ["TopMetal1",  2818.480,  618.400],
     ["TopMetal1",  2818.480,  694.000],
     ["TopMetal1",  2818.480,  769.600],
+    ["TopMetal1",  2818.480,  845.200],
     ["TopMetal1",  2894.080,   13.600],
     ["TopMetal1",  2894.080,   89.200],
     ["TopMetal1",  2894.080,  164.800],
@@ -441,6 +477,7 @@ sources.VSS = [
     ["TopMetal1",  2894.080,  618.400],
     ["TopMetal1",  2894.080,  694.000],
     ["TopMetal1",  2894.080,  769.600],
+    ["TopMetal1",  2894.080,  845.200],
     ["TopMetal1",  2969.680,   13.600],
     ["TopMetal1",  2969.680,   89.200],
     ["TopMetal1",  2969.680,  164.800],
@@ -452,6 +489,7 @@ sources.VSS = [
     ["TopMetal1",  2969.680,  618.400],
     ["TopMetal1",  2969.680,  694.000],
     ["TopMetal1",  2969.680,  769.600],
+    ["TopMetal1",  2969.680,  845.200],
     ["TopMetal1",  3045.280,   13.600],
     ["TopMetal1",  3045.280,   89.200],
     ["TopMetal1",  3045.280,  164.800],
@@ -463,6 +501,7 @@ sources.VSS = [
     ["TopMetal1",  3045.280,  618.400],
     ["TopMetal1",  3045.280,  694.000],
     ["TopMetal1",  3045.280,  769.600],
+    ["TopMetal1",  3045.280,  845.200],
     ["TopMetal1",  3120.880,   13.600],
     ["TopMetal1",  3120.880,   89.200],
     ["TopMetal1",  3120.880,  164.800],
@@ -474,6 +513,7 @@ sources.VSS = [
     ["TopMetal1",  3120.880,  618.400],
     ["TopMetal1",  3120.880,  694.000],
     ["TopMetal1",  3120.880,  769.600],
+    ["TopMetal1",  3120.880,  845.200],
     ["TopMetal1",  3196.480,   13.600],
     ["TopMetal1",  3196.480,   89.200],
     ["TopMetal1",  3196.480,  164.800],
@@ -485,6 +525,7 @@ sources.VSS = [
     ["TopMetal1",  3196.480,  618.400],
     ["TopMetal1",  3196.480,  694.000],
     ["TopMetal1",  3196.480,  769.600],
+    ["TopMetal1",  3196.480,  845.200],
     ["TopMetal1",  3272.080,   13.600],
     ["TopMetal1",  3272.080,   89.200],
     ["TopMetal1",  3272.080,  164.800],
@@ -496,6 +537,31 @@ sources.VSS = [
     ["TopMetal1",  3272.080,  618.400],
     ["TopMetal1",  3272.080,  694.000],
     ["TopMetal1",  3272.080,  769.600],
+    ["TopMetal1",  3272.080,  845.200],
+    ["TopMetal1",  3347.680,   13.600],
+    ["TopMetal1",  3347.680,   89.200],
+    ["TopMetal1",  3347.680,  164.800],
+    ["TopMetal1",  3347.680,  240.400],
+    ["TopMetal1",  3347.680,  316.000],
+    ["TopMetal1",  3347.680,  391.600],
+    ["TopMetal1",  3347.680,  467.200],
+    ["TopMetal1",  3347.680,  542.800],
+    ["TopMetal1",  3347.680,  618.400],
+    ["TopMetal1",  3347.680,  694.000],
+    ["TopMetal1",  3347.680,  769.600],
+    ["TopMetal1",  3347.680,  845.200],
+    ["TopMetal1",  3423.280,   13.600],
+    ["TopMetal1",  3423.280,   89.200],
+    ["TopMetal1",  3423.280,  164.800],
+    ["TopMetal1",  3423.280,  240.400],
+    ["TopMetal1",  3423.280,  316.000],
+    ["TopMetal1",  3423.280,  391.600],
+    ["TopMetal1",  3423.280,  467.200],
+    ["TopMetal1",  3423.280,  542.800],
+    ["TopMetal1",  3423.280,  618.400],
+    ["TopMetal1",  3423.280,  694.000],
+    ["TopMetal1",  3423.280,  769.600],
+    ["TopMetal1",  3423.280,  845.200],
 ]
 sources.VDD = [
     ["TopMetal1",    59.080,   51.400],
@@ -630,9 +696,6 @@ sources.VDD = [
     ["TopMetal1",   890.680,  656.200],
     ["TopMetal1",   890.680,  731.800],
     ["TopMetal1",   890.680,  807.400],
-    ["TopMetal1",   913.460,   51.400],
-    ["TopMetal1",   913.460,  127.000],
-    ["TopMetal1",   913.460,  202.600],
     ["TopMetal1",   966.280,   51.400],
     ["TopMetal1",   966.280,  127.000],
     ["TopMetal1",   966.280,  202.600],
@@ -666,6 +729,7 @@ sources.VDD = [
     ["TopMetal1",  1117.480,  656.200],
     ["TopMetal1",  1117.480,  731.800],
     ["TopMetal1",  1117.480,  807.400],
+    ["TopMetal1",  1132.340,  807.400],
     ["TopMetal1",  1193.080,   51.400],
     ["TopMetal1",  1193.080,  127.000],
     ["TopMetal1",  1193.080,  202.600],
@@ -985,4 +1049,26 @@ sources.VDD = [
     ["TopMetal1",  3309.880,  656.200],
     ["TopMetal1",  3309.880,  731.800],
     ["TopMetal1",  3309.880,  807.400],
+    ["TopMetal1",  3385.480,   51.400],
+    ["TopMetal1",  3385.480,  127.000],
+    ["TopMetal1",  3385.480,  202.600],
+    ["TopMetal1",  3385.480,  278.200],
+    ["TopMetal1",  3385.480,  353.800],
+    ["TopMetal1",  3385.480,  429.400],
+    ["TopMetal1",  3385.480,  505.000],
+    ["TopMetal1",  3385.480,  580.600],
+    ["TopMetal1",  3385.480,  656.200],
+    ["TopMetal1",  3385.480,  731.800],
+    ["TopMetal1",  3385.480,  807.400],
+    ["TopMetal1",  3461.080,   51.400],
+    ["TopMetal1",  3461.080,  127.000],
+    ["TopMetal1",  3461.080,  202.600],
+    ["TopMetal1",  3461.080,  278.200],
+    ["TopMetal1",  3461.080,  353.800],
+    ["TopMetal1",  3461.080,  429.400],
+    ["TopMetal1",  3461.080,  505.000],
+    ["TopMetal1",  3461.080,  580.600],
+    ["TopMetal1",  3461.080,  656.200],
+    ["TopMetal1",  3461.080,  731.800],
+    ["TopMetal1",  3461.080,  807.400],
 ]
