@@ -57,18 +57,27 @@ export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max
 # means on runs L5 to L15, with these trees, and the longer delay cell
 # sets the steps between.
 export CORE_ROOT_CHAIN = 1:sg13g2_buf_2 6:sg13g2_dlygate4sd1_1
-export RX_ROOT_CHAIN   = 1:sg13g2_buf_2 5:sg13g2_dlygate4sd1_1 1:sg13g2_dlygate4sd2_1
-export RING_ROOT_CHAIN = 1:sg13g2_buf_2 7:sg13g2_dlygate4sd1_1 1:sg13g2_dlygate4sd2_1 1:sg13g2_buf_2
+export RX_ROOT_CHAIN   = 1:sg13g2_buf_2 6:sg13g2_dlygate4sd1_1
+export RING_ROOT_CHAIN = 1:sg13g2_buf_2 8:sg13g2_dlygate4sd1_1
+
+# The routed repair stage trims each root chain to the nominal insertion
+# at the slow corner, swapping its delay cells between the short and
+# the long one. Its own extraction reads each clock's mean this much
+# earlier than sign-off does, as measured once on run L16: the flow's
+# trimmed means 2.708, 2.704 and 2.681 ns against sign-off's 2.782,
+# 2.765 and 2.709 ns. The longer the tree's wires, the larger the gap.
+export ROOT_TRIM_NOMINAL_NS = 2.7
+export ROOT_TRIM_OFFSETS_NS = core_clk -0.074 rx_clk -0.061 ring_clk -0.028
 
 # Arrival of the bank read clocks (B_CLK) at the slow corner on the
-# layout tool's estimates, which the group's delay buffers aim at. At
-# 7.692 ns the bank reads kept +0.050 ns on release 1.3's routed layout
-# and +0.061 ns at the first placement with ideal clocks, against a
-# margin of 0.2 ns. Sign-off reads the group 0.08 to 0.13 ns earlier
-# than these estimates (runs L2, L4, L7 and L15), so this aim puts the
-# routed arrivals near the schedule of 2.200 ns, 0.5 ns ahead of the
-# nominal insertion.
-export BANK_READ_CLOCK_NS = 2.3
+# layout tool's estimates, which the group's delay buffers aim at. On
+# run L17, with the group at 2.217 to 2.261 ns, the bank reads kept
+# +0.352 ns against a margin of 0.2 ns, so the group may come about
+# 0.15 ns later. The schedule is 2.300 ns, 0.4 ns ahead of the nominal
+# insertion, which keeps the margin with every arrival at the late
+# edge of its 120 ps band. Sign-off read the group 0.06 ns earlier
+# than these estimates on L17.
+export BANK_READ_CLOCK_NS = 2.36
 
 # ------------------------------------------------------------------
 # Timing repair

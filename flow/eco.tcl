@@ -183,9 +183,10 @@ proc route_changes { start } {
   }
   set touched [dict create]
   foreach name $changed_cells {
+    set trimmed [string match *_root_delay* $name]
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      if { $net ne "NULL" && ([$net getSigType] eq "SIGNAL" || ($trimmed && [$net getSigType] eq "CLOCK")) } {
         dict set touched [$net getName] $net
       }
     }
@@ -236,14 +237,66 @@ extract 5_4_eco_routed
 set before [figures]
 set repairs [repairs_needed $before]
 
-# ------------------------------------------------------------------
-# Repair and power recovery
-# ------------------------------------------------------------------
-
 set start [layout_state]
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# ------------------------------------------------------------------
+# Root delay chain trim
+# ------------------------------------------------------------------
+
+# Each clock's mean insertion at the slow corner is brought to the
+# nominal insertion by swapping the delay cells of its root chain
+# between the short and the long delay cell, which share one footprint.
+# The cells stay in place and their nets are routed again. This
+# extraction reads each clock's mean a stated offset away from
+# sign-off's, so the aim is the nominal plus that clock's offset.
+set trim_offsets $::env(ROOT_TRIM_OFFSETS_NS)
+set trim_report [open $reports/root_trim.txt w]
+puts $trim_report [format "Nominal insertion %.3f ns at the slow corner" $::env(ROOT_TRIM_NOMINAL_NS)]
+puts $trim_report [format "%-9s %8s %8s %8s %8s %6s %6s %8s" clock offset aim before after short long step]
+foreach clock { core_clk rx_clk ring_clk } {
+  set trim_aim [expr { $::env(ROOT_TRIM_NOMINAL_NS) + [dict get $trim_offsets $clock] }]
+  set short {}
+  set long  {}
+  foreach inst [lsort [get_cells ${clock}_root_delay*]] {
+    switch [get_property $inst ref_name] {
+      sg13g2_dlygate4sd1_1 { lappend short [get_full_name $inst] }
+      sg13g2_dlygate4sd2_1 { lappend long  [get_full_name $inst] }
+    }
+  }
+  set before_mean [mean_clock_arrival $clock slow]
+  set mean $before_mean
+  set step 0.0
+  for { set round 0 } { $round < [llength [concat $short $long]] } { incr round } {
+    if { $mean < $trim_aim - $step / 2 && [llength $short] > 0 } {
+      set name  [lindex $short end]
+      set short [lrange $short 0 end-1]
+      lappend long $name
+      replace_cell $name sg13g2_dlygate4sd2_1
+    } elseif { $mean > $trim_aim + $step / 2 && [llength $long] > 0 } {
+      set name [lindex $long end]
+      set long [lrange $long 0 end-1]
+      lappend short $name
+      replace_cell $name sg13g2_dlygate4sd1_1
+    } else {
+      break
+    }
+    set now  [mean_clock_arrival $clock slow]
+    set step [expr { abs($now - $mean) }]
+    set mean $now
+  }
+  puts $trim_report [format "%-9s %+8.3f %8.3f %8.3f %8.3f %6d %6d %8.3f" $clock [dict get $trim_offsets $clock] \
+                       $trim_aim $before_mean $mean [llength $short] [llength $long] $step]
+  puts [format "ECO: %s root chain trimmed, mean %.3f -> %.3f ns at slow (aim %.3f)" \
+          $clock $before_mean $mean $trim_aim]
+}
+close $trim_report
+
+# ------------------------------------------------------------------
+# Repair and power recovery
+# ------------------------------------------------------------------
 
 if { [llength $repairs] == 0 } {
   puts "ECO: every scene meets its margins and no limit is broken before recovery."

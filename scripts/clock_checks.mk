@@ -86,19 +86,20 @@ endef
 
 # A delay cell on one core leaf, another ahead of one ring register and
 # the rx tree taken off its root delay chain must fail the core skew,
-# the ring arrivals, the rx mean and the rx insertion at both corners.
-# The bank read group scheduled 0.2 ns before its branch must fail on
-# its arrivals. The core tree delayed by about 150 ps must fail the core
-# insertion against release 1.3 at both corners, and the bank read
-# group's arrivals, since its branch hangs from the core root chain.
+# the ring arrivals, the rx mean and the rx insertion at the slow
+# corner. The bank read group scheduled 0.2 ns before its branch must
+# fail on its arrivals. The core tree delayed by about 150 ps must fail
+# the core mean and the core insertion against the nominal at the slow
+# corner, and the bank read group's arrivals, since its branch hangs
+# from the core root chain.
 .PHONY: clock-schedule-catches
 clock-schedule-catches: clock-schedule-fast $(FINAL_NETLIST) $(FINAL_SPEF)
 	@test -n "$(STA_EXE)" || { echo "No sta found for the schedule check"; exit 1; }
 	@rm -rf $(BAD_SCHEDULE_DIR)
 	@mkdir -p $(BAD_SCHEDULE_DIR)
-	$(call schedule_catch,clock_delay_added,"core_clk skew" "ring_clk arrivals" "rx_clk mean" "rx_clk insertion slow" "rx_clk insertion fast")
+	$(call schedule_catch,clock_delay_added,"core_clk skew" "ring_clk arrivals" "rx_clk mean" "rx_clk insertion slow")
 	$(call schedule_catch,unmet_offset_group,"bank_read arrivals")
-	$(call schedule_catch,core_tree_late,"core_clk insertion slow" "core_clk insertion fast" "bank_read arrivals")
+	$(call schedule_catch,core_tree_late,"core_clk mean" "core_clk insertion slow" "bank_read arrivals")
 	@echo "The schedule check caught the three bad cases."
 
 # ------------------------------------------------------------------

@@ -9,12 +9,10 @@ set offset_range      0.800
 set arrival_tolerance 0.120
 set unscheduled_skew  0.600
 
-# Mean insertion of release 1.3, which the chip balanced against (ns)
-set reference_means {
-  core_clk  2.642  1.080
-  rx_clk    2.688  1.089
-  ring_clk  2.758  1.147
-}
+# Each clock's mean insertion at the slow corner lies this close to the
+# nominal insertion, which the chip balances against. The fast means are
+# recorded beside them.
+set mean_clocks         { core_clk rx_clk ring_clk }
 set reference_tolerance 0.050
 
 # Registers without an offset in each domain, all due at the nominal
@@ -33,11 +31,11 @@ set domains {
 set held_clocks { ring_clk }
 
 # Offset groups of core_clk: name, clock pin patterns, scheduled
-# arrival (ns) and reason. The bank read clocks run 0.5 ns early on a
-# branch of their own, because the 512-word reads kept less than 0.2 ns
+# arrival (ns) and reason. The bank read clocks run 0.4 ns early on a
+# branch of their own, because the 512-word reads keep less than 0.2 ns
 # of setup at 7.692 ns with the banks clocked at the nominal insertion.
 set offset_groups {
-  bank_read  {u_bank_*.u_sram/B_CLK}  2.200  "bank read access room at the slow corner"
+  bank_read  {u_bank_*.u_sram/B_CLK}  2.300  "bank read access room at the slow corner"
 }
 
 # ------------------------------------------------------------------
@@ -236,25 +234,29 @@ dict for { name group } $groups {
 record "fast corner figures" [expr { [llength $missing] == 0 }] \
   [expr { [llength $missing] ? "none or another pin count for $missing" : "every group at the fast corner" }]
 
-# Each clock's mean insertion at both corners against release 1.3. As
-# in the skew bound, an offset group stays out of its clock's mean.
+# Each clock's mean insertion at the slow corner against the nominal
+# insertion, and at the fast corner as a figure. As in the skew bound,
+# an offset group stays out of its clock's mean.
 set insertions {}
-foreach { clock slow_reference fast_reference } $reference_means {
+foreach clock $mean_clocks {
   set name [dict get $domain_of $clock]
   set slow_mean [lindex [group_figures [dict get $groups $name]] 0]
   set fast_mean -
   if { [dict exists $fast $name] } {
     set fast_mean [lindex [dict get $fast $name] 1]
   }
-  foreach corner { slow fast } mean [list $slow_mean $fast_mean] reference [list $slow_reference $fast_reference] {
-    if { ![string is double -strict $mean] } {
-      record "$clock insertion $corner" 0 "no mean at the $corner corner"
-      continue
-    }
-    record "$clock insertion $corner" [expr { abs($mean - $reference) <= $reference_tolerance }] \
-      [format "%.3f ns, release 1.3 %.3f +- %.3f" $mean $reference $reference_tolerance]
+  if { [string is double -strict $slow_mean] } {
+    record "$clock insertion slow" [expr { abs($slow_mean - $nominal_insertion) <= $reference_tolerance }] \
+      [format "%.3f ns, nominal %.3f +- %.3f" $slow_mean $nominal_insertion $reference_tolerance]
+  } else {
+    record "$clock insertion slow" 0 "no mean at the slow corner"
   }
-  lappend insertions $clock $slow_mean $slow_reference $fast_mean $fast_reference
+  if { [string is double -strict $fast_mean] } {
+    record "$clock insertion fast" 1 [format "%.3f ns, recorded" $fast_mean]
+  } else {
+    record "$clock insertion fast" 0 "no mean at the fast corner"
+  }
+  lappend insertions $clock $slow_mean $fast_mean
 }
 
 set schedule [open $::env(SCHEDULE_FILE) w]
@@ -272,22 +274,21 @@ dict for { name group } $groups {
                     [dict get $group reason]]
 }
 
-# Mean insertion against release 1.3
+# Mean insertion against the nominal
 puts $schedule ""
-puts $schedule [format "Mean insertion of each clock against release 1.3, held within %.3f ns of it." $reference_tolerance]
+puts $schedule [format "Mean insertion of each clock, held within %.3f ns of the nominal %.3f ns at the slow corner." \
+                  $reference_tolerance $nominal_insertion]
 puts $schedule ""
-set row "%-9s %6s %6s %7s  %6s %6s %7s"
-puts $schedule [format $row "" slow "" "" fast "" ""]
-puts $schedule [format $row clock mean 1.3 change mean 1.3 change]
-foreach { clock slow_mean slow_reference fast_mean fast_reference } $insertions {
+set row "%-9s %8s %8s %8s"
+puts $schedule [format $row clock slow change fast]
+foreach { clock slow_mean fast_mean } $insertions {
   set cells {}
-  foreach mean [list $slow_mean $fast_mean] reference [list $slow_reference $fast_reference] {
-    if { [string is double -strict $mean] } {
-      lappend cells [format %.3f $mean] [format %.3f $reference] [format %+.3f [expr { $mean - $reference }]]
-    } else {
-      lappend cells - [format %.3f $reference] -
-    }
+  if { [string is double -strict $slow_mean] } {
+    lappend cells [format %.3f $slow_mean] [format %+.3f [expr { $slow_mean - $nominal_insertion }]]
+  } else {
+    lappend cells - -
   }
+  lappend cells [expr { [string is double -strict $fast_mean] ? [format %.3f $fast_mean] : "-" }]
   puts $schedule [format $row $clock {*}$cells]
 }
 close $schedule

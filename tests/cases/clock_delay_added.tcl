@@ -7,9 +7,19 @@ proc load_pins { net } {
   return [get_pins -of_objects [get_nets $net] -filter "direction == input"]
 }
 
+# Clock pin of a register, found by its name up to synthesis's suffix
+proc register_clock_pin { name } {
+  foreach pin [all_registers -clock_pins] {
+    if { [string first "$name\$" [get_full_name $pin]] == 0 } {
+      return $pin
+    }
+  }
+  error "no register $name"
+}
+
 # A delay cell ahead of the registers on one core leaf net, which puts
 # them about 0.6 ns after the rest of the core tree
-set leaf [get_name [get_nets -of_objects [get_pins {g_lane[0].u_lane.acc_i[0]$_DFFE_PP0P_/CLK}]]]
+set leaf [get_name [get_nets -of_objects [register_clock_pin {g_lane[0].u_lane.acc_i[0]}]]]
 make_instance late_leaf_delay [get_lib_cells */sg13g2_dlygate4sd3_1]
 make_net late_leaf
 foreach pin [load_pins $leaf] {
@@ -21,7 +31,7 @@ connect_pin late_leaf late_leaf_delay/X
 
 # A delay cell ahead of the clock pin of one ring register, which puts
 # it about 0.6 ns late while the ring mean moves by about 2 ps
-set ring_pin  [get_pins {u_ring.out_valid$_DFF_PP0_/CLK}]
+set ring_pin  [register_clock_pin u_ring.out_valid]
 set ring_leaf [get_name [get_nets -of_objects $ring_pin]]
 make_instance late_ring_delay [get_lib_cells */sg13g2_dlygate4sd3_1]
 make_net late_ring

@@ -1,13 +1,13 @@
 # ------------------------------------------------------------------
 # core_tree_late.tcl
-# Whole core clock tree later than release 1.3's
+# Whole core clock tree later than the nominal insertion
 # ------------------------------------------------------------------
 
 # Four inverters between the core_clk port and its tree, which move
 # every core arrival by about 150 ps at the slow corner and 70 ps at the
-# fast corner. The skew is unchanged and the mean stays inside the
-# schedule's 120 ps, so the insertion against release 1.3 fails, and
-# the bank read group, whose branch hangs from the core root chain.
+# fast corner. The skew is unchanged, and the core mean, the insertion
+# against the nominal and the bank read group, whose branch hangs from
+# the core root chain, fail.
 set loads [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]
 set net core_clk
 foreach index { 0 1 2 3 } {
