@@ -3,8 +3,10 @@
 # Placed cells by class against the size bound
 # ------------------------------------------------------------------
 
-# Release 1.4's bound, spares apart
-set cell_limit 37000
+# Bound of the four-lane derivative, spares apart: its first synthesis
+# (41,926 cells) times release 1.4's ratio of placed to synthesized
+# cells (36,164 to 30,837) is about 49,200.
+set cell_limit 50000
 
 # Classes in the order they are tried, each by instance name, master
 # name or both, where an empty pattern matches any. Spare cells come

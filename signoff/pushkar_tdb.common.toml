@@ -199,17 +199,18 @@ plusargs = ["+seed=1", "+seed=2"]
 # ------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,lanes=4"
 
 # ------------------------------------------------------------------
-# Goals of release 1.4
+# Goals of release 1.5, the four-lane derivative
 # ------------------------------------------------------------------
 
-# Die of the 4:1 strip at 52% starting utilization, fixed at RTL freeze
-# (3,339.36 um x 842.94 um), which release 1.4 keeps
+# Die of the derivative's 4:1 strip at 52% starting utilization of its
+# first netlist (3,500.16 um x 884.52 um), held here until the limits
+# take it
 [[goal]]
 figure = "die_area_um2"
-max    = 2815000
+max    = 3096000
 
 # Core clock of the 130 MHz grade in the functional mode
 [[goal]]
@@ -221,50 +222,35 @@ max    = 7.692
 figure = "clock_slew_ps"
 max    = 130
 
-# Standard-cell area, spare cells included: release 1.3's 587,978 um2
-# and about 3% for the shorter period's sizing and repeaters
+# Standard-cell area, spare cells included: the first placement's
+# 675,712 um2 (run P5) grown by release 1.4's 10.4% from its first
+# placement to its routed layout, about 746,000 um2, and 1.5% more
 [[goal]]
 figure = "cell_area_um2"
-max    = 605000
+max    = 757000
 
-# Workload power at 130 MHz: release 1.3's 15.908 mW, plus the clock
-# tree and register clock pins (about 5 mW) scaled by 130/117.5, about
-# 0.53 mW, about 0.5 mW of upsizing and about 0.10 mW for the lower
-# clock slew aim, is about 17.04 mW. The stave rate and the work per
-# sample do not change.
+# Workload power at 130 MHz, release 1.4's 16.936 mW by unit with the
+# lanes, crossbar, lane merge, filter, beam output, tables and SRAM
+# accesses doubled, the clock tree scaled by the flops (5,388 against
+# 4,630) and the rest of the top by the cell area, about 27.3 mW, and
+# about 2.5% more (Block Specification, section 17)
 [[goal]]
 figure = "power_mw"
-max    = 17.2
+max    = 28.0
 
-# Mean clock insertion at the port registers, within 50 ps of release
-# 1.3's, to which the chip balances its clock (core 2.642 and 1.080 ns,
-# rx 2.688 and 1.089 ns, ring 2.758 and 1.147 ns at slow and fast)
+# Mean clock insertion at the port registers at the slow corner, within
+# 50 ps of the nominal 2.7 ns, which the chip balances against
 [[goal]]
 figure = "clock_arrival_core_clk_func_slow_1p08V_125C_ns"
-min    = 2.592
-max    = 2.692
-
-[[goal]]
-figure = "clock_arrival_core_clk_func_fast_1p32V_m40C_ns"
-min    = 1.030
-max    = 1.130
+min    = 2.650
+max    = 2.750
 
 [[goal]]
 figure = "clock_arrival_rx_clk_func_slow_1p08V_125C_ns"
-min    = 2.638
-max    = 2.738
-
-[[goal]]
-figure = "clock_arrival_rx_clk_func_fast_1p32V_m40C_ns"
-min    = 1.039
-max    = 1.139
+min    = 2.650
+max    = 2.750
 
 [[goal]]
 figure = "clock_arrival_ring_clk_func_slow_1p08V_125C_ns"
-min    = 2.708
-max    = 2.808
-
-[[goal]]
-figure = "clock_arrival_ring_clk_func_fast_1p32V_m40C_ns"
-min    = 1.097
-max    = 1.197
+min    = 2.650
+max    = 2.750

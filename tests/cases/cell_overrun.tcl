@@ -5,8 +5,8 @@
 
 # A buffer ahead of every data, scan and reset input of every scan flop,
 # named as the repair names its buffers and placed on the flop. The
-# 18,520 buffers on 4,630 flops take any layout of more than 18,480
-# cells over the bound of 37,000.
+# 21,552 buffers on 5,388 flops take any layout of more than 28,448
+# cells over the bound of 50,000.
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_buf_1]
 set index  1000000
