@@ -47,15 +47,11 @@ export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max
                   -apply_ndr none $(PNR_CTS_ARGS)
 
 # Root delay chain of each clock, as counts of cells from the tree's
-# root to the port. The chip balances its clocks to release 1.3's
-# sign-off means (core 2.642, rx 2.688, ring 2.758 ns at slow; 1.080,
-# 1.089, 1.147 ns at fast), and each must stay within 50 ps of them at
-# both corners. The layout tool's estimates lie up to 0.1 ns from
-# sign-off's means, by an amount that follows each tree, and two buffers
-# read about one short delay cell at sign-off, so mixes of those two
-# move in steps of about 0.13 ns. Each chain was chosen from sign-off's
-# means on runs L5 to L15, with these trees, and the longer delay cell
-# sets the steps between.
+# root to the port. With every delay cell short, each chain leaves its
+# clock 0.15 to 0.35 ns under the nominal insertion of 2.7 ns at the
+# slow corner (run L16), and the trim stage below makes up the rest in
+# steps of about 0.08 ns, up to 0.5 ns for the core and rx chains and
+# 0.6 ns for the ring chain.
 export CORE_ROOT_CHAIN = 1:sg13g2_buf_2 6:sg13g2_dlygate4sd1_1
 export RX_ROOT_CHAIN   = 1:sg13g2_buf_2 6:sg13g2_dlygate4sd1_1
 export RING_ROOT_CHAIN = 1:sg13g2_buf_2 8:sg13g2_dlygate4sd1_1

@@ -85,13 +85,13 @@ report_insertion $::env(REPORTS_DIR)/cts_insertion_tree.rpt
 # Insertion delay
 # ------------------------------------------------------------------
 
-# Each tree is delayed at its root to the mean insertion of release
-# 1.3, to which the chip balances its clocks. The three means lie within
-# 0.12 ns of each other, because in scan shift the three clocks are
-# driven in phase and every path between them is timed for hold. Delay
-# cells take most of the chain, since their delay falls further from
-# the slow corner to the fast one than a buffer's, which keeps the fast
-# means near 1.3's too.
+# Each tree is delayed at its root towards the nominal insertion, to
+# which the chip balances its clocks, and the routed repair stage trims
+# each chain to it. The three means lie close together, because in scan
+# shift the three clocks are driven in phase and every path between
+# them is timed for hold. Delay cells take most of the chain, since
+# their delay falls further from the slow corner to the fast one than a
+# buffer's.
 set root_cell sg13g2_buf_2
 pad_clock_root core_clk $::env(CORE_ROOT_CHAIN)
 # ------------------------------------------------------------------
