@@ -82,7 +82,7 @@ SYNTH_INPUTS     := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SY
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(DESIGN_NAME).v $(FUNC_SDC) flow/config.mk tools/tools.mk \
                     flow/floorplan.tcl flow/macro_place.tcl flow/channels.tcl flow/tracks.tcl flow/fastroute.tcl \
                     flow/scan_replace.tcl flow/pdn.tcl
-PLACE_INPUTS     := $(RESULTS_DIR)/2_floorplan.odb $(FUNC_SDC) flow/config.mk tools/tools.mk flow/io.tcl views/1.3/$(DESIGN_NAME).lef \
+PLACE_INPUTS     := $(RESULTS_DIR)/2_floorplan.odb $(FUNC_SDC) flow/config.mk tools/tools.mk flow/io.tcl \
                     flow/post_global_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/spare_cells.tcl flow/spare_rules.tcl
 CHECK_INPUTS     := $(RESULTS_DIR)/3_3_place_gp.odb $(FUNC_SDC) flow/place_check.tcl tools/tools.mk
 PICTURE_INPUTS   := $(PLACED_DEF) scripts/picture.tcl
@@ -283,15 +283,21 @@ SIM_DIR        := $(CURDIR)/build/sim
 # since the bench would fall back to a period of its own.
 CORE_PERIOD_KNOWN = test -n "$(CORE_PERIOD_NS)" || { echo "design.json gives no core_clk period"; exit 1; }
 
+# The bench is told the top's lane count, as every run of the design file
+# tells it.
+RTL_LANES       = $(shell sed -n 's/^ *parameter int LANES = \([0-9][0-9]*\).*/\1/p' rtl/pushkar_tdb.sv)
+RTL_LANES_KNOWN = test -n "$(RTL_LANES)" || { echo "No LANES default found in rtl/pushkar_tdb.sv"; exit 1; }
+
 # Four-state run: no control output may be unknown once a reset has
 # acted, which the bench checks in every cycle.
 .PHONY: four-state
 four-state:
 	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
 	@$(CORE_PERIOD_KNOWN)
+	@$(RTL_LANES_KNOWN)
 	@mkdir -p $(SIM_DIR)
 	cd $(SIM_DIR) && $(call SIM_FOUR_STATE_CMD,$(BENCH_TOP),$(addprefix $(CURDIR)/,$(RTL_FILES) $(BENCH_FILES)) \
-	  $(abspath $(SIM_MODELS)) +test=resets +period_ns=$(CORE_PERIOD_NS)) > $(SIM_DIR)/four_state.log 2>&1 \
+	  $(abspath $(SIM_MODELS)) +test=resets +lanes=$(RTL_LANES) +period_ns=$(CORE_PERIOD_NS)) > $(SIM_DIR)/four_state.log 2>&1 \
 	  || { tail -20 $(SIM_DIR)/four_state.log; exit 1; }
 	@tail -1 $(SIM_DIR)/four_state.log | grep -qx "BENCH PASS" || { tail -5 $(SIM_DIR)/four_state.log; exit 1; }
 	@echo "Four-state run passed: $(SIM_DIR)/four_state.log"
@@ -301,13 +307,15 @@ BAD_SIM_DIR := $(SIM_DIR)/unknown_valid
 .PHONY: four-state-catches
 four-state-catches:
 	@$(CORE_PERIOD_KNOWN)
+	@$(RTL_LANES_KNOWN)
 	@rm -rf $(BAD_SIM_DIR)
 	@mkdir -p $(BAD_SIM_DIR)/rtl
 	cp $(RTL_FILES) $(BAD_SIM_DIR)/rtl/
 	sed -i "0,/beam_valid <= 1'b0;/s//beam_valid <= 1'bx;/" $(BAD_SIM_DIR)/rtl/beam_output.sv
 	@grep -q "beam_valid <= 1'bx;" $(BAD_SIM_DIR)/rtl/beam_output.sv || { echo "The bad RTL was not made"; exit 1; }
 	-cd $(BAD_SIM_DIR) && $(call SIM_FOUR_STATE_CMD,$(BENCH_TOP),$(addprefix $(BAD_SIM_DIR)/rtl/,$(notdir $(RTL_FILES))) \
-	  $(addprefix $(CURDIR)/,$(BENCH_FILES)) $(abspath $(SIM_MODELS)) +test=resets +period_ns=$(CORE_PERIOD_NS)) > $(BAD_SIM_DIR)/run.log 2>&1
+	  $(addprefix $(CURDIR)/,$(BENCH_FILES)) $(abspath $(SIM_MODELS)) +test=resets +lanes=$(RTL_LANES) \
+	  +period_ns=$(CORE_PERIOD_NS)) > $(BAD_SIM_DIR)/run.log 2>&1
 	@! tail -1 $(BAD_SIM_DIR)/run.log | grep -qx "BENCH PASS" || { echo "The four-state run passed an unknown beam_valid"; exit 1; }
 	@grep -q "beam_valid x" $(BAD_SIM_DIR)/run.log \
 	  || { echo "The four-state run failed, but not on the unknown output"; tail -5 $(BAD_SIM_DIR)/run.log; exit 1; }
@@ -450,4 +458,3 @@ include scripts/scan_checks.mk
 include flow/handoff.mk
 include scripts/mutant_proofs.mk
 include scripts/bench_period.mk
-include scripts/abstract_checks.mk

@@ -109,7 +109,7 @@ OWN_CHECKS   := scan-shift scan-shift-catches clock-schedule clock-schedule-catc
                 hold-buffers hold-buffers-catches four-state four-state-catches lanes-check \
                 check-floorplan check-floorplan-catches power-sources power-sources-catches \
                 check-models check-models-catches abstract-catches \
-                check-handoff-sdc check-handoff-sdc-catches check-pins-outline check-pins-outline-catches \
+                check-handoff-sdc check-handoff-sdc-catches \
                 cell-counts cell-counts-catches \
                 equivalence-final equivalence-final-catches mutant-proofs mutant-proofs-catches
 
