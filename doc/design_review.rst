@@ -352,11 +352,44 @@ Q1    The fast Liberty views give ping_valid a hold slack 13.5    minor     The 
                                                                             timer does. The check's run of the layout timer now reads
                                                                             the parasitics before the constraints, which took about 12
                                                                             ps off every input's tolerance. No tolerance was widened
-Q2    Each root delay chain is a stated list of cells found by a  minor     Open for the next layout: its chains are set by a stated    The next layout's clock record
-      search over about 22 routed layouts, because the layout               method that converges in one or two layouts
-      tool's estimates lie up to 0.1 ns from sign-off's means,
-      so a new placement needs a new search
+Q2    Each root delay chain is a stated list of cells found by a  minor     Release 1.5 trims each chain after routing: the routed      Runs L16 to L18 (Block Specification, section
+      search over about 22 routed layouts, because the layout               repair stage swaps delay cells between two of one           17.4): the offsets measured once on L16, and
+      tool's estimates lie up to 0.1 ns from sign-off's means,              footprint until each clock's mean on the flow's own         every mean within 21 ps of 2.7 ns at sign-off
+      so a new placement needs a new search                                 extraction meets the nominal plus an offset from            on L17 and L18; the skew schedule check and
+                                                                            sign-off's, measured once                                   the goals on the clock arrival figures
 Q3    The claim that a 1.4 part meets 1.3's timing at 117.5 MHz   minor     Release 1.4's routed layout is timed with core_clk at       make timing-period-8.510 on R24's layout:
       rests on reasoning, and no run timed 1.4's layout at                  8.510 ns in both modes at every corner on the sign-off      every slack item passed, setup +1.096 ns,
       8.510 ns                                                              command's extraction                                        hold +0.063 ns
+====  ==========================================================  ========  ==========================================================  ==============================================
+
+
+11 Review of the Release 1.5 Plan
+=================================
+
+The plan of release 1.5, the four-lane derivative, was given with the
+requirements and the whole plan to one review pass, which hunted failures in
+operation, at limits and mode changes, and against the budgets. The locked
+testbench was also run on a copy of the head with the top's LANES default at
+4 and ``+lanes=4`` on every run: lock, design and bench passed, all twelve
+runs at 7.692 ns, with frame_cycles 4,164. The findings are given in the
+following table.
+
+====  ==========================================================  ========  ==========================================================  ==============================================
+ID    Failing case                                                Severity  Fix                                                         Test or run
+====  ==========================================================  ========  ==========================================================  ==============================================
+S1    The plan claimed every target of the mission for a part of  major     The derivative's size is its own, stated beside the         The placed-cell count on release 1.5 (run
+      about 50,500 placed cells against the mission's about                 mission's with its cause (two more lanes), and the README   L18: 48,056 besides spares, bound 50,000); the
+      32,000, which LANES 2 came nearest                                    does not call the size met. The ceiling is twice the        README's size row
+                                                                            level's estimate, 100,000 (Block Specification, section
+                                                                            17.1)
+S2    With both parts at the head, the repository would hold two  major     Release 1.5 is the four-lane design at the head, and        make signoff from a clean clone of 1.5, and
+      designs of one cell, two outlines and two GDS, and CI                 release 1.4 is built from its release commit, with its      the README's release table
+      would carry two flows                                                 views kept in views/1.4
+S3    An equivalence proof of the two-lane netlists would not     minor     Removed by S2's fix, since 1.4 is rebuilt from its own      none needed
+      keep 1.4's DEF, since a generate branch renames instances             commit
+      and moves placement
+S4    At LANES 4 a frame fills the 256-word FIFO, so the next     minor     The interface specification gives the bound of 4,230        The workload and backpressure runs at LANES 4
+      frame needs it empty, and the plan's "about 4,150 cycles"             cycles, the drain window of 470 core cycles at 117.5 MHz    (run B3), and the drain figure (run B4: 4,164
+      promised the bottom detector more drain time than the                 and 970 at 130 MHz, the measured figure beside it, and the  cycles, at least 1,036 left at 7.692 ns)
+      signed-off bound of 4,230 leaves                                      skip after a longer stall
 ====  ==========================================================  ========  ==========================================================  ==============================================

@@ -656,7 +656,9 @@ Port buffers                                  136     placement, and the scan po
 The scan swap changes no count but raises the flops' area from 49 to 64 um2
 each. The planned size is therefore about 39,000 placed cells at LANES 2
 rather than 33,600, and LANES 2 stays the count nearest 32,000. The sign-off
-ceiling is 64,000 cells, and the synthesized netlist may hold 1.5 times that.
+ceiling was 64,000 cells until release 1.4, and the synthesized netlist may
+hold 1.5 times the ceiling. Release 1.5 is built at LANES 4 with a ceiling
+of 100,000 (section 17.1).
 
 Release 1.1 added the ring access time-out to the ring node alone. Synthesis
 gives the new node 1,112 cells (747 in 1.0, each count with the synthesis
@@ -791,6 +793,9 @@ reason, scheduled arrival and routed arrivals, is a hand-off view.
 12.1 Root Delay Chains
 ----------------------
 
+This section gives releases 1.4 and 1.4.1. Release 1.5 trims each chain to
+the nominal insertion instead (section 17.4).
+
 The chip balances its clocks to the block's mean insertion, from which the
 port budgets count. Each clock therefore has a delay chain at its root, ahead
 of the built tree, so that every sink of the clock moves alike and the tree's
@@ -842,6 +847,9 @@ spread within release 1.0's 15 ps. Release 1.1's ring arrivals lay from
 
 12.2 Bank Read Offset Group
 ---------------------------
+
+Release 1.5 keeps this form and schedules the group at 2.300 ns (section
+17.4). The figures below are release 1.4's.
 
 The 512-word bank reads into the capture registers take most of the period
 at the slow corner. With the core clock at 7.692 ns they kept +0.050 ns of
@@ -1239,7 +1247,209 @@ change of release 1.3 is now in the RTL. Every signal pin is buffered at the
 pin (section 11). In release 1.3 the nine reserved pins' buffers were spare
 cells beside the intake, about 0.6 mm from the pins.
 
-17 Release History
+17 Release 1.5, Four-Lane Derivative
+====================================
+
+Release 1.5 is the block at LANES = 4, the lane count for which the memories
+and the sample budget were planned. It forms 128 beams per swath for both
+pings, a frame of 256 beam words, where releases 1.0 to 1.4 form 64. It is a
+derivative in an outline of its own, signed off at the mission's clocks,
+budgets and corners and at release 1.4's 130 MHz grade, and it is the design
+at the head. Release 1.4 (with 1.4.1), the two-lane part at the mission's
+size, stays buildable from its release commit. The RTL is the head's with
+the top's LANES default set to 4, and every run of the design description
+adds ``+lanes=4`` (Pushkar-TDB Testbench, section 5). The constraints are
+release 1.4's.
+
+17.1 Size
+---------
+
+The first synthesis at LANES 4 (run S3) gives 41,926 cells, of which 2,651
+are buffers that the flow removes before placement. The cells by unit are
+given in the following table beside release 1.4's synthesis of the same RTL
+at LANES 2 (run R22). Release 1.0's first synthesis at LANES 4 (run S1) gave
+41,215 cells.
+
+=======================  ============  ============  ===========================
+Unit                     1.4, LANES 2  1.5, LANES 4  Change
+=======================  ============  ============  ===========================
+MAC lanes                10,852        21,328        two more lanes
+Lane merge               251           326           two more inputs
+Crossbar                 842           877           two more address paths
+Top level                179           649           lane wiring and repeaters
+Transmit scheduler       5,028         5,028
+Separation filter        3,839         3,854
+Stave writer             3,282         3,285
+Rx register bank         2,461         2,462
+Ring node                1,114         1,112
+Beam output              966           952
+Tables, banks, other     2,031         2,053
+Total                    30,845        41,926        +11,081
+=======================  ============  ============  ===========================
+
+Release 1.4 placed 36,164 cells besides spares from 30,837 synthesized, a
+ratio of 1.173, which gives about 49,200 placed cells for the derivative.
+The own cell count holds it to at most 50,000 besides spares, and the
+sign-off ceiling is 100,000 cells, twice the estimate of about 50,000 with
+spares. This is the derivative's own size. It is not the mission's about
+32,000 placed cells, which LANES 2 came nearest, and the difference is the
+two more lanes (about 10,500 synthesized cells).
+
+17.2 Outline
+------------
+
+The outline follows the rule of section 11, taken from the derivative's
+first netlist. The derivation is given in the following table.
+
+=======================================  ==================================
+Step                                     Value
+=======================================  ==================================
+Cells after the scan swap, buffers left  664,056 um2
+out
+Macros                                   911,417 um2
+Core area at 52% utilization             (664,056 + 911,417) / 0.52 =
+                                         3,029,756 um2
+Core height at 4:1, in rows of 3.78 um   230 rows, 869.40 um
+Core width, in sites of 0.48 um          7,260 sites, 3,484.80 um
+Margins on the cells' track grid         7.68 um east and west, 7.56 um
+                                         north and south
+Die                                      3,500.16 um by 884.52 um,
+                                         3,095,962 um2
+=======================================  ==================================
+
+The core runs from (7.68, 7.56) to (3,492.48, 876.96) um. The flow takes the
+die and core as these numbers, the floorplan check fails on any other
+outline, and the sign-off configuration holds a goal of at most 3,096,000
+um2 on the die area until the locked limits take it.
+
+17.3 Floorplan
+--------------
+
+The plan of section 11 is kept in the longer strip. The four stave banks
+stand along the south edge with their pins north, and the room that the row
+leaves beyond 200 um at each end is shared evenly by the three channels
+between them (114.24 um, against 60 um in releases 1.0 to 1.4). The stave
+and clock pins enter through the middle channel. The tables, the filter
+state and the beam FIFO stand along the north edge with their pins south,
+the FIFO nearest the beam pins. The four lanes and the crossbar hub fill the
+band between the rows, the ring node sits at the west end and the scheduler
+at the east end. The pins keep the block's sides and are placed by interface
+for the new outline (section 11), each buffered at its pin. The power grid
+keeps its layers, widths and pitches, and the supply source list is written
+from the new grid (556 VSS and 507 VDD feed points). The spare groups follow
+the tile rule of section 13 (112 groups). The floorplan and scan check
+passes all 48 items on the first placement (run P5) and the routed layout.
+
+17.4 Clock Trees
+----------------
+
+Each clock's mean insertion at the slow corner must lie within 50 ps of the
+nominal 2.7 ns, and the fast means are recorded beside them. The root delay
+chains of section 12.1 are no longer stated lists. Each chain starts as one
+buffer and a count of short delay cells (sg13g2_dlygate4sd1_1), six for
+core_clk and rx_clk and eight for ring_clk, which leaves each clock 0.15 to
+0.35 ns under the nominal. The routed repair stage then trims each chain: it
+swaps delay cells between the short cell and the long one
+(sg13g2_dlygate4sd2_1), which share one footprint, one at a time, until the
+clock's mean on the flow's own extraction lies within half a step of the
+nominal plus a stated offset, and it routes the chain's nets again. A swap
+moves a mean by about 0.08 ns. The flow's extraction reads each mean earlier
+than sign-off does, by an amount that grows with the tree's wire, so the
+offset is given for each clock. It was measured once, on run L16, whose
+trimmed means on the flow's extraction and at sign-off are given in the
+following table with the result on run L18.
+
+==========  ============  ============  ========  ============
+Clock       L16, flow     L16, sign-    Offset    L18, sign-
+                          off                     off
+==========  ============  ============  ========  ============
+core_clk    2.708 ns      2.782 ns      -0.074    2.703 ns
+rx_clk      2.704 ns      2.765 ns      -0.061    2.679 ns
+ring_clk    2.681 ns      2.709 ns      -0.028    2.712 ns
+==========  ============  ============  ========  ============
+
+The trim needs no search over layouts: a new placement is trimmed by the
+same stage, and only a change of the trees' wire would call for the offsets
+to be measured again. The remainder within a step, up to about 40 ps, and
+the spread of the offsets are what the 50 ps band must hold.
+
+The bank read offset group keeps the form of section 12.2. On run L17 the
+group arrived at 2.217 to 2.261 ns and the bank reads kept +0.352 ns, so
+the least offset that keeps the reads' margin of 0.2 ns is about 0.15 ns
+later. The group is scheduled at 2.300 ns, 0.4 ns ahead of the nominal,
+which keeps the margin with every arrival at the late edge of its 120 ps
+band, and the flow aims it at 2.36 ns on its own estimates. On run L18 the
+arrivals were 2.313 to 2.353 ns and the reads kept +0.240 ns.
+
+17.5 Timing
+-----------
+
+The first placement at 7.692 ns (run P5) was made with scan flops, clock
+gates, OCV and uncertainty in place, and the path class report gave every
+class positive slack but one: the output path from the core reset
+synchronizer to ``ping_ready`` (-0.042 ns on placement estimates with
+ideal clocks). The bank reads had +0.071 ns, short of the margin of 0.2 ns,
+which the offset group of section 17.4 gives them. The lanes with their
+merge into the filter (+0.382 and +0.458 ns) and the crossbar runs of up to
+2.8 mm (+4.0 ns both ways) were not at risk. No RTL stage was added. On the
+routed layout (run L18) every class is positive, ``ping_ready``'s path at
++0.087 ns.
+
+17.6 Targets
+------------
+
+Release 1.5 is held to the mission's clocks, modes, corners, budgets, clock
+targets, hold-buffer share, utilization and IR drop, and to the targets
+given in the following table.
+
+==============================  ==================  =========================================
+Figure                          1.4 (R22)           1.5
+==============================  ==================  =========================================
+Beams per swath, frame words    64, 128             128, 256
+Core clock, func                7.692 ns            7.692 ns, setup met at slow (goal); the
+                                                    lock holds 8.510 ns
+Frame cycles                    4,154               at most 4,230 (locked goal)
+Mean insertion, slow            1.3's +-50 ps       2.7 ns +-50 ps, each clock (own script
+                                                    and goals)
+Core skew, offset groups        0.341 ns; bank      at most 0.6 ns; groups within +-0.8 ns,
+                                reads 0.5 ns early  routed within 120 ps (own script)
+Clock pin slew, typical         117.4 ps            at most 130 ps (goal)
+Hold buffers                    1.70%               under 8% of cell area (own script)
+Placed cells, spares apart      36,164              at most 50,000 (own script); ceiling
+                                                    100,000
+Standard-cell area, spares in   591,817 um2         at most 757,000 um2 (goal)
+Workload power at 130 MHz       16.936 mW           at most 28.0 mW (goal)
+Die area                        2,814,880 um2       at most 3,096,000 um2 (goal)
+IR drop                         0.180%              at most 3% per rail
+==============================  ==================  =========================================
+
+The area goal takes the first placement's 675,712 um2 of cells, spares in
+(run P5), grows it by release 1.4's 10.4% from its first placement to its
+routed layout, about 746,000 um2, and adds 1.5%. The power goal was stated
+by unit from release 1.4's workload power before closure, as the following
+table gives. The work per sample doubles with the beams, so the lanes, the
+crossbar, the lane merge, the filter, the beam output, the tables and the
+SRAM accesses are doubled, the clock tree is scaled by the flops (5,388
+against 4,630) and the rest of the top by the cell area.
+
+============================  ==========  ======  ===========
+Group                         1.4 (R22)   Factor  Estimate
+============================  ==========  ======  ===========
+MAC lanes                     4.263 mW    2       8.53 mW
+Clock tree and clock gates    3.661 mW    1.16    4.26 mW
+Crossbar                      1.320 mW    2       2.64 mW
+Beam output                   1.189 mW    2       2.38 mW
+Steering tables               1.159 mW    2       2.32 mW
+SRAM macros                   0.936 mW    2       1.87 mW
+Top (ports, repair, spares)   1.314 mW    1.27    1.67 mW
+Lane merge and filter         0.508 mW    2       1.02 mW
+Scheduler, sequencer, rest    2.586 mW    1       2.59 mW
+Total                         16.936 mW           27.3 mW
+============================  ==========  ======  ===========
+
+The goal of 28.0 mW leaves about 2.5% over the estimate.
+
+18 Release History
 ==================
 
 The releases of the block are given in the following table.
@@ -1258,8 +1468,13 @@ Release  Commit   Sign-off run     Content
 1.3      a27847c  R18, and R19     The reserved request bits (section 15), as a metal-only ECO on
                   from a clean     1.2's final database. Runs E10 and E11 were trials of its
                   clone            choice of spares.
-1.4      head     R22              The 130 MHz grade of 1.3's function, in a new layout from the
-                                   main flow (section 16).
+1.4      5c7956c  R22, and R23     The 130 MHz grade of 1.3's function, in a new layout from the
+                  from a clean     main flow (section 16).
+                  clone
+1.4.1    130dff2  R24              1.4's layout with its Liberty views written as sign-off times
+                                   them, and timed at 117.5 MHz as well.
+1.5      head                      The four-lane derivative in an outline of its own (section
+                                   17).
 =======  =======  ===============  =============================================================
 
 Release 1.1 replaced the ring node's cells in 1.0's layout, gave the new
@@ -1270,7 +1485,8 @@ testbench, so the block as described here includes it, and the ECO flow, its
 patches, configuration and views are no longer part of the head. Releases
 1.0 and 1.1 are built from their release commits.
 
-Releases 1.2 and 1.3 are built from their release commits with ``git
+Releases 1.2 to 1.4.1 are built from their release commits with ``git
 checkout`` and ``make signoff``. The lock now holds release 1.3's testbench
-as folded into the head, so rebuilt at their commits they fail the lock
-check alone.
+as folded into the head and the derivative's cell ceiling without an
+outline goal, so releases 1.0 to 1.4, rebuilt at their commits, fail the
+lock check alone.
