@@ -12,9 +12,10 @@ Pushkar-TDB Integration Notes
 =======
 
 Pushkar-TDB is one flat hard block, ``pushkar_tdb``, with LANES 4 from
-release 1.5 (LANES 2 up to release 1.4). Its die is
-3,339.36 um by 842.94 um, fixed at RTL freeze, and its core runs from
-(7.68, 7.56) to (3,331.68, 835.38) um. Its ports, registers and ring packets
+release 1.5 (LANES 2 up to release 1.4). Its die is 3,500.16 um by 884.52 um
+from release 1.5, and its core runs from (7.68, 7.56) to (3,492.48, 876.96)
+um. Releases 1.0 to 1.4.1 have a die of 3,339.36 um by 842.94 um, fixed at
+RTL freeze. Its ports, registers and ring packets
 are in the Pushkar-TDB Interface Specification, and its floorplan and
 clocking in the Pushkar-TDB Block Specification, sections 6, 11 and 12. The
 ring node includes the access time-out of the Pushkar-TDB Interface
@@ -47,7 +48,8 @@ TopMetal1 between the block's straps and on TopMetal2.
 =======
 
 The block's supply pins are its TopMetal1 straps, VDD and VSS, 2.2 um wide at
-a pitch of 75.6 um for each net (45 VDD and 47 VSS shapes in the abstract).
+a pitch of 75.6 um for each net (48 VDD and 49 VSS shapes in release 1.5's
+abstract, 45 and 47 up to release 1.4.1).
 The chip's TopMetal2 straps are expected to run east to west over the block
 at a pitch of 75.6 um for each net and to join the TopMetal1 straps where they
 cross. The block's static IR drop was judged with its feed points at these
@@ -785,3 +787,24 @@ SNAPSHOTS_SKIPPED. With ``beam_ready`` held high the block accepts the last
 word within the bound, which leaves the detector the drain window above for
 cycles with ``beam_ready`` low (Pushkar-TDB Interface Specification, section
 3.1). Firmware that loads the steering tables writes 128 beams to each page.
+
+Release 1.5 is no drop-in for release 1.4 at chip level. What changes for
+the chip's layout and timing is given in the following table, with the
+figures of run L18 (Pushkar-TDB Block Specification, section 17).
+
+==============================  =====================================  =====================================
+Item                            Release 1.4.1                          Release 1.5
+==============================  =====================================  =====================================
+Die                             3,339.36 um by 842.94 um               3,500.16 um by 884.52 um
+Pins                            1.3's places                           placed by interface on the same
+                                                                       sides for the new outline, each
+                                                                       buffered at its pin
+Mean clock insertion, slow      1.3's figures +-50 ps (core 2.622 ns)  2.7 ns +-50 ps (core 2.702, rx 2.679,
+                                                                       ring 2.712 ns)
+Mean clock insertion, fast      core 1.087, rx 1.112, ring 1.126 ns    core 1.142, rx 1.157, ring 1.139 ns
+Bank read clocks (B_CLK)        offset group at 2.200 ns               offset group at 2.300 ns
+Supply straps (TopMetal1)       45 VDD and 47 VSS shapes               48 VDD and 49 VSS shapes, at the same
+                                                                       width and pitch
+Views                           in ``views/1.4``                       rebuilt from 1.5's layout in
+                                                                       ``views/``
+==============================  =====================================  =====================================

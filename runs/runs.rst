@@ -82,6 +82,15 @@ L15  (tree)   GDS, timing         +0.278    0.000     +0.063     0         0    
 R22  2a3ce39  clean sign-off 1.4  +0.278    0.000     +0.063     0         0    591,817 (cells)  r22_release_1p4.rst
 R23  5c7956c  clean sign-off 1.4  +0.278    0.000     +0.063     0         0    591,817 (cells)  r22_release_1p4.rst
 R24  130dff2  release 1.4.1       +0.278    0.000     +0.063     0         0    591,817 (cells)  r24_release_1p4_1.rst
+B3   0dc1db4  bench, LANES 4      n/a       n/a       n/a        n/a       n/a  n/a              b3_lanes4_bench.rst
+B4   4f1621e  drain figure        n/a       n/a       n/a        n/a       n/a  n/a              b3_lanes4_bench.rst
+B5   bcb5838  mutant proofs, 4    n/a       n/a       n/a        n/a       n/a  n/a              b3_lanes4_bench.rst
+B6   bcb5838  lanes-check 2, 3    n/a       n/a       n/a        n/a       n/a  n/a              b3_lanes4_bench.rst
+S3   74d5313  synthesis, LANES 4  -1.570    -211.36   n/a        n/a       n/a  1,518,254 (all)  l16_l18_derivative.rst
+P5   74d5313  global placement    -0.042    -0.042    n/a        n/a       n/a  664,128 (cells)  l16_l18_derivative.rst
+L16  (tree)   GDS, timing         +0.188    0.000     +0.049     0         0    n/a              l16_l18_derivative.rst
+L17  (tree)   GDS, timing         +0.191    0.000     +0.055     0         0    742,420 (cells)  l16_l18_derivative.rst
+L18  4d0787e  GDS, timing         +0.087    0.000     +0.060     0         0    739,221 (cells)  l16_l18_derivative.rst
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
