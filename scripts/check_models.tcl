@@ -91,15 +91,20 @@ proc timer_figures { } {
   return $found
 }
 
-# Clock of the port's worst setup path, launching or capturing
+# Clock of the port's worst clocked setup path, launching or capturing.
+# A path bounded by a maximum delay alone, such as a reset pin's path
+# straight to an output, has no clock and is passed over.
 proc port_clock { port } {
   set option [expr { [get_property $port direction] eq "input" ? "-from" : "-to" }]
-  foreach end [find_timing_paths $option $port -path_delay max -group_path_count 1] {
+  foreach end [find_timing_paths $option $port -path_delay max -group_path_count 20 -endpoint_path_count 1] {
     set clock [get_property $end startpoint_clock]
     if { $clock ne "" && $clock ne "NULL" } {
       return [get_name $clock]
     }
-    return [get_name [$end target_clk]]
+    set clock [$end target_clk]
+    if { $clock ne "" && $clock ne "NULL" } {
+      return [get_name $clock]
+    }
   }
   return ""
 }
