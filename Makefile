@@ -347,17 +347,16 @@ lanes-check:
 # ports in the workload run and gives, for every two-swath frame, the core
 # cycles from its snapshot event to the acceptance of its last word, and
 # the least window left before the next event.
-DRAIN_DIR   := $(SIM_DIR)/drain
-DRAIN_LANES  = $(shell sed -n 's/^ *parameter int LANES = \([0-9][0-9]*\).*/\1/p' rtl/pushkar_tdb.sv)
+DRAIN_DIR := $(SIM_DIR)/drain
 .PHONY: drain-figure
 drain-figure:
 	@$(CORE_PERIOD_KNOWN)
-	@test -n "$(DRAIN_LANES)" || { echo "No LANES default found in rtl/pushkar_tdb.sv"; exit 1; }
+	@$(RTL_LANES_KNOWN)
 	rm -rf $(DRAIN_DIR) && mkdir -p $(DRAIN_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
 	  --top-module $(BENCH_TOP) -Mdir $(DRAIN_DIR)/obj $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) tests/drain/drain_monitor.sv \
 	  > $(DRAIN_DIR)/build.log 2>&1 || { tail -20 $(DRAIN_DIR)/build.log; exit 1; }
-	$(DRAIN_DIR)/obj/V$(BENCH_TOP) +test=workload +lanes=$(DRAIN_LANES) +period_ns=$(CORE_PERIOD_NS) \
+	$(DRAIN_DIR)/obj/V$(BENCH_TOP) +test=workload +lanes=$(RTL_LANES) +period_ns=$(CORE_PERIOD_NS) \
 	  > $(DRAIN_DIR)/workload.log 2>&1 || true
 	@grep -qx "BENCH PASS" $(DRAIN_DIR)/workload.log && ! grep -q "BENCH FAIL" $(DRAIN_DIR)/workload.log \
 	  || { echo "The workload run failed"; tail -5 $(DRAIN_DIR)/workload.log; exit 1; }
