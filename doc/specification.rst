@@ -1473,8 +1473,9 @@ Release  Commit   Sign-off run     Content
                   clone
 1.4.1    130dff2  R24              1.4's layout with its Liberty views written as sign-off times
                                    them, and timed at 117.5 MHz as well.
-1.5      head                      The four-lane derivative in an outline of its own (section
-                                   17).
+1.5      9adeaad  R26, after R25   The four-lane derivative in an outline of its own (section
+                  recorded its     17).
+                  figures
 =======  =======  ===============  =============================================================
 
 Release 1.1 replaced the ring node's cells in 1.0's layout, gave the new

@@ -163,12 +163,14 @@ and the other four events of the stall are skipped, as in release 1.4.
 against a design of 4 and ends with 1,218 errors and BENCH FAIL. The same
 command with ``+lanes=4`` added, run by hand, passes (8 frames, 1,132 beam
 words). ``make four-state-catches`` still passes, but its bench also runs
-at LANES 2. Both runs need ``+lanes=4``. The fix is in the Makefile outside
-the lane-count section and was not made here.
+at LANES 2. Both runs need ``+lanes=4``. Commit adc9631 passes the top's
+LANES to both, and the four-state run then passed and failed on its bad
+case at LANES 4, and again in the clean sign-off runs R25 and R26.
 
-The sign-off configuration's power run is named ``test=workload``, while the
-design file's run is now ``test=workload,lanes=4``. The power check was not
-run, so whether it still finds the run was not seen. The gate-level,
+The sign-off configuration's power run was named ``test=workload``, while
+the design file's run is now ``test=workload,lanes=4``. The power check was
+not run for this record. It failed on that name on run L17, and the
+configuration names the run at LANES 4 since commit eb96af7. The gate-level,
 four-state and scan runs of the netlists, and every check of the layout,
-were not run for this record. The testbench's README still names the
-lane-count runs as LANES 3 and 4, and it is locked.
+were not run for this record. The testbench's notes named the lane-count
+runs as LANES 3 and 4, and commit 9cf7e5a brings them to LANES 2 and 3.

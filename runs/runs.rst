@@ -91,6 +91,8 @@ P5   74d5313  global placement    -0.042    -0.042    n/a        n/a       n/a  
 L16  (tree)   GDS, timing         +0.188    0.000     +0.049     0         0    n/a              l16_l18_derivative.rst
 L17  (tree)   GDS, timing         +0.191    0.000     +0.055     0         0    742,420 (cells)  l16_l18_derivative.rst
 L18  4d0787e  GDS, timing         +0.087    0.000     +0.060     0         0    739,221 (cells)  l16_l18_derivative.rst
+R25  4d0787e  clean sign-off 1.5  +0.087    0.000     +0.060     0         0    739,221 (cells)  r25_release_1p5.rst
+R26  9adeaad  release 1.5         +0.087    0.000     +0.060     0         0    739,221 (cells)  r25_release_1p5.rst
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
