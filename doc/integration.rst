@@ -244,9 +244,9 @@ pushkar_tdb_spares.txt                 spare-cell map (section 9), from release
 The LEF abstract and the four Liberty views are also kept in views/, and the
 sign-off configuration compares them with the built ones, so a view that was
 not renewed after a layout change fails sign-off. A rebuild from the same
-database gives identical views. Release 1.4 rebuilds every view at 7.692 ns,
-and release 1.3's committed LEF abstract and Liberty views stay beside them
-in views/1.3.
+database gives identical views. Release 1.5 rebuilds every view from its
+own layout, and release 1.4's committed LEF abstract and Liberty views stay
+beside them in views/1.4 (release 1.3's are at release 1.4's commit).
 
 8.2 LEF Abstract
 ----------------
@@ -261,12 +261,10 @@ port as a pin with the same layers and shapes, pins on the edge, straps as
 supply ports, blocked layers), and ``make abstract-catches`` shows that
 comparison failing on an abstract without one pin and one blocked layer.
 
-Release 1.4 is a drop-in for release 1.3, so ``make check-pins-outline``
-holds the abstract's size, origin, pins and port shapes equal to release
-1.3's committed abstract. ``make check-pins-outline-catches`` shows it
-failing on a copy of 1.3's abstract with one rectangle of
-``ring_in_data[0]`` moved and ``scan_in[1]`` left out, and on abstracts that
-are missing, cut short or without pins.
+Release 1.4 was a drop-in for release 1.3, and its own check held the
+abstract's size, origin, pins and port shapes equal to 1.3's committed
+abstract. Release 1.5 has an outline of its own, so that check left the
+head with it and is run from release 1.4's commit.
 
 8.3 Liberty Views
 -----------------
