@@ -87,7 +87,8 @@ so 0x8000 is unity gain. The shaded sample is
 where ``>>>`` is an arithmetic shift (rounding toward minus infinity) and
 ``saturate16`` clamps to -32768..32767.
 
-The snapshot index n counts snapshots from the rx reset, starting at 0. The
+The snapshot index n counts snapshots from the rx reset, starting at 0, and
+dropped snapshots (section 3.2) count as well. The
 shaded word of stave s in snapshot n is written to bank (s mod 4) at address
 (s div 4) x 32 + (n mod 32), as {I, Q}. A bank therefore holds 16 staves by 32
 samples, and each snapshot has one slot in every bank.
@@ -96,16 +97,33 @@ samples, and each snapshot has one slot in every bank.
 -----------------------------
 
 The writer counts completed snapshots modulo 64 and passes the count to the
-core as a 6-bit Gray code. The window-full level is set when the 29th
-snapshot since the rx reset completes and stays set until the next rx reset.
-The integer sample delay of a beam is at most 28 samples, so a frame for the
-newest snapshot m reads snapshots m - 28 to m, and a full window means that
-every one of them was written since the rx reset.
+core as a 6-bit Gray code. The integer sample delay of a beam is at most 28
+samples, so a frame for the newest snapshot m reads snapshots m - 28 to m
+and leaves the slots of m + 1 to m + 3 free.
+
+The writer sees the core's frame-running level through a two-stage
+synchronizer. At every rx edge at which it sees no frame running, it loads
+a store limit of its snapshot count plus 2, and the limit holds while it
+sees a frame running. A frame for m starts within a few core cycles of m's
+count, and the level reaches the writer long before m + 1 can complete, so
+the limit is m + 3. A snapshot whose ``stave_first`` comes while the writer
+sees a frame running and whose index lies past the limit is dropped whole.
+None of its staves is written, each of them is counted in STAVES_DROPPED,
+and it still completes at its stave 63 and advances the count.
+
+The window-full level is set with the last stave of the 29th snapshot in a
+row that has been stored since the rx reset or since the last dropped
+snapshot. It clears at the ``stave_first`` of a dropped snapshot, 64 rx
+cycles or more before that snapshot's count. A full window therefore means
+that every snapshot that a frame for m would read was stored, and none of
+them can be overwritten while that frame runs.
 
 The core treats every change of the synchronized count as one snapshot event.
 Snapshots complete at least 64 rx cycles apart, so the core never misses one.
 The newest complete snapshot at an event is m = count - 1 (modulo 64), and its
-slot is m mod 32.
+slot is m mod 32. The event of a dropped snapshot finds the window not full,
+so it is skipped, and each NCO advances at it as at every event, which keeps
+the NCOs in sample time.
 
 3.3 Frame Admission
 -------------------
@@ -122,10 +140,10 @@ if all of the following hold:
 
 Otherwise the snapshot is skipped, and the skip counter
 (SNAPSHOTS_SKIPPED) advances. Because a frame never starts without room, the
-lanes never stall inside a frame, and a frame ends long before the writer
-reaches the oldest slot that it reads. A frame of both swaths is 256 words,
-the whole FIFO, so it starts only when every word of the previous frame has
-been accepted. The time that this leaves the bottom detector is given in the
+lanes never stall inside a frame. The writer's store limit (section 3.2)
+keeps it out of the slots that the frame reads, at any stave rate. A frame
+of both swaths is 256 words, the whole FIFO, so it starts only when every
+word of the previous frame has been accepted. The time that this leaves the bottom detector is given in the
 Pushkar-TDB Interface Specification, section 3.1.
 
 After a core reset both swaths are disabled. No frame starts until a swath
@@ -523,9 +541,9 @@ pins                  each        reset release                           reset 
 ====================  ==========  ======================================  ===============================
 
 Rx data itself crosses through the stave banks, written on port A with rx_clk
-and read on port B with core_clk. The macro has no collision handling; the
-window rule and the frame rules keep the slots that a frame reads apart from
-the slot being written.
+and read on port B with core_clk. The macro has no collision handling. The
+writer's store limit and the window rule (section 3.2) keep the slots that a
+frame reads apart from the slot being written.
 
 Each domain's in-reset level reaches the other domains one synchronizer stage
 ahead of the count and toggle signals from that domain, so a receiving domain

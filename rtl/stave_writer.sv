@@ -97,26 +97,52 @@ module stave_writer (
   // --------------------------------------------------------------------------
 
   logic       in_snapshot;
+  logic       storing;
   logic [5:0] next_stave;
   logic [5:0] stave;
-  logic       accept_first;
-  logic       accept_next;
-  logic       accept;
+  logic       take_first;
+  logic       take_next;
+  logic       take;
+  logic       beyond;
+  logic       store;
   logic       complete;
   logic [5:0] written;
+  logic [5:0] store_limit;
+  logic [5:0] past_limit;
 
-  assign accept_first = input_valid && input_first && armed;
-  assign accept_next  = input_valid && !input_first && in_snapshot;
-  assign accept       = accept_first || accept_next;
-  assign stave        = input_first ? 6'd0 : next_stave;
-  assign complete     = accept && (stave == 6'd63);
+  assign take_first = input_valid && input_first && armed;
+  assign take_next  = input_valid && !input_first && in_snapshot;
+  assign take       = take_first || take_next;
+  assign stave      = input_first ? 6'd0 : next_stave;
+  assign complete   = take && (stave == 6'd63);
+
+  // Snapshots left to a running frame
+  //
+  // A frame for snapshot m reads slots m - 28 to m, so the writer may
+  // store m + 1 to m + 3 while it runs and drops every later snapshot
+  // whole. The frame starts within a few core cycles of m's count, and
+  // its level arrives here through two stages, long before m + 1 can
+  // complete, so m + 3 is the count before the level rose plus two.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_limit <= 6'd0;
+    end else if (!frame_running_sync) begin
+      store_limit <= written + 6'd2;
+    end
+  end
+
+  assign past_limit = written - store_limit;
+  assign beyond     = frame_running_sync && !past_limit[5] && (past_limit != 6'd0);
+  assign store      = take && (input_first ? !beyond : storing);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_snapshot <= 1'b0;
+      storing     <= 1'b0;
       next_stave  <= 6'd0;
-    end else if (accept) begin
+    end else if (take) begin
       in_snapshot <= !complete;
+      storing     <= store;
       next_stave  <= stave + 6'd1;
     end
   end
@@ -125,7 +151,7 @@ module stave_writer (
     if (!rst_n) begin
       stave_dropped <= 1'b0;
     end else begin
-      stave_dropped <= input_valid && !accept;
+      stave_dropped <= input_valid && !store;
     end
   end
 
@@ -133,6 +159,8 @@ module stave_writer (
   // Snapshot count and window
   // --------------------------------------------------------------------------
 
+  // Dropped snapshots count too, so that the events and the NCOs keep
+  // sample time
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       written <= 6'd0;
@@ -141,13 +169,22 @@ module stave_writer (
     end
   end
 
-  // Set with the last stave of snapshot 29, one cycle ahead of the count, so
-  // the core never sees the count move before the window is full.
+  // The window needs 29 stored snapshots in a row. It is set with the
+  // last stave of the 29th, one cycle ahead of the count, so the core
+  // never sees the count move before the window is full, and it clears
+  // at the first stave of a dropped snapshot, long before its count.
+  logic [4:0] stored_run;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stored_run  <= 5'd0;
       window_full <= 1'b0;
-    end else if (complete && written == 6'd28) begin
-      window_full <= 1'b1;
+    end else if (take_first && beyond) begin
+      stored_run  <= 5'd0;
+      window_full <= 1'b0;
+    end else if (complete && storing && !window_full) begin
+      stored_run  <= stored_run + 5'd1;
+      window_full <= (stored_run == 5'd28);
     end
   end
 
@@ -179,7 +216,7 @@ module stave_writer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_we <= 4'd0;
-    end else if (accept) begin
+    end else if (store) begin
       bank_we <= 4'd1 << stave[1:0];
     end else begin
       bank_we <= 4'd0;
@@ -190,7 +227,7 @@ module stave_writer (
     if (!rst_n) begin
       bank_addr  <= 9'd0;
       bank_wdata <= 32'd0;
-    end else if (accept) begin
+    end else if (store) begin
       bank_addr  <= {stave[5:2], written[4:0]};
       bank_wdata <= {shade(input_data[31:16], coefficient), shade(input_data[15:0], coefficient)};
     end
