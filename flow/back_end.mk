@@ -110,7 +110,7 @@ OWN_CHECKS   := scan-shift scan-shift-catches clock-schedule clock-schedule-catc
                 check-floorplan check-floorplan-catches power-sources power-sources-catches \
                 check-models check-models-catches abstract-catches \
                 check-handoff-sdc check-handoff-sdc-catches \
-                cell-counts cell-counts-catches \
+                cell-counts cell-counts-catches pin-buffers pin-buffers-catches \
                 equivalence-final equivalence-final-catches mutant-proofs mutant-proofs-catches
 
 # The hand-off views are built first, since the command compares the

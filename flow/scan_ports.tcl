@@ -28,6 +28,23 @@ foreach port [get_ports scan_in*] {
 puts "Scan ports: [llength [get_ports scan_in*]] inputs buffered."
 
 # ------------------------------------------------------------------
+# scan_en port buffer
+# ------------------------------------------------------------------
+
+# scan_en is under case analysis in both modes as well, so the port
+# buffering step passed over it and the placement repair hung its
+# buffer tree straight on the pin, over 70 fF. A buffer in the row
+# nearest the pin drives the tree instead, strong enough for the
+# tree's roots, so the chip sees one buffer input here too.
+set enable_box [[$scan_block findBTerm scan_en] getBBox]
+set x [expr { min(max(([$enable_box xMin] + [$enable_box xMax]) / 2, [$scan_core xMin]), [$scan_core xMax]) / double($scan_dbu) }]
+set y [expr { min(max(([$enable_box yMin] + [$enable_box yMax]) / 2, [$scan_core yMin]), [$scan_core yMax]) / double($scan_dbu) }]
+set buffer [insert_buffer -net scan_en -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+              -buffer_name scan_en_buffer -net_name scan_en_buffered]
+set_dont_touch $buffer
+puts "Scan ports: scan_en buffered, driving [llength [get_pins -of_objects [get_nets scan_en_buffered*]]] pins."
+
+# ------------------------------------------------------------------
 # scan_mode repeaters
 # ------------------------------------------------------------------
 

@@ -13,7 +13,7 @@ set cell_limit 50000
 # first, since their groups hold tie cells as well. Synthesis names
 # its cells by hierarchy (u_, g_) or by number alone at the top level.
 set synthesis {^(u_|g_|_[0-9]+_$)}
-set port_buffers {^(input|output)[0-9]+$|^scan_(in|out)_buffer_[0-9]+$|^scan_mode_(buffer|repeater)[0-9]+$}
+set port_buffers {^(input|output)[0-9]+$|^scan_(in|out)_buffer_[0-9]+$|^scan_mode_(buffer|repeater)[0-9]+$|^scan_en_buffer[0-9]*$}
 set classes [list \
   {spare cells}         {^spare_}                                               {} \
   {tie cells}           {}                                                      {^sg13g2_tie(lo|hi)$} \

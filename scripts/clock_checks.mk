@@ -1,6 +1,7 @@
 # ------------------------------------------------------------------
 # clock_checks.mk
-# Skew schedule, hold buffers and cell counts of the final layout
+# Skew schedule, hold buffers, cell counts and pin buffers of the
+# final layout
 # ------------------------------------------------------------------
 
 ifeq ($(strip $(RESULTS_DIR)),)
@@ -26,6 +27,7 @@ STA_EXE ?= $(shell command -v sta)
 BAD_SCHEDULE_DIR := $(BUILD_DIR)/clock_schedule_bad
 BAD_HOLD_DIR     := $(BUILD_DIR)/hold_buffers_bad
 BAD_COUNT_DIR    := $(BUILD_DIR)/cell_counts_bad
+BAD_PINS_DIR     := $(BUILD_DIR)/pin_buffers_bad
 
 # The fast corner's figures are written first, into $(1), and the run
 # at the slow corner checks the schedule and writes it with both.
@@ -40,6 +42,8 @@ HOLD_RUN     = HOLD_LEFS="$(CHECK_LEFS)" HOLD_DEF=$(FINAL_DEF) \
                $(OPENROAD_EXE) -no_splash -exit scripts/hold_buffers.tcl
 COUNT_RUN    = COUNT_LEFS="$(CHECK_LEFS)" COUNT_DEF=$(FINAL_DEF) \
                $(OPENROAD_EXE) -no_splash -exit scripts/cell_counts.tcl
+PINS_RUN     = PINS_LEFS="$(CHECK_LEFS)" PINS_DEF=$(FINAL_DEF) \
+               $(OPENROAD_EXE) -no_splash -exit scripts/pin_buffers.tcl
 
 # ------------------------------------------------------------------
 # Skew schedule
@@ -161,3 +165,36 @@ cell-counts-catches: $(FINAL_DEF)
 	  || { echo "The cell count failed, but not on the bound"; tail -5 $(BAD_COUNT_DIR)/cell_overrun.log; exit 1; }
 	@grep "^FAIL" $(BAD_COUNT_DIR)/cell_overrun.txt
 	@echo "The cell count caught the bad case."
+
+# ------------------------------------------------------------------
+# Pin buffers
+# ------------------------------------------------------------------
+
+.PHONY: pin-buffers
+pin-buffers: $(FINAL_DEF)
+	@test -n "$(OPENROAD_EXE)" || { echo "No openroad found for the pin buffer check"; exit 1; }
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	@rm -f $(REPORT_DIR)/pin_buffers.txt
+	PINS_REPORT=$(REPORT_DIR)/pin_buffers.txt $(PINS_RUN) > $(LOG_DIR)/pin_buffers.log 2>&1 \
+	  || { cat $(REPORT_DIR)/pin_buffers.txt; tail -20 $(LOG_DIR)/pin_buffers.log; exit 1; }
+	@cat $(REPORT_DIR)/pin_buffers.txt
+
+# scan_en driving its loads straight from the pin, and beam_ready's
+# buffer 200 um into the core, must each fail.
+.PHONY: pin-buffers-catches
+pin-buffers-catches: $(FINAL_DEF)
+	@test -n "$(OPENROAD_EXE)" || { echo "No openroad found for the pin buffer check"; exit 1; }
+	@rm -rf $(BAD_PINS_DIR)
+	@mkdir -p $(BAD_PINS_DIR)
+	@if PINS_CASE=tests/cases/unbuffered_pins.tcl PINS_REPORT=$(BAD_PINS_DIR)/unbuffered_pins.txt $(PINS_RUN) \
+	    > $(BAD_PINS_DIR)/unbuffered_pins.log 2>&1; then \
+	  echo "The pin buffer check passed a pin without its buffer and a buffer far from its pin"; exit 1; \
+	fi
+	@grep -q "^Unbuffered pins case: beam_ready's buffer moved" $(BAD_PINS_DIR)/unbuffered_pins.log \
+	  || { echo "The unbuffered pins case was not made"; tail -5 $(BAD_PINS_DIR)/unbuffered_pins.log; exit 1; }
+	@for item in "pin scan_en: " "pin beam_ready: buffer .* from the pin"; do \
+	  grep -q "^FAIL  $$item" $(BAD_PINS_DIR)/unbuffered_pins.txt \
+	    || { echo "The pin buffer check missed: $$item"; exit 1; }; \
+	done
+	@grep "^FAIL" $(BAD_PINS_DIR)/unbuffered_pins.txt
+	@echo "The pin buffer check caught the bad case."
