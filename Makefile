@@ -321,9 +321,10 @@ four-state-catches:
 	  || { echo "The four-state run failed, but not on the unknown output"; tail -5 $(BAD_SIM_DIR)/run.log; exit 1; }
 	@echo "The four-state run caught the unknown beam_valid."
 
-# Review finding O1 at the other lane counts, 2 (release 1.4's) and 3: the
-# same bench against a copy of the RTL whose top has that default, so no
-# parameter is overridden. The design file's runs cover LANES = 4.
+# Review finding O1 and the full stave rate at the other lane counts, 2
+# (release 1.4's) and 3: the same bench against a copy of the RTL whose top
+# has that default, so no parameter is overridden. The design file's runs
+# cover LANES = 4.
 LANES_CHECK := 2 3
 .PHONY: lanes-check
 lanes-check:
@@ -336,7 +337,7 @@ lanes-check:
 	  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
 	    --top-module $(BENCH_TOP) -Mdir $$dir/obj $(addprefix $$dir/rtl/,$(notdir $(RTL_FILES))) $(BENCH_FILES) $(SIM_MODELS) \
 	    > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
-	  for test in workload swaths; do \
+	  for test in workload swaths full_rate; do \
 	    $$dir/obj/V$(BENCH_TOP) +test=$$test +lanes=$$lanes +period_ns=$(CORE_PERIOD_NS) > $$dir/$$test.log 2>&1 || true; \
 	    grep -v "^- " $$dir/$$test.log | tail -1 | grep -qx "BENCH PASS" || { echo "LANES $$lanes, $$test failed"; tail -5 $$dir/$$test.log; exit 1; }; \
 	    echo "LANES $$lanes, $$test: BENCH PASS"; \

@@ -88,7 +88,12 @@ unknown. The chip must then reset that domain after its clock restarts and
 before the ring accesses it.
 
 core_clk may be stopped between surveys while the ring keeps serving the rx
-registers, STAVE_STATUS among them. The ring node times out an access to a
+registers, STAVE_STATUS among them. Firmware stops both swaths (SWATH_CMD)
+before it stops core_clk while staves may arrive, and starts them again
+after the clock restarts. The core's count synchronizer keeps the count that
+it held at the stop, so with a swath enabled the first event after the
+restart could start a frame for a snapshot whose slots the writer has
+filled again during the stop. A pending stop blocks every frame start. The ring node times out an access to a
 stopped domain after 64 ring_clk cycles (6.4 us) and answers it with a
 time-out error. Later accesses to that domain are answered with a time-out at
 once, without waiting, until the domain acknowledges the timed-out access

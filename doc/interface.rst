@@ -66,21 +66,17 @@ Words are dropped, and counted in STAVES_DROPPED, in these cases:
   that arrives 8 rx cycles or more after ``rx_rst_n`` rises while no frame is
   running, and may drop an earlier one;
 * after stave 63, until the next ``stave_first``;
-* from a ``stave_first`` to stave 63, when that snapshot is dropped whole
-  because a running frame may still read its slot.
+* from a ``stave_first`` to stave 63 of a snapshot that is dropped because a
+  running frame may still read its slot (Pushkar-TDB Block Specification,
+  section 3.2).
 
 A ``stave_first`` before stave 63 restarts the snapshot in the same slot.
 
-A frame for snapshot m reads the slots of snapshots m - 28 to m. While the
-writer sees that frame running, it stores snapshots m + 1 to m + 3 and drops
-every later snapshot whole, from its ``stave_first`` (Pushkar-TDB Block
-Specification, section 3.2). A dropped snapshot still advances the snapshot
-count, so the core sees its event, skips it and advances each NCO, and the
-next frame waits until 29 snapshots in a row have been stored after it. The
-snapshots of a frame are therefore never overwritten at any stave rate. At
-the nominal rate a frame ends within one sample period and no snapshot is
-dropped. Snapshots are dropped only when three snapshot periods are shorter
-than a frame, and the next frame is then for snapshot m + 33 or later.
+A dropped snapshot still has its snapshot event, which is skipped and
+counted in SNAPSHOTS_SKIPPED, and the next frame waits until 29 snapshots in
+a row have been stored after it. At the nominal rate no snapshot is dropped.
+With staves back to back, the snapshots from m + 4 on are dropped while the
+frame for m runs, and the next frame is for m + 33 or later.
 
 3 Beam Stream
 =============
@@ -440,10 +436,10 @@ follows.
 Resource                       Outcome
 =============================  ===================================================================
 Stave bank, port A and port B  Never one address in one cycle. The writer writes slot n mod 32 of
-                               snapshot n, and a running frame reads only snapshots m - 28 to m.
-                               While the writer sees the frame running it stores only snapshots
-                               m + 1 to m + 3 and drops later ones whole (section 2). After an rx
-                               reset the writer waits for the running frame to end.
+                               snapshot n, and its store limit keeps it out of the slots that a
+                               running frame reads (Pushkar-TDB Block Specification, section
+                               3.2). After an rx reset the writer waits for the running frame to
+                               end.
 Steering table port            Lane reads take the port. A ring access waits for the next cycle
                                without a lane read, at most 4 cycles (one for each lane).
 Filter state port              One read and one write per beam sample, in fixed pipeline slots that

@@ -73,9 +73,8 @@ A sample of the array is 64 stave words, stave 0 first, marked by
 ``stave_first``. Each word carries the stave's 16-bit I in bits 31:16 and
 16-bit Q in bits 15:0, both two's complement. The writer numbers the staves
 from the last ``stave_first``. A snapshot is complete when stave 63 has been
-written. A ``stave_first`` before stave 63 abandons the partial snapshot,
-whose slot is then rewritten, and a 65th stave without ``stave_first`` is
-dropped.
+taken. A ``stave_first`` before stave 63 abandons the partial snapshot, whose
+slot is then rewritten, and a 65th stave without ``stave_first`` is dropped.
 
 Each stave s has a 16-bit unsigned shading coefficient C[s], read as C/32768,
 so 0x8000 is unity gain. The shaded sample is
@@ -88,42 +87,53 @@ where ``>>>`` is an arithmetic shift (rounding toward minus infinity) and
 ``saturate16`` clamps to -32768..32767.
 
 The snapshot index n counts snapshots from the rx reset, starting at 0, and
-dropped snapshots (section 3.2) count as well. The
-shaded word of stave s in snapshot n is written to bank (s mod 4) at address
-(s div 4) x 32 + (n mod 32), as {I, Q}. A bank therefore holds 16 staves by 32
+dropped snapshots (section 3.2) count as well. The shaded word of stave s in
+snapshot n is written to bank (s mod 4) at address (s div 4) x 32 +
+(n mod 32), as {I, Q}. A bank therefore holds 16 staves by 32
 samples, and each snapshot has one slot in every bank.
 
 3.2 Snapshot Count and Window
 -----------------------------
 
 The writer counts completed snapshots modulo 64 and passes the count to the
-core as a 6-bit Gray code. The integer sample delay of a beam is at most 28
-samples, so a frame for the newest snapshot m reads snapshots m - 28 to m
-and leaves the slots of m + 1 to m + 3 free.
+core as a 6-bit Gray code. The core treats every change of the synchronized
+count as one snapshot event. The newest complete snapshot at an event is
+m = count - 1 (modulo 64), and its slot is m mod 32. While core_clk runs,
+snapshots complete at least 64 rx cycles apart, so the core never misses
+one. The integer sample delay of a beam is at most 28 samples, so a frame
+for m reads snapshots m - 28 to m and leaves the slots of m + 1 to m + 3
+free.
 
 The writer sees the core's frame-running level through a two-stage
 synchronizer. At every rx edge at which it sees no frame running, it loads
 a store limit of its snapshot count plus 2, and the limit holds while it
-sees a frame running. A frame for m starts within a few core cycles of m's
-count, and the level reaches the writer long before m + 1 can complete, so
-the limit is m + 3. A snapshot whose ``stave_first`` comes while the writer
-sees a frame running and whose index lies past the limit is dropped whole.
-None of its staves is written, each of them is counted in STAVES_DROPPED,
-and it still completes at its stave 63 and advances the count.
+sees a frame running. While core_clk runs, a frame for m starts within a
+few core cycles of the count that completes m, and the level reaches the
+writer long before m + 1 can complete, so the limit is m + 3. Across a
+core_clk stop the synchronizer can still hold an older count, so firmware
+stops both swaths before it stops core_clk (Pushkar-TDB Integration Notes,
+section 4). A frame starts only after the level
+has been low for 32 core cycles (section 3.3), so the writer sees the end
+of every frame and loads the limit afresh for the next.
+
+A snapshot whose ``stave_first`` comes while the writer sees a frame running
+and whose index lies past the limit (modulo 64) is dropped, and so is every
+later one until the writer sees no frame running, however long core_clk
+stops. None of the staves of a dropped snapshot is written, and each of them
+is counted in STAVES_DROPPED. The decision is made again at a
+``stave_first`` that restarts the snapshot. A snapshot that completes
+dropped still advances the count, so its event comes as usual and each NCO
+advances at it, which keeps the NCOs in sample time.
 
 The window-full level is set with the last stave of the 29th snapshot in a
-row that has been stored since the rx reset or since the last dropped
-snapshot. It clears at the ``stave_first`` of a dropped snapshot, 64 rx
-cycles or more before that snapshot's count. A full window therefore means
-that every snapshot that a frame for m would read was stored, and none of
-them can be overwritten while that frame runs.
-
-The core treats every change of the synchronized count as one snapshot event.
-Snapshots complete at least 64 rx cycles apart, so the core never misses one.
-The newest complete snapshot at an event is m = count - 1 (modulo 64), and its
-slot is m mod 32. The event of a dropped snapshot finds the window not full,
-so it is skipped, and each NCO advances at it as at every event, which keeps
-the NCOs in sample time.
+row that has been stored since the rx reset or since the last snapshot that
+completed dropped, and it is cleared with the last stave of a snapshot that
+completes dropped. Both come one rx cycle ahead of the count, so the core
+never sees a count before the window level that goes with it, and the event
+of a dropped snapshot is skipped. A full window therefore means that every
+snapshot that a frame for m reads was stored in sequence, and the store
+limit keeps the writer out of those slots while the frame runs, at any
+stave rate.
 
 3.3 Frame Admission
 -------------------
@@ -131,7 +141,9 @@ the NCOs in sample time.
 At each snapshot event the lane sequencer starts a frame for snapshot m only
 if all of the following hold:
 
-* no frame is running;
+* no frame is running, and the frame-running level has been low for at
+  least 32 core cycles, over two rx periods, since the last frame ended or
+  the core reset;
 * the rx domain is out of reset and the window-full level is set, both as
   seen through their synchronizers;
 * at least one swath is enabled once the pending swath commands are applied;
@@ -140,10 +152,9 @@ if all of the following hold:
 
 Otherwise the snapshot is skipped, and the skip counter
 (SNAPSHOTS_SKIPPED) advances. Because a frame never starts without room, the
-lanes never stall inside a frame. The writer's store limit (section 3.2)
-keeps it out of the slots that the frame reads, at any stave rate. A frame
-of both swaths is 256 words, the whole FIFO, so it starts only when every
-word of the previous frame has been accepted. The time that this leaves the bottom detector is given in the
+lanes never stall inside a frame. A frame of both swaths is 256 words, the
+whole FIFO, so it starts only when every word of the previous frame has been
+accepted. The time that this leaves the bottom detector is given in the
 Pushkar-TDB Interface Specification, section 3.1.
 
 After a core reset both swaths are disabled. No frame starts until a swath
@@ -541,9 +552,9 @@ pins                  each        reset release                           reset 
 ====================  ==========  ======================================  ===============================
 
 Rx data itself crosses through the stave banks, written on port A with rx_clk
-and read on port B with core_clk. The macro has no collision handling. The
-writer's store limit and the window rule (section 3.2) keep the slots that a
-frame reads apart from the slot being written.
+and read on port B with core_clk. The macro has no collision handling, and
+the rules of section 3.2 keep the slots that a frame reads apart from the
+slot being written.
 
 Each domain's in-reset level reaches the other domains one synchronizer stage
 ahead of the count and toggle signals from that domain, so a receiving domain

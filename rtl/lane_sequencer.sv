@@ -137,7 +137,28 @@ module lane_sequencer #(
   assign length_next = frame_length(enabled_next);
   assign frame_len   = frame_length(swath_enabled);
 
-  assign admit = event_now && !frame_running && window_full_seen && (|enabled_next) && (fifo_room >= length_next);
+  // A frame starts only once the running level has been low for REST
+  // cycles, over two rx periods, so that the stave writer sees every
+  // frame end and loads its store limit afresh for the next frame.
+  localparam int REST = 32;
+
+  logic [5:0] rest_count;
+  logic       rested;
+
+  assign rested = (rest_count == 6'(REST));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rest_count <= 6'd0;
+    end else if (frame_running) begin
+      rest_count <= 6'd0;
+    end else if (!rested) begin
+      rest_count <= rest_count + 6'd1;
+    end
+  end
+
+  assign admit = event_now && !frame_running && rested && window_full_seen && (|enabled_next) &&
+                 (fifo_room >= length_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -131,9 +131,24 @@ module stave_writer (
     end
   end
 
+  // Once a snapshot is dropped, every later one is dropped until the
+  // frame ends, so a core clock stopped mid-frame never lets the 6-bit
+  // difference wrap back into the frame's slots.
+  logic dropping;
+
   assign past_limit = written - store_limit;
-  assign beyond     = frame_running_sync && !past_limit[5] && (past_limit != 6'd0);
+  assign beyond     = frame_running_sync && (dropping || (!past_limit[5] && (past_limit != 6'd0)));
   assign store      = take && (input_first ? !beyond : storing);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropping <= 1'b0;
+    end else if (!frame_running_sync) begin
+      dropping <= 1'b0;
+    end else if (take_first && beyond) begin
+      dropping <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,16 +185,16 @@ module stave_writer (
   end
 
   // The window needs 29 stored snapshots in a row. It is set with the
-  // last stave of the 29th, one cycle ahead of the count, so the core
-  // never sees the count move before the window is full, and it clears
-  // at the first stave of a dropped snapshot, long before its count.
+  // last stave of the 29th and cleared with the last stave of a dropped
+  // snapshot, each one cycle ahead of the count, so the core never sees
+  // the count move before the window level that goes with it.
   logic [4:0] stored_run;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stored_run  <= 5'd0;
       window_full <= 1'b0;
-    end else if (take_first && beyond) begin
+    end else if (complete && !storing) begin
       stored_run  <= 5'd0;
       window_full <= 1'b0;
     end else if (complete && storing && !window_full) begin
