@@ -50,22 +50,24 @@ export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max
 # root to the port. With every delay cell short, each chain leaves its
 # clock under the nominal insertion of 2.7 ns at the slow corner, and
 # the trim stage below makes up the rest in steps of about 0.08 ns, up
-# to 0.4 ns for the rx chain, 0.5 ns for the core chain and 0.6 ns for
-# the ring chain. With six short cells the rx chain left its clock
-# 0.07 ns over the aim on run L19, so it has five.
+# to 0.3 ns for the rx chain, 0.5 ns for the core chain and 0.6 ns for
+# the ring chain. The rx tree's own insertion moved by 0.19 ns between
+# runs L20 and L21, with the netlist, and with five short cells the rx
+# chain left its clock 0.06 ns over the aim on L21, so it has four.
 export CORE_ROOT_CHAIN = 1:sg13g2_buf_2 6:sg13g2_dlygate4sd1_1
-export RX_ROOT_CHAIN   = 1:sg13g2_buf_2 5:sg13g2_dlygate4sd1_1
+export RX_ROOT_CHAIN   = 1:sg13g2_buf_2 4:sg13g2_dlygate4sd1_1
 export RING_ROOT_CHAIN = 1:sg13g2_buf_2 8:sg13g2_dlygate4sd1_1
 
 # The routed repair stage trims each root chain to the nominal insertion
 # at the slow corner, swapping its delay cells between the short and
 # the long one. Its own extraction reads each clock's mean this much
-# earlier than sign-off does, as measured on run L19, the first layout
-# of this netlist: the flow's trimmed means 2.621, 2.712 and 2.690 ns
-# against sign-off's 2.700, 2.780 and 2.752 ns. The longer the tree's
-# wires and the more long delay cells, the larger the gap.
+# earlier than sign-off does. The gap moved by up to 30 ps from one
+# layout to the next (runs L19 to L22), as much as the trim's own half
+# step, so it is measured on the routed trees that it trims, those of
+# run L22: the flow's trimmed means 2.593, 2.639 and 2.600 ns against
+# sign-off's 2.702, 2.725 and 2.648 ns.
 export ROOT_TRIM_NOMINAL_NS = 2.7
-export ROOT_TRIM_OFFSETS_NS = core_clk -0.079 rx_clk -0.068 ring_clk -0.062
+export ROOT_TRIM_OFFSETS_NS = core_clk -0.109 rx_clk -0.086 ring_clk -0.048
 
 # Arrival of the bank read clocks (B_CLK) at the slow corner on the
 # layout tool's estimates, which the group's delay buffers aim at. On
