@@ -1376,39 +1376,41 @@ Each clock's mean insertion at the slow corner must lie within 50 ps of the
 nominal 2.7 ns, and the fast means are recorded beside them. The root delay
 chains of section 12.1 are no longer stated lists. Each chain starts as one
 buffer and a count of short delay cells (sg13g2_dlygate4sd1_1), six for
-core_clk and rx_clk and eight for ring_clk, which leaves each clock 0.15 to
-0.35 ns under the nominal. The routed repair stage then trims each chain: it
-swaps delay cells between the short cell and the long one
-(sg13g2_dlygate4sd2_1), which share one footprint, one at a time, until the
-clock's mean on the flow's own extraction lies within half a step of the
-nominal plus a stated offset, and it routes the chain's nets again. A swap
-moves a mean by about 0.08 ns. The flow's extraction reads each mean earlier
-than sign-off does, by an amount that grows with the tree's wire, so the
-offset is given for each clock. It was measured once, on run L16, whose
-trimmed means on the flow's extraction and at sign-off are given in the
-following table with the result on run L18.
+core_clk, four for rx_clk and eight for ring_clk, which leaves each clock
+under the nominal. The routed repair stage then trims each chain: it swaps
+delay cells between the short cell and the long one (sg13g2_dlygate4sd2_1),
+which share one footprint, one at a time, until the clock's mean on the
+flow's own extraction lies within half a step of the nominal plus a stated
+offset, and it routes the chain's nets again. A swap moves a mean by about
+0.08 ns. The flow's extraction reads each mean earlier than sign-off does,
+and the gap moved by up to 30 ps from one layout to the next (runs L19 to
+L22), so the offsets are measured on the routed trees that the stage trims.
+The flow repeats a routed layout exactly from the same inputs, so the
+trees of run L22 gave the offsets, and the same trees trimmed with them
+gave run L23. Both are given in the following table.
 
-==========  ============  ============  ========  ============
-Clock       L16, flow     L16, sign-    Offset    L18, sign-
-                          off                     off
-==========  ============  ============  ========  ============
-core_clk    2.708 ns      2.782 ns      -0.074    2.703 ns
-rx_clk      2.704 ns      2.765 ns      -0.061    2.679 ns
-ring_clk    2.681 ns      2.709 ns      -0.028    2.712 ns
-==========  ============  ============  ========  ============
+==========  ============  ============  ========  ============  ============
+Clock       L22, flow     L22, sign-    Offset    L23, flow     L23, sign-
+                          off                                   off
+==========  ============  ============  ========  ============  ============
+core_clk    2.593 ns      2.702 ns      -0.109    2.593 ns      2.701 ns
+rx_clk      2.639 ns      2.725 ns      -0.086    2.639 ns      2.728 ns
+ring_clk    2.600 ns      2.648 ns      -0.048    2.679 ns      2.728 ns
+==========  ============  ============  ========  ============  ============
 
-The trim needs no search over layouts: a new placement is trimmed by the
-same stage, and only a change of the trees' wire would call for the offsets
-to be measured again. The remainder within a step, up to about 40 ps, and
-the spread of the offsets are what the 50 ps band must hold.
+A new netlist or placement therefore takes two layouts, one that measures
+the offsets and one that trims with them. The rx tree's own insertion moved
+by 0.19 ns between runs L20 and L21, over two swaps, so the count of
+short cells may need to change with the netlist as well. The remainder
+within a step, up to about 40 ps, is what the 50 ps band must hold.
 
 The bank read offset group keeps the form of section 12.2. On run L17 the
 group arrived at 2.217 to 2.261 ns and the bank reads kept +0.352 ns, so
 the least offset that keeps the reads' margin of 0.2 ns is about 0.15 ns
 later. The group is scheduled at 2.300 ns, 0.4 ns ahead of the nominal,
 which keeps the margin with every arrival at the late edge of its 120 ps
-band, and the flow aims it at 2.36 ns on its own estimates. On run L18 the
-arrivals were 2.313 to 2.353 ns and the reads kept +0.240 ns.
+band, and the flow aims it at 2.36 ns on its own estimates. On run L23 the
+arrivals were 2.192 to 2.238 ns and the reads kept +0.353 ns.
 
 17.5 Timing
 -----------
@@ -1421,8 +1423,8 @@ ideal clocks). The bank reads had +0.071 ns, short of the margin of 0.2 ns,
 which the offset group of section 17.4 gives them. The lanes with their
 merge into the filter (+0.382 and +0.458 ns) and the crossbar runs of up to
 2.8 mm (+4.0 ns both ways) were not at risk. No RTL stage was added. On the
-routed layout (run L18) every class is positive, ``ping_ready``'s path at
-+0.087 ns.
+routed layout (run L23) every class is positive, ``ping_ready``'s path at
++0.281 ns.
 
 17.6 Targets
 ------------
