@@ -393,3 +393,48 @@ S4    At LANES 4 a frame fills the 256-word FIFO, so the next     minor     The 
       promised the bottom detector more drain time than the                 and 970 at 130 MHz, the measured figure beside it, and the  cycles, at least 1,036 left at 7.692 ns)
       signed-off bound of 4,230 leaves                                      skip after a longer stall
 ====  ==========================================================  ========  ==========================================================  ==============================================
+
+
+12 Faults Found in Release 1.5
+==============================
+
+Two faults of release 1.5 were found at its ports and in its views after
+the release. The mended writer rule (Block Specification, section 3.2) was
+then given, with the requirements, the RTL and the new specification text, to
+one review pass that had no part in it. The pass worked cases through a
+testbench of its own at the block's ports, which checked every bank write
+against the slots of a running frame and every read against the snapshot
+that it should hold, and it found the cases V1 to V4. The findings are
+given in the following table.
+
+====  ==========================================================  ========  ==========================================================  ==============================================
+ID    Failing case                                                Severity  Fix                                                         Test or run
+====  ==========================================================  ========  ==========================================================  ==============================================
+T1    With staves back to back and every delay at 28, snapshot    serious   While the writer sees a frame for m running it stores only  test=full_rate at LANES 4 (and 2, 3 in make
+      m + 4 overwrites slot m - 28 while the frame for m still              m + 1 to m + 3 and drops later snapshots whole; the window  lanes-check): fails on release 1.5's RTL, from
+      reads it, and beams from word 125 on are formed partly                needs 29 stored in a row                                    word 124 of the frame for snapshot 30
+      from the wrong snapshot
+T2    scan_en is not buffered at its pin: 0.077 pF in the         minor     The scan port script buffers scan_en at the pin; an own     make pin-buffers on the final layout, with its
+      Liberty views, where every other pin has at most 0.0072               check holds every pin to one buffer within 40 um            bad case
+      pF, because port buffering passes over inputs under case
+      analysis
+V1    core_clk stopped mid-frame for 36 snapshot periods while    serious   Once the writer drops a snapshot it drops every later one   test=full_rate: core_clk held low for 40
+      staves arrive: the 6-bit difference to the store limit                until it sees no frame running                              snapshot periods in a frame; fails without the
+      wraps and the writer stores into the frame's slots again                                                                          sticky drop
+V2    core_clk stopped within three core cycles after the count   serious   Firmware stops both swaths before it stops core_clk, and a  test=core_stop: the rule kept, core_clk held
+      moves, with a swath enabled: at restart the synchronizer              pending stop blocks every frame start (Integration Notes,   low 0 to 6 core cycles after the count moves
+      passes the old count and a frame starts for a snapshot                section 4). No RTL change
+      whose slots were filled again during the stop
+V3    Two one-swath frames one core cycle apart at about 203 rx   minor     A frame starts only after the running level has been low    test=frame_rest: a frame at every second event
+      cycles a snapshot: the writer never sees the level low,               for 32 core cycles, so the writer sees every frame end      and no snapshot dropped; fails without the rest
+      keeps the older limit and drops a snapshot that it could
+      store, and 24 frames form in 180 events
+V4    A dropped snapshot restarted and then stored whole still    minor     The window clears with the last stave of a snapshot that    test=window_restart: the next frame is for
+      empties the window, and 28 frames are lost                            completes dropped                                           m + 4; fails with the window cleared at the
+                                                                                                                                        first stave
+====  ==========================================================  ========  ==========================================================  ==============================================
+
+The pass also found the specification text of the first mend unclear in
+places (a snapshot "written" where a dropped one completes unwritten, the
+limit's wrap, the rule stated in three places), and those sections now give
+the rule once, in the Block Specification, section 3.2.
