@@ -79,14 +79,10 @@
       "+test=backpressure +lanes=4",
       "+test=swaths +lanes=4",
       "+test=ring +lanes=4",
-      "+test=scheduler +seed=2 +lanes=4",
       "+test=backpressure +seed=3 +lanes=4",
       "+test=ring_timeout +lanes=4",
       "+test=ring_timeout +seed=2 +lanes=4",
-      "+test=full_rate +lanes=4",
-      "+test=frame_rest +lanes=4",
-      "+test=window_restart +lanes=4",
-      "+test=core_stop +lanes=4"
+      "+test=full_rate +lanes=4"
     ]
   },
   "spec": "doc/specification.rst",
