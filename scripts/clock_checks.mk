@@ -92,7 +92,7 @@ endef
 # the rx tree taken off its root delay chain must fail the core skew,
 # the ring arrivals, the rx mean and the rx insertion at the slow
 # corner. The bank read group scheduled 0.2 ns before its branch must
-# fail on its arrivals. The core tree delayed by about 150 ps must fail
+# fail on its arrivals. The core tree delayed by about 300 ps must fail
 # the core mean and the core insertion against the nominal at the slow
 # corner, and the bank read group's arrivals, since its branch hangs
 # from the core root chain.
