@@ -613,17 +613,25 @@ Release  Commit   Sign-off run     Layout
 1.3      a27847c  R18, and R19     Metal-only ECO on 1.2's final database that drops requests
                   from a clean     with reserved bits set, wired from 30 spare gates.
                   clone
-1.4      head     R22              New full layout from the main flow with 1.3's function and
-                                   the core clock at 130 MHz.
+1.4      5c7956c  R22, and R23     New full layout from the main flow with 1.3's function and
+                  from a clean     the core clock at 130 MHz.
+                  clone
+1.4.1    130dff2  R24              1.4's layout with its Liberty views written as sign-off times
+                                   them.
+1.5      9adeaad  R26, after R25   The four-lane derivative in an outline of its own.
+                  recorded its
+                  figures
+1.5.1    b6f31cc  R28, after R27   1.5's design with the stave bank slots kept while a frame
+                  recorded its     reads them and scan_en buffered at its pin, in a new layout.
+                  figures
 =======  =======  ===============  ==========================================================
 
 Every release is built from its release commit with ``git checkout`` and
 ``make signoff``. Run R9 rebuilt and signed off releases 1.0 and 1.1 from a
-clean clone of a4ccb3f, and neither has been rebuilt since. While the lock
-held only the specification's limits, the sign-off command's lock check
-passed at each of the four release commits (run B2). The lock now also
-holds release 1.3's testbench as folded into the head, so releases 1.2 and
-1.3, rebuilt at their commits, fail the lock check alone.
+clean clone of a4ccb3f, and neither has been rebuilt since. The lock now
+holds the specification's limits, ``tb/pending`` and the clock gate cell's
+model. Its files differ from those of releases 1.0 to 1.4, which therefore
+fail the lock check alone when rebuilt at their commits.
 
 11.2 Release 1.1
 ----------------
@@ -811,3 +819,33 @@ Supply straps (TopMetal1)       45 VDD and 47 VSS shapes               48 VDD an
 Views                           in ``views/1.4``                       rebuilt from 1.5's layout in
                                                                        ``views/``
 ==============================  =====================================  =====================================
+
+11.7 Release 1.5.1
+------------------
+
+Release 1.5.1 mends two faults of release 1.5 in a new layout. The ports,
+the outline, the pin places, the register map and the ring packets are
+release 1.5's. What changes for the chip is given in the following table,
+with the figures of runs L23 and R27.
+
+==============================  =====================================  =====================================
+Item                            Release 1.5                            Release 1.5.1
+==============================  =====================================  =====================================
+Staves faster than about three  a frame's snapshots can be             snapshots that a running frame may
+snapshots a frame               overwritten while it reads them, and   still read are dropped whole and
+                                its beams are wrong                    counted; the beams stay right
+                                                                       (Interface Specification, section 2)
+Stopping core_clk with staves   no rule                                both swaths stopped first (section 4)
+arriving
+scan_en pin                     0.077 pF, a repair tree on the pin     0.0063 pF, one buffer at the pin
+Mean clock insertion, slow      core 2.702, rx 2.679, ring 2.712 ns    core 2.701, rx 2.728, ring 2.728 ns
+Mean clock insertion, fast      core 1.142, rx 1.157, ring 1.139 ns    core 1.124, rx 1.113, ring 1.190 ns
+Bank read clocks (B_CLK)        2.313 to 2.353 ns                      2.192 to 2.238 ns, schedule 2.300 ns
+Views                           rebuilt from 1.5's layout              rebuilt from 1.5.1's layout in
+                                                                       ``views/``
+==============================  =====================================  =====================================
+
+At the nominal stave rate of 512 rx cycles a snapshot nothing changes. The
+slow functional view gives ``ping_ready`` 5.9 ps less setup slack than the
+flat block, against the view check's tolerance of 5.4 ps, so the chip sees
+that output slightly pessimistically (``tb/pending``).

@@ -1507,6 +1507,9 @@ Release  Commit   Sign-off run     Content
 1.5      9adeaad  R26, after R25   The four-lane derivative in an outline of its own (section
                   recorded its     17).
                   figures
+1.5.1    b6f31cc  R28, after R27   1.5 with the stave writer's store limit and window (section
+                  recorded its     3.2), the rest before a frame (section 3.3) and scan_en
+                  figures          buffered at its pin, in a new layout (section 17.4).
 =======  =======  ===============  =============================================================
 
 Release 1.1 replaced the ring node's cells in 1.0's layout, gave the new
@@ -1517,8 +1520,8 @@ testbench, so the block as described here includes it, and the ECO flow, its
 patches, configuration and views are no longer part of the head. Releases
 1.0 and 1.1 are built from their release commits.
 
-Releases 1.2 to 1.4.1 are built from their release commits with ``git
-checkout`` and ``make signoff``. The lock now holds release 1.3's testbench
-as folded into the head and the derivative's cell ceiling without an
-outline goal, so releases 1.0 to 1.4, rebuilt at their commits, fail the
-lock check alone.
+Releases 1.2 to 1.5 are built from their release commits with ``git
+checkout`` and ``make signoff``. The lock now holds the specification's
+limits with the derivative's cell ceiling and no outline goal,
+``tb/pending`` and the clock gate cell's model, so releases 1.0 to 1.4,
+rebuilt at their commits, fail the lock check alone.

@@ -93,6 +93,13 @@ L17  (tree)   GDS, timing         +0.191    0.000     +0.055     0         0    
 L18  4d0787e  GDS, timing         +0.087    0.000     +0.060     0         0    739,221 (cells)  l16_l18_derivative.rst
 R25  4d0787e  clean sign-off 1.5  +0.087    0.000     +0.060     0         0    739,221 (cells)  r25_release_1p5.rst
 R26  9adeaad  release 1.5         +0.087    0.000     +0.060     0         0    739,221 (cells)  r25_release_1p5.rst
+L19  906475a  GDS, timing         +0.258    0.000     +0.074     n/a       n/a  n/a              l19_r28_release_1p5_1.rst
+L20  23ae13f  GDS, timing         +0.253    0.000     +0.057     n/a       n/a  n/a              l19_r28_release_1p5_1.rst
+L21  211a42d  GDS, flow only      n/a       n/a       n/a        n/a       n/a  n/a              l19_r28_release_1p5_1.rst
+L22  (tree)   GDS, timing         +0.283    0.000     +0.069     n/a       n/a  n/a              l19_r28_release_1p5_1.rst
+L23  0e0fe59  GDS, timing         +0.282    0.000     +0.071     0         0    741,491 (cells)  l19_r28_release_1p5_1.rst
+R27  525b3a7  sign-off, record    +0.282    0.000     +0.071     0         0    741,491 (cells)  l19_r28_release_1p5_1.rst
+R28  b6f31cc  release 1.5.1       +0.282    0.000     +0.071     0         0    741,491 (cells)  l19_r28_release_1p5_1.rst
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
@@ -191,3 +198,13 @@ in their record only. R22 is ``make signoff`` with the figures recorded
 from a clean clone of 2a3ce39 into an empty build folder, and R23 the same
 of 5c7956c with the figures compared. Both built L15's layout, byte for
 byte in its DEF, and printed SIGNOFF PASS.
+
+L19 to L23 ran ``make gds`` at eight threads in the main work tree, each
+judged by the sign-off command's parasitics, slack, clock and electrical
+checks alone. L21 was judged on the flow's own trim report, and L22 is L21's
+netlist with one delay cell fewer in the rx root chain, before its trim
+offsets were committed. R27 is ``make signoff`` with the figures recorded in
+the work tree on L23's build. R28 is ``make signoff --release`` from a clean
+clone of b6f31cc into an empty build folder, which built L23's DEF byte for
+byte.
+
