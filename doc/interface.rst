@@ -206,8 +206,7 @@ valid appear on ``ring_out`` exactly two ``ring_clk`` cycles after they were on
 ``ring_in``. A run whose first byte is 0x01 is not forwarded. If it is exactly
 ten bytes long it is executed, and the node sends a ten-byte response with
 byte 0 = 0x01, the response command, the request's address, and the read data
-(reads), the written data (writes) or the request's data (errors and
-time-outs). Read data of an rx register fills bits 15:0 and the rest is 0. A
+(reads) or the request's data (writes, errors and time-outs). Read data of an rx register fills bits 15:0 and the rest is 0. A
 run addressed to this node of any other length is ignored.
 
 The response command is formed from the request's command as given in the
@@ -314,8 +313,10 @@ The other outcomes, where requests can meet, are as follows.
 * A packet for this node that arrives while an access is held, including the
   whole wait of up to 64 cycles, is ignored.
 * A forwarded packet that is already passing through is finished before a
-  response starts. A packet that arrives while a response is being sent is
-  discarded whole, and is neither forwarded nor executed.
+  response starts. With byte 0 of a response on ``ring_out`` in cycle R, a
+  run whose first byte is on ``ring_in`` in cycles R - 2 to R + 8 is
+  discarded whole, whatever its node. A forwarded run that started earlier is
+  passing, and a run that starts at R + 9 or later is forwarded or executed.
 * An access to a domain in reset, or pending when that domain enters reset, is
   answered with an error. An access sent within 2 us after a domain's reset
   pin rises may be answered with an error or executed; later ones are
@@ -375,7 +376,10 @@ The rx registers are given in the following table.
 Address        Name            Access  Reset     Fields
 =============  ==============  ======  ========  =============================================
 0x1000-0x103F  SHADING[s]      RW      0x8000    15:0 shading coefficient of stave s
-0x1040         STAVE_STATUS    R       0         5:0 snapshot count, 6 window full, 7 armed
+0x1040         STAVE_STATUS    R       0         5:0 snapshot count, 6 window full, 7 armed:
+                                                 the writer has seen the frame-running level
+                                                 low since the rx reset, and takes a
+                                                 ``stave_first``; cleared only by the rx reset
 0x1041         STAVES_DROPPED  R       0         15:0 staves dropped, modulo 2^16
 =============  ==============  ======  ========  =============================================
 
@@ -406,8 +410,9 @@ pending commands, so a start after a core reset is always taken by the first
 admitted frame.
 
 Register writes take effect in the core cycle after the access. A change of
-NCO_INC or LP_SHIFT in the middle of a frame applies to the beams that follow
-it, so the host changes them between frames or together with a swath start.
+NCO_INC takes effect at the next snapshot event. A change of LP_SHIFT in the
+middle of a frame applies from one of the beams that follow it. The host
+therefore changes them between frames or together with a swath start.
 
 5.5 Slot Length
 ---------------
@@ -449,4 +454,6 @@ Beam FIFO                      A word is written once, and is readable from the 
 Ring node                      One access at a time, with a held request for each domain
                                (section 5.2).
 Occupancy vectors              One request at a time; no booking in a tick cycle (section 4).
+Shading coefficient            A SHADING[s] write that lands while stave s is taken scales that
+                               stave with the old or the new coefficient, never a mix.
 =============================  ===================================================================

@@ -97,7 +97,10 @@ samples, and each snapshot has one slot in every bank.
 
 The writer counts completed snapshots modulo 64 and passes the count to the
 core as a 6-bit Gray code. The core treats every change of the synchronized
-count as one snapshot event. The newest complete snapshot at an event is
+count as one snapshot event, except a change seen while the rx domain is seen
+in reset or in the first four core cycles after a core reset. A snapshot that
+completes within about two rx cycles before an rx reset may make no event.
+The newest complete snapshot at an event is
 m = count - 1 (modulo 64), and its slot is m mod 32. While core_clk runs,
 snapshots complete at least 64 rx cycles apart, so the core never misses
 one. The integer sample delay of a beam is at most 28 samples, so a frame
@@ -130,7 +133,9 @@ row that has been stored since the rx reset or since the last snapshot that
 completed dropped, and it is cleared with the last stave of a snapshot that
 completes dropped. Both come one rx cycle ahead of the count, so the core
 never sees a count before the window level that goes with it, and the event
-of a dropped snapshot is skipped. A full window therefore means that every
+of a dropped snapshot is skipped. The level is set one rx cycle ahead of the
+count of the 29th snapshot, so the frame of that snapshot (m = 28 after an
+rx reset) is the first that can be formed. A full window therefore means that every
 snapshot that a frame for m reads was stored in sequence, and the store
 limit keeps the writer out of those slots while the frame runs, at any
 stave rate.
@@ -597,6 +602,9 @@ core        Frame, lanes, filter, FIFO contents and beam output    The ring node
             cleared; registers to reset values. ``ping_ready``,    flag clears. The writer carries on and keeps its
             ``beam_valid`` and ``sector_fire`` low. A timed-out    snapshot count and window.
             ring request not yet taken is dropped at release.
+            The steering tables keep their contents, unless a
+            table write is in progress when the reset asserts,
+            and then the host reloads that table.
 rx          Writer, snapshot count, window-full level, shading     The core starts no frame until the window is full
             coefficients and rx status cleared. After release the  again (29 snapshots); a running frame completes on
             writer waits for the core's frame-running level to be  the old slots. The ring node answers accesses to rx
