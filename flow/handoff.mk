@@ -238,18 +238,42 @@ $(MODELS_DIR)/$(1)_$(2).flat: $(HANDOFF_V) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).sp
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
 
+# $(1) mode, $(2) corner, $(3) view, $(4) lift figures to write, $(5)
+# log: how far the view's clock-to-output tables lie above the layout
+# tool's timer, in the view writer's own session (no drivers, no
+# derates)
+LIFT_RUN = CHECK_ROLE=lift DESIGN_NAME=$(DESIGN_NAME) CHECK_LIBS="$(CORNER_LIBS_$(2))" CHECK_NETLIST=$(HANDOFF_V) \
+           CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef CHECK_SDC=$(VIEWS_WORK_DIR)/$(1)_no_driver.sdc \
+           CHECK_MODEL=$(3) CHECK_LIFT=$(4) \
+           $(PNR_CMD) scripts/check_models.tcl > $(5) 2>&1
+
+# $(1) mode, $(2) corner
+define lift_run
+$(MODELS_DIR)/$(1)_$(2).lift: $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib $(HANDOFF_V) \
+    $(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef $(VIEWS_WORK_DIR)/$(1)_no_driver.sdc \
+    scripts/check_models.tcl $(PNR_VIEW_TIMER_TCL)
+	@mkdir -p $$(@D)
+	$$(call LIFT_RUN,$(1),$(2),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib,$$@.new,$(MODELS_DIR)/$(1)_$(2)_lift.log) \
+	  || { tail -20 $(MODELS_DIR)/$(1)_$(2)_lift.log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call lift_run,$(mode),$(corner)))))
+
 # $(1) mode, $(2) corner, $(3) view, $(4) report, $(5) the layout
-# timer's figures, if not the flat run's own
+# timer's figures, if not the flat run's own, $(6) the view's lift
+# figures, if not those of the mode's and corner's own view
 MODEL_RUN = CHECK_ROLE=model DESIGN_NAME=$(DESIGN_NAME) CHECK_LIBS="$(firstword $(CORNER_LIBS_$(2)))" \
             CHECK_MODEL=$(3) CHECK_TOP=$(4:.txt=_top.v) CHECK_SDC=constraints/$(1).sdc \
             CHECK_FLAT=$(MODELS_DIR)/$(1)_$(2).flat CHECK_REPORT=$(4) \
             CHECK_TIMER=$(or $(5),$(MODELS_DIR)/$(1)_$(2).layout_timer) \
+            CHECK_LIFT=$(or $(6),$(MODELS_DIR)/$(1)_$(2).lift) \
             $(STA_EXE) -no_splash -exit scripts/check_models.tcl > $(4:.txt=.log) 2>&1
 
 # A view whose report has no summary line failed to run
 define model_check
 .PHONY: check-model-$(1)-$(2)
-check-model-$(1)-$(2): $(MODELS_DIR)/$(1)_$(2).flat $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib
+check-model-$(1)-$(2): $(MODELS_DIR)/$(1)_$(2).flat $(MODELS_DIR)/$(1)_$(2).lift \
+    $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib
 	@rm -f $(MODELS_DIR)/$(1)_$(2).txt
 	@$(call MODEL_RUN,$(1),$(2),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib,$(MODELS_DIR)/$(1)_$(2).txt); \
 	  status=$$$$?; \
@@ -267,15 +291,20 @@ check-models: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),chec
 # A copy of the functional slow view without the setup arc of
 # ping_valid must fail the check at that port and at no other, and a
 # copy of the shift slow view without the arc from core_rst_n to
-# ping_ready must fail on that path. With the layout timer's setup
-# arrival at beam_valid 0.5 ns later, the good functional slow view
-# must fail at that port alone, on the cap of the timers' difference.
+# ping_ready must fail on that path. Both copies keep every
+# clock-to-output table, so they take their view's lift figures. With
+# the layout timer's setup arrival at beam_valid 0.5 ns later, the good
+# functional slow view must fail at that port alone, on the cap of the
+# timers' difference, and a copy whose clock arcs at beam_valid are
+# 30 ps later must fail there alone, on the cap of the lift.
 BAD_MODEL    := $(MODELS_DIR)/bad/$(DESIGN_NAME)_func_slow_1p08V_125C.lib
 BAD_STRAIGHT := $(MODELS_DIR)/bad/$(DESIGN_NAME)_shift_slow_1p08V_125C.lib
 BAD_TIMER    := $(MODELS_DIR)/bad/func_slow_1p08V_125C.layout_timer
+BAD_RAISED   := $(MODELS_DIR)/bad/raised_func_slow_1p08V_125C.lib
 .PHONY: check-models-catches
 check-models-catches: $(MODELS_DIR)/func_slow_1p08V_125C.flat $(HANDOFF_DIR)/$(DESIGN_NAME)_func_slow_1p08V_125C.lib \
-    $(MODELS_DIR)/shift_slow_1p08V_125C.flat $(HANDOFF_DIR)/$(DESIGN_NAME)_shift_slow_1p08V_125C.lib
+    $(MODELS_DIR)/shift_slow_1p08V_125C.flat $(HANDOFF_DIR)/$(DESIGN_NAME)_shift_slow_1p08V_125C.lib \
+    $(MODELS_DIR)/func_slow_1p08V_125C.lift $(MODELS_DIR)/shift_slow_1p08V_125C.lift
 	@rm -rf $(dir $(BAD_MODEL))
 	@mkdir -p $(dir $(BAD_MODEL))
 	tclsh tests/cases/drop_arc.tcl $(HANDOFF_DIR)/$(DESIGN_NAME)_func_slow_1p08V_125C.lib $(BAD_MODEL) ping_valid setup_rising
@@ -304,7 +333,18 @@ check-models-catches: $(MODELS_DIR)/func_slow_1p08V_125C.flat $(HANDOFF_DIR)/$(D
 	@test $$(grep -c "^FAIL" $(dir $(BAD_MODEL))timer_gap.txt) -eq 1 \
 	  || { echo "The model check failed on more than beam_valid"; grep "^FAIL" $(dir $(BAD_MODEL))timer_gap.txt; exit 1; }
 	@grep "^FAIL" $(dir $(BAD_MODEL))timer_gap.txt
-	@echo "The model check caught both missing arcs and the timers' difference over the cap."
+	tclsh tests/cases/raise_arc.tcl $(HANDOFF_DIR)/$(DESIGN_NAME)_func_slow_1p08V_125C.lib $(BAD_RAISED) beam_valid 0.030
+	@$(call LIFT_RUN,func,slow_1p08V_125C,$(BAD_RAISED),$(BAD_RAISED:.lib=.lift),$(BAD_RAISED:.lib=_lift.log)) \
+	  || { tail -20 $(BAD_RAISED:.lib=_lift.log); exit 1; }
+	@if $(call MODEL_RUN,func,slow_1p08V_125C,$(BAD_RAISED),$(dir $(BAD_MODEL))raised.txt,,$(BAD_RAISED:.lib=.lift)); then \
+	  echo "The model check passed a view whose clock arcs at beam_valid are 30 ps late"; exit 1; \
+	fi
+	@grep -q "^FAIL  beam_valid .*over the cap" $(dir $(BAD_MODEL))raised.txt 2>/dev/null \
+	  || { echo "The model check failed, but not on the lift's cap at beam_valid"; tail -5 $(dir $(BAD_MODEL))raised.log; exit 1; }
+	@test $$(grep -c "^FAIL" $(dir $(BAD_MODEL))raised.txt) -eq 1 \
+	  || { echo "The model check failed on more than beam_valid"; grep "^FAIL" $(dir $(BAD_MODEL))raised.txt; exit 1; }
+	@grep "^FAIL" $(dir $(BAD_MODEL))raised.txt
+	@echo "The model check caught both missing arcs, the timers' difference over the cap and the lift over the cap."
 
 # ------------------------------------------------------------------
 # Check of the stand-alone constraints against the project's

@@ -16,12 +16,21 @@ set interpolation_ns 0.005
 # a wider tolerance would pass a view that is off by as much.
 set timer_gap_cap_ns 0.050
 
+# The view writer keeps some points of each clock-to-output table and
+# raises them by the largest error of interpolating between them, so
+# an output of the view reads later than the block by that lift. The
+# lift is measured on each view and taken, with the late derate that
+# the top applies to it, on the setup side of the outputs alone, since
+# it makes no view read earlier. A larger lift fails.
+set lift_cap_ns 0.015
+
 # The reset pins are bounded by set_max_delay -ignore_clock_latency, but
 # the view's recovery arcs count from the clock at the block's registers.
 # Their slack in the view exceeds the flat one by one register's early
 # insertion, which must lie within the view's own insertion range.
 set asynchronous_ports {core_rst_n core_clk rx_rst_n rx_clk ring_rst_n ring_clk}
 set early_derate       0.95
+set late_derate        1.05
 
 set role   $::env(CHECK_ROLE)
 set design $::env(DESIGN_NAME)
@@ -254,6 +263,175 @@ if { $role eq "flat" } {
 }
 
 # ------------------------------------------------------------------
+# Lift of the view's clock-to-output tables
+# ------------------------------------------------------------------
+
+# Text of one pin group of the view, found by its braces, since the
+# bits of a bus stand one level deeper than the other pins
+proc pin_body { text pin } {
+  set start [string first "pin(\"$pin\") \{" $text]
+  if { $start < 0 } {
+    return ""
+  }
+  set open [string first "\{" $text $start]
+  set depth 0
+  set length [string length $text]
+  for { set i $open } { $i < $length } { incr i } {
+    switch -- [string index $text $i] {
+      "\{" { incr depth }
+      "\}" {
+        incr depth -1
+        if { $depth == 0 } {
+          return [string range $text $start $i]
+        }
+      }
+    }
+  }
+  error "pin $pin of the view has no closing brace"
+}
+
+# Clock-to-output tables of one output pin:
+# {clock edge slews loads values}, edge rise or fall of the output
+proc output_tables { text pin } {
+  set found {}
+  foreach group [lrange [split [string map {"timing() \{" \uE000} [pin_body $text $pin]] \uE000] 1 end] {
+    # Straight paths are compared by their delay, and a group without a
+    # type is one of them.
+    if { ![regexp {timing_type : (\w+);} $group -> type] || $type eq "combinational" } {
+      continue
+    }
+    if { $type ne "rising_edge" } {
+      error "pin $pin has a $type arc, which the lift measurement does not cover"
+    }
+    regexp {related_pin : "([^"]+)"} $group -> clock
+    foreach { table edge } { cell_rise rise cell_fall fall } {
+      if { ![regexp "$table\\((\\w+)\\) \\x7b\\s*values\\((\[^;\]*)\\);" $group -> template body] } {
+        error "pin $pin has a $type arc without $table"
+      }
+      set pattern [format {lu_table_template\(%s\) \{[^\}]*variable_1 : input_net_transition;[^\}]*variable_2 : total_output_net_capacitance;[^\}]*index_1\("([^"]*)"\);[^\}]*index_2\("([^"]*)"\)} $template]
+      if { ![regexp $pattern $text -> slews loads] } {
+        error "template $template of pin $pin is not indexed by clock slew and load"
+      }
+      set values {}
+      foreach row [regexp -all -inline {"[^"]*"} $body] {
+        lappend values [split [string trim $row \"] ,]
+      }
+      lappend found [list $clock $edge [split $slews ,] [split $loads ,] $values]
+    }
+  }
+  return $found
+}
+
+# Bilinear interpolation of a table, extrapolated beyond its points as
+# the timer does
+proc table_value { slews loads values slew load } {
+  foreach axis { slews loads } at [list $slew $load] position { i j } fraction { x y } {
+    set index [set $axis]
+    set last [expr { [llength $index] - 1 }]
+    if { $last == 0 } {
+      set $position 0
+      set $fraction 0.0
+      continue
+    }
+    for { set k 0 } { $k < $last - 1 && $at > [lindex $index $k+1] } { incr k } {}
+    set $position $k
+    set $fraction [expr { ($at - [lindex $index $k]) / double([lindex $index $k+1] - [lindex $index $k]) }]
+  }
+  set row [lindex $values $i]
+  set next_row [lindex $values [expr { min($i + 1, [llength $values] - 1) }]]
+  set next_j [expr { min($j + 1, [llength $row] - 1) }]
+  set low  [expr { [lindex $row $j] + ([lindex $row $next_j] - [lindex $row $j]) * $y }]
+  set high [expr { [lindex $next_row $j] + ([lindex $next_row $next_j] - [lindex $next_row $j]) * $y }]
+  expr { $low + ($high - $low) * $x }
+}
+
+if { $role eq "lift" } {
+  foreach lib $::env(CHECK_LIBS) {
+    read_liberty $lib
+  }
+  read_verilog $::env(CHECK_NETLIST)
+  link_design $design
+  read_spef $::env(CHECK_SPEF)
+  set ::clock_tree_built 1
+  source $::env(CHECK_SDC)
+  read_spef $::env(CHECK_SPEF)
+  source $::env(PNR_VIEW_TIMER_TCL)
+
+  # The view's clock-to-output arcs are written without derates.
+  set_timing_derate -early 1.0 -cell_delay -net_delay
+  set_timing_derate -late  1.0 -cell_delay -net_delay
+
+  set input [open $::env(CHECK_MODEL) r]
+  set view_text [read $input]
+  close $input
+
+  # Tables of each output, by clock; the load of a table counts the
+  # port's own net, which the view gives as the pin's capacitance.
+  set tables [dict create]
+  set own_load [dict create]
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach table [output_tables $view_text $name] {
+      dict lappend tables [lindex $table 0] [list $name {*}[lrange $table 1 end]]
+    }
+    if { ![regexp {rise_capacitance : ([0-9.eE+-]+);} [pin_body $view_text $name] -> capacitance] } {
+      error "output $name has no capacitance in the view"
+    }
+    dict set own_load $name $capacitance
+  }
+
+  # At every point that an arc keeps, where that arc is the latest of
+  # its pin and edge, the view's table against the timer's latest
+  # arrival from the clock. A port's lift is the least of these.
+  set lifts [dict create]
+  dict for { clock clock_tables } $tables {
+    set slews {}
+    foreach table $clock_tables {
+      lappend slews {*}[lindex $table 2]
+    }
+    foreach slew [lsort -real -unique $slews] {
+      set_input_transition $slew [get_ports $clock]
+      foreach table $clock_tables {
+        lassign $table name edge table_slews loads values
+        if { [lsearch -real $table_slews $slew] < 0 } {
+          continue
+        }
+        foreach load $loads {
+          set latest -1e9
+          foreach other $clock_tables {
+            if { [lindex $other 0] eq $name && [lindex $other 1] eq $edge } {
+              set latest [expr { max($latest, [table_value {*}[lrange $other 2 4] $slew $load]) }]
+            }
+          }
+          set value [table_value $table_slews $loads $values $slew $load]
+          if { $value < $latest } {
+            continue
+          }
+          set_load [expr { max(0.0, $load - [dict get $own_load $name]) }] [get_ports $name]
+          set path [lindex [find_timing_paths -from [get_clocks $clock] -to [get_ports $name] \
+                              -path_delay max -${edge}_to [get_ports $name] -group_path_count 1] 0]
+          if { $path eq "" } {
+            error "the view has an arc from $clock to $name that the timer does not find"
+          }
+          set lift [expr { $value - [$path data_arrival_time] * 1e9 }]
+          if { ![dict exists $lifts $name] || $lift < [dict get $lifts $name] } {
+            dict set lifts $name $lift
+          }
+        }
+      }
+    }
+    set_input_transition 0 [get_ports $clock]
+  }
+
+  set output [open $::env(CHECK_LIFT) w]
+  dict for { name lift } $lifts {
+    puts $output [list $name [format %.6f $lift]]
+  }
+  close $output
+  exit 0
+}
+
+# ------------------------------------------------------------------
 # Top with the block as its Liberty cell
 # ------------------------------------------------------------------
 
@@ -266,6 +444,10 @@ set flat_timer  [dict get $flat timer]
 
 set input [open $::env(CHECK_TIMER) r]
 set layout_timer [read $input]
+close $input
+
+set input [open $::env(CHECK_LIFT) r]
+set lifts [dict create {*}[read $input]]
 close $input
 
 # The two timers' difference on one figure, setup side (0) or hold
@@ -509,8 +691,17 @@ foreach name [lsort -dictionary [dict keys $flat_ports]] {
     set tolerance      [expr { $tolerance + $setup_gap }]
     set hold_tolerance [expr { $hold_tolerance + $hold_gap }]
   }
-  set low  [expr { -$tolerance }]
   set high $tolerance
+  if { [dict get $figures direction] eq "output" && [dict exists $lifts $name] } {
+    set lift [expr { max(0.0, [dict get $lifts $name]) }]
+    if { $lift > $lift_cap_ns } {
+      lappend rows [list FAIL $name output $kind [format "the view lies %.4f ns above the block, over the cap of %.3f ns" \
+                                                    $lift $lift_cap_ns]]
+      continue
+    }
+    set tolerance [expr { $tolerance + $late_derate * $lift }]
+  }
+  set low [expr { -$tolerance }]
   if { $kind eq "reset" && ![dict exists $insertion $clock] } {
     lappend rows [list FAIL $name [dict get $figures direction] $kind "no insertion of $clock in the view"]
     continue
