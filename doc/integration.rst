@@ -349,7 +349,16 @@ The tolerance at a port is the sum of the following parts:
   50 ps. Until release 1.2 it was added at outputs alone. Both runs read the
   parasitics before the constraints, as the view writer does, because each
   budget's reference arrival is resolved when the constraints are read, and
-  the layout tool's run takes the views' timer settings.
+  the layout tool's run takes the views' timer settings;
+- for an output, on the side where the view gives less setup slack, the
+  view's lift times the late derate of 1.05. The view writer keeps only
+  some points of each clock-to-output table and raises every kept point by
+  the largest error of interpolating between them over its full grid, so
+  that the view never reads earlier than the block on that grid. The check
+  measures each output's lift in the writer's own setting (the constraints
+  without drivers, no derates, the layout tool's timer on the flat block)
+  as the least amount by which the view lies above the timer at the points
+  that its latest arc keeps. A lift over 15 ps fails.
 
 On release 1.0's layout (run R6) the timers agreed within 1.1 ps at every
 figure but those through the core reset fan-out: 13.8 ps at ``ping_ready`` at
@@ -423,6 +432,36 @@ shift   slow_1p08V_125C   -29.6 ps at ping_valid           -2.0 ps at beam_data[
 shift   fast_1p32V_m40C   -13.5 ps at ping_valid (fail)    -1.2 ps at ping_data[30]         pass
 ======  ================  ===============================  ===============================  =======
 
+Release 1.5.1's functional slow view (runs R27 and R28) gave ``ping_ready``
+a setup slack of 0.275 ns against the flat block's 0.281 ns, 5.9 ps off
+against a tolerance of 5.4 ps. Its rise table keeps three of the writer's
+seven load points and six of its seven clock slews. Timed in the writer's
+setting, each of its 18 kept points lies 8.61 to 8.62 ps above the layout
+tool's timer, and the largest error of interpolating the same points unraised
+is 8.62 ps, at the slew row and load column that the table drops (0.174 ns,
+23.4 fF). At the port's 18.3 fF the raised table reads 5.2 ps late, or
+5.5 ps with the derate. The interpolation itself reads 2.8 ps early there,
+so it is not the cause. The lift is one-sided and makes no view read
+earlier, so the check takes it on the setup side of the outputs alone.
+Inputs and the hold side keep the parts above. The cap of 15 ps is 1.8 times
+the largest lift measured and 0.44% of the smallest port budget. On the same
+views (run R29) every port and path passes in all four, as the following
+table gives.
+
+======  ================  ===============================  ========================  =======
+Mode    Corner            Largest difference               Largest lift              Result
+======  ================  ===============================  ========================  =======
+func    slow_1p08V_125C   -5.9 ps at ping_ready            8.5 ps at ping_ready      pass
+func    fast_1p32V_m40C   -1.9 ps at ping_data[30]         1.4 ps at ping_ready      pass
+shift   slow_1p08V_125C   -4.4 ps at scan_out[1]           4.1 ps at scan_out[1]     pass
+shift   fast_1p32V_m40C   -1.9 ps at ping_data[30]         1.1 ps at ping_ready      pass
+======  ================  ===============================  ========================  =======
+
+Because of the lift, the chip reads each output's clock-to-output arc up to
+8.5 ps late at the slow corner and 1.4 ps late at the fast one. That much
+setup margin is lost at the chip, and as much hold margin at those outputs
+is read that the block does not have.
+
 ``make check-models-catches`` removes the setup arc of ``ping_valid`` from a
 copy of the functional slow view, and the arcs from ``core_rst_n`` to
 ``ping_ready`` from a copy of the shift slow view, and the check must fail on
@@ -430,8 +469,12 @@ that port and that path. It then moves the layout tool's setup arrival at
 ``beam_valid`` 0.5 ns later in a copy of that timer's figures
 (tests/cases/move_timer_figure.tcl) and checks the good functional slow view
 against it, which must fail at ``beam_valid`` alone. Without the cap the same
-run passed, with the port's tolerance widened to 0.506 ns. Both runs are given
-in the following excerpt.
+run passed, with the port's tolerance widened to 0.506 ns. Last, it raises
+every value of ``beam_valid``'s clock arcs by 30 ps in a copy of the
+functional slow view (tests/cases/raise_arc.tcl), measures that copy's lift
+and checks it, which must fail at ``beam_valid`` alone on the cap of the
+lift. The runs of the timers' cap are given in the following excerpt, and
+that of the lift's cap after it.
 
 .. code-block:: text
 
@@ -442,6 +485,11 @@ in the following excerpt.
    with the cap
    FAIL  beam_valid         output data     the timers differ by 0.5005 ns, over the cap of 0.050 ns
    156 checks, 1 failed
+
+.. code-block:: text
+
+   beam_valid raised by 30 ps (run R29)
+   FAIL  beam_valid         output data     the view lies 0.0303 ns above the block, over the cap of 0.015 ns
 
 8.6 Stand-alone Constraints
 ---------------------------

@@ -148,7 +148,8 @@ wide first interval is the likely cause. No run has confirmed it. A view
 written by OpenROAD's own timing model writer in its place was tried once
 on L23: it held every load point, but it had no clock tree paths and put
 the outputs about 57 ps off, so it was not taken. The miss is listed in
-``tb/pending``.
+``tb/pending``. The supposed cause proved wrong, and run R29 found and
+counted the real one (``runs/r29_view_lift.rst``).
 
 R28 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
 commit b6f31cc, which holds R27's recorded figures, into an empty build

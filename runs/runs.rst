@@ -100,6 +100,7 @@ L22  (tree)   GDS, timing         +0.283    0.000     +0.069     n/a       n/a  
 L23  0e0fe59  GDS, timing         +0.282    0.000     +0.071     0         0    741,491 (cells)  l19_r28_release_1p5_1.rst
 R27  525b3a7  sign-off, record    +0.282    0.000     +0.071     0         0    741,491 (cells)  l19_r28_release_1p5_1.rst
 R28  b6f31cc  release 1.5.1       +0.282    0.000     +0.071     0         0    741,491 (cells)  l19_r28_release_1p5_1.rst
+R29  9bcd55f  release 1.5.1       +0.282    0.000     +0.071     0         0    741,491 (cells)  r29_view_lift.rst
 ===  =======  ==================  ========  ========  =========  ========  ===  ===============  =========================
 
 S1 and S2 ran on the working tree before commit 948ae13, while the RTL was
@@ -206,5 +207,6 @@ netlist with one delay cell fewer in the rx root chain, before its trim
 offsets were committed. R27 is ``make signoff`` with the figures recorded in
 the work tree on L23's build. R28 is ``make signoff --release`` from a clean
 clone of b6f31cc into an empty build folder, which built L23's DEF byte for
-byte.
+byte. R29 is the same from a clean clone of 9bcd55f, with the
+check of the Liberty views counting the view writer's lift.
 
