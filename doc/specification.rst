@@ -1515,7 +1515,7 @@ Release  Commit   Sign-off run     Content
 1.5      9adeaad  R26, after R25   The four-lane derivative in an outline of its own (section
                   recorded its     17).
                   figures
-1.5.1    b6f31cc  R28, after R27   1.5 with the stave writer's store limit and window (section
+1.5.1    9bcd55f  R29, after R27   1.5 with the stave writer's store limit and window (section
                   recorded its     3.2), the rest before a frame (section 3.3) and scan_en
                   figures          buffered at its pin, in a new layout (section 17.4).
 =======  =======  ===============  =============================================================
